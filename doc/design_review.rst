@@ -1,0 +1,176 @@
+========================
+Auburn-TAU design review
+========================
+
+The architecture plan was reviewed against the requirements before design work.
+Three reviews worked concrete cases through it: ordinary operation, limits,
+errors and mode changes, and budgets. Their fourteen findings are R1 to R14. A
+second review of the plan added four cases, S1 to S4. Each row gives the failing
+case, its severity, what the design does now, and the run or check that covers
+it. Bench runs are named by ``+test=NAME``. Checks of later work that do not
+exist yet are marked "not built yet".
+
+-------------
+1  Findings
+-------------
+
+The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The output path had no storage. A beat popped from a slice reached the
+       port about six cycles later with only two registers to hold it, which
+       gave 0.57 cells a cycle or lost beats when ``m_axis_tready`` fell for one
+       cycle.
+     - high
+     - A 16-beat output queue in the top behind the clamps. Credits count every
+       beat in flight, and the slices keep no queue.
+     - ``+test=workload``, ``+test=stalls``
+   * - R2
+     - The stage table gave the bank read no clock edge, so the output register
+       loaded at edge 14 against the limit of 13.
+     - high
+     - The bank read is stage 4. The clamp moved in front of the return
+       register and the bypass multiplexer in front of the port register, which
+       keeps 13 stages.
+     - latency assertion in the RTL, on every beat of every run, split pairs
+       in ``+test=yaw``, first pair after a reset in ``+test=reset``
+   * - R3
+     - The return register sat ahead of the clamp, so about 260 always-on flops
+       sampled slice nets while the slices were off.
+     - high
+     - AND clamps sit on the slice output pins, and the return register takes
+       the clamped value.
+     - ``scripts/check_floorplan`` (a clamp gate is the only load of each slice
+       output pin), four-state power-cycle simulation (not built yet)
+   * - R4
+     - After a one-frame bypass (about 17 us) power-good could still be high
+       when the request rose again. The slices were then reset and unclamped,
+       and the late fall of the rail leaked unknowns.
+     - high
+     - Four-phase handshake. After the request falls the sequencer waits for
+       power-good low, it resets the slices only on a rise seen after the
+       request rose, and after ``rst_n`` the request is low and the clamps are
+       closed.
+     - ``+test=power``, ``+test=reset``, four-state power-cycle simulation
+       (not built yet)
+   * - R5
+     - A change of grid from 96 to 192 read cells of the old map as if they
+       matched, and three quarters of the frame blended wrong cells.
+     - high
+     - A change of grid size invalidates the history.
+     - ``+test=grids``
+   * - R6
+     - With the identity pose the last row and column were always masked,
+       because their zero-weight taps lay off the map.
+     - high
+     - Only a nonzero-weight tap off the map masks a sample. Zero-weight taps
+       are moved onto the map.
+     - ``+test=identity``
+   * - R7
+     - Reads outstanding at ``rst_n`` came back as answers to new bursts, and an
+       error response was blended as data.
+     - medium
+     - ``rst_n`` also resets the interconnect side of the AXI port. A row whose
+       fill returned an error is masked and sets ``status_error``.
+     - ``+test=reset``, ``+test=axi_error``
+   * - R8
+     - Fill writes starved, because a run of pairs reads both column parities
+       and every fill beat needs one of each. A cycle model gave 1.21 cells a
+       cycle at 5 degrees with two-entry queues, and less at 0 degrees.
+     - medium
+     - A write queue of 8 entries for each bank in the slice, counts in the top,
+       up to eight writes a cycle, and issue held for a cycle when a queue is
+       full. The throughput model tracks every bank.
+     - throughput model, ``+test=workload``, ``+test=zero_deg``
+   * - R9
+     - ``LANES`` of 6 or 7 could not reach the scaled goal, because a pipeline
+       that never stalls issues whole cells and peaks at 1.0 cell a cycle.
+     - medium
+     - ``LANES`` is 4 or 8. Latency counts from each cell's issue.
+     - ``+test=workload`` at 8 lanes, throughput model at both values,
+       synthesis of the slice at 4 lanes
+   * - R10
+     - The queue SRAMs stand 33.6 um tall with pins and stripes in M4, so they
+       did not fit a 30 um band.
+     - medium
+     - A band of about 42 um and a die of about 520 x 140 um.
+     - top flow through global placement (an illegal macro fails),
+       ``scripts/check_floorplan`` (macro orientation)
+   * - R11
+     - Two VDD_SW bumps a slice at 15 to 20 mA each gave 2.3% to 4% of drop,
+       above the top's share of 2.0%.
+     - medium
+     - A bump map for each slice copy, straps under each bump sized for its
+       current, and a split moved from a measured run with the total kept at
+       2.4%.
+     - ``signoff`` ir at both levels and the total per rail (not built yet)
+   * - R12
+     - The outline was sized from synthesis area, and the growth of 8 to 24%
+       through scan, tree and repair put the routed slice at 56 to 60%.
+     - medium
+     - Slice of about 120 x 86 um at a planned 54%. The outline joins the limits
+       from measured area at RTL freeze.
+     - ``scripts/check_floorplan`` (utilization), ``signoff`` placement
+   * - R13
+     - ``pwr_sw_req`` came from a scan flop and toggled during shift, which
+       could drop VDD_SW under test.
+     - medium
+     - ``test_mode`` forces ``pwr_sw_req`` high.
+     - scan shift simulation (not built yet)
+   * - R14
+     - No logic between pin and flop is possible on ``m_axis_tready`` and
+       ``m_axi_arready``, because the port register must hold while ready is
+       low.
+     - medium
+     - Ready inputs drive the load enable of their port register, within the
+       port budget.
+     - ``signoff`` sdc, slack and clocks, ``+test=stalls``
+   * - S1
+     - A supply fault while aligning sent clamped zeros out as valid data.
+       Nothing lowered the request or reset the slices, so a later power-up
+       waited for a rise of a power-good that was already high, and the bypass
+       packet that could recover it was held.
+     - high
+     - Beats in flight and the rest of the frame take the bypass path, and the
+       request falls. The sequencer waits for power-good low and then runs a
+       full power-up, in which the slices are reset and the top's fill state and
+       write-queue counts are cleared.
+     - ``+test=fault``
+   * - S2
+     - Packets held during a long power-up broke framing (a 48 x 48 frame
+       counted as 96 x 96) or gave later frames old poses and bases. Stalling
+       the input instead stopped bypass, and a bypass packet could not cancel
+       the power-up.
+     - high
+     - Packets are never held. Each packet's settings apply to its own frame in
+       input order, only the sequencer's wish follows the newest bypass flag,
+       and a bypass flag cancels a power-up that waits for power-good.
+     - ``+test=power``
+   * - S3
+     - After ``rst_n`` alone with 16 bursts outstanding, the old read data were
+       taken as the first new fills and later blended without error. A memory
+       model that resets with the block hides the fault.
+     - high
+     - The same case as R7, whose fix the plan's text had not carried. ``rst_n``
+       is the reset of the AXI port and of its interconnect side, which the
+       integration notes require. The bench resets its memory model with
+       ``rst_n`` as that rule states, and checks the first blended frame.
+     - ``+test=reset`` (reset mid-burst)
+   * - S4
+     - Under output backpressure a packet sent early in frame N+1 replaced the
+       pending settings of that same frame, because the issue side had not yet
+       reached its start.
+     - high
+     - Settings are latched with the first input beat of each frame and carried
+       to the issue side in a second register set. The input stalls when both
+       sets are occupied, which legal frames cannot reach.
+     - ``+test=stalls`` (packets sent early under backpressure)

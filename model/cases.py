@@ -1,0 +1,161 @@
+# -----------------------------------------------------------------------------
+# cases.py : testbench cases as records
+# -----------------------------------------------------------------------------
+"""Testbench cases, one list of records each; model/gen_cases.py writes them out.
+
+A pose is the ego-motion from the previous frame: the prior position of output
+cell q is c + R(yaw) (q - c) + shift, where c is the grid centre ((W-1)/2, (H-1)/2)
+and shift is in cells (negative y is forward). Grids are in 24-cell blocks.
+A packet reads the planes of a memory region; a frame stores its output in one.
+"""
+
+# -----------------------------------------------------------------------------
+# Memory regions: base of plane 0, plane stride, row pitch (bytes)
+# -----------------------------------------------------------------------------
+
+REGIONS = {
+    "A": (0x81_0000_0000, 0x10_0000, 0x600),
+    "B": (0x82_0000_0FE0, 0x10_0020, 0x620),
+    "C": (0x40_0000_0800, 0x10_0000, 0xC00),
+    "D": (0x00_0123_4560, 0x10_0040, 0xC20),
+}
+
+
+def P(grid, yaw=0.0, shift=(0, 0), beta=0x80, reads="B", bypass=False):
+    return {"record": "P", "grid": grid, "yaw": yaw, "shift": shift, "beta": beta, "reads": reads, "bypass": bypass}
+
+
+def U():
+    return {"record": "U"}
+
+
+def F(seed, mode, stores, **expect):
+    return {"record": "F", "seed": seed, "mode": mode, "stores": stores, "expect": expect}
+
+
+def E(burst):
+    return {"record": "E", "burst": burst}
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+MOTION = {"yaw": 5.0, "shift": (0, -4)}
+STILL = {"yaw": 0.0, "shift": (0, -4)}
+
+CASES = {
+    "workload": [
+        P((4, 4), **MOTION, beta=0xC0, reads="B"),
+        U(),
+        F(0x101, "A", "A", blended="none"),
+        P((4, 4), **MOTION, beta=0xC0, reads="A"),
+        F(0x102, "A", "B", blended="most", miss="none"),
+    ],
+    "zero_deg": [
+        P((4, 4), **STILL, beta=0xC0, reads="B"),
+        U(),
+        F(0x201, "A", "A", blended="none"),
+        P((4, 4), **STILL, beta=0xC0, reads="A"),
+        F(0x202, "A", "B", blended="most", miss="none"),
+    ],
+    "stalls": [
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        U(),
+        F(0x301, "A", "A", blended="none"),
+        P((2, 2), **MOTION, beta=0xFF, reads="A"),
+        F(0x302, "A", "B", blended="most"),
+        P((2, 2), yaw=-3.0, shift=(1, -3), beta=0x00, reads="B"),
+        F(0x303, "N", "A", blended="most"),
+        P((2, 2), yaw=2.5, shift=(0.5, -3.75), beta=0x5A, reads="A"),
+        F(0x304, "N", "B", blended="most"),
+    ],
+    "bypass": [
+        P((2, 2), **MOTION, beta=0x80, reads="A", bypass=True),
+        F(0x401, "N", "A", blended="none"),
+        F(0x402, "N", "B", blended="none"),
+    ],
+    "power": [
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        U(),
+        F(0x501, "A", "A", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="A"),
+        F(0x502, "A", "B", blended="most"),
+        P((2, 2), **MOTION, beta=0x80, reads="B", bypass=True),
+        F(0x503, "N", "A", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="A"),
+        F(0x504, "A", "B", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        F(0x505, "A", "A", blended="most"),
+    ],
+    "grids": [
+        P((4, 2), yaw=2.0, shift=(0, -2), beta=0x80, reads="B"),
+        U(),
+        F(0x601, "A", "A", blended="none"),
+        P((4, 2), yaw=2.0, shift=(0, -2), beta=0x80, reads="A"),
+        F(0x602, "A", "B", blended="most"),
+        P((8, 2), yaw=2.0, shift=(0, -2), beta=0x80, reads="D"),
+        F(0x603, "A", "C", blended="none"),
+        P((4, 2), yaw=2.0, shift=(0, -2), beta=0x80, reads="C"),
+        F(0x604, "A", "A", blended="none"),
+    ],
+    "identity": [
+        P((4, 4), beta=0x80, reads="B"),
+        U(),
+        F(0x701, "A", "A", blended="none"),
+        P((4, 4), beta=0x80, reads="A"),
+        F(0x702, "A", "B", blended="all"),
+        P((4, 4), shift=(4, 0), beta=0x80, reads="B"),
+        F(0x703, "A", "A", blended="most", cells=[((0, 91), (0, 95), True), ((92, 95), (0, 95), False)]),
+    ],
+    "yaw_max": [
+        P((3, 3), yaw=23.08, shift=(0, -4), beta=0x80, reads="B"),
+        U(),
+        F(0x801, "A", "A", blended="none"),
+        P((3, 3), yaw=23.08, shift=(0, -4), beta=0x80, reads="A"),
+        F(0x802, "A", "B", blended="most", miss="none", fit_limit=True),
+    ],
+    "yaw_miss": [
+        P((2, 2), yaw=22.42, shift=(0, -4), beta=0x80, reads="B"),
+        U(),
+        F(0x901, "A", "A", blended="none"),
+        P((2, 2), yaw=22.42, shift=(0, -4), beta=0x80, reads="A"),
+        F(0x902, "A", "B", blended="some", miss="some"),
+    ],
+    "axi_error": [
+        P((2, 2), **MOTION, beta=0x80, reads="A"),
+        U(),
+        F(0xA01, "A", "B", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        E(0x87),
+        F(0xA02, "A", "A", blended="most", errors="some"),
+    ],
+    "reset": [
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        U(),
+        F(0xB01, "A", "A", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="A"),
+        F(0xB02, "A", "B", blended="most"),
+        P((2, 2), **MOTION, beta=0x80, reads="B", bypass=True),
+        F(0xB03, "N", "A", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="A"),
+        F(0xB04, "A", "B", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        F(0xB05, "A", "A", blended="most"),
+        P((3, 2), **MOTION, beta=0x80, reads="A"),
+        F(0xB06, "A", "C", blended="none"),
+        P((3, 2), **MOTION, beta=0x80, reads="C"),
+        F(0xB07, "A", "A", blended="most"),
+    ],
+    "fault": [
+        P((2, 2), **MOTION, beta=0x80, reads="B"),
+        U(),
+        F(0xC01, "A", "A", blended="none"),
+        P((2, 2), **MOTION, beta=0x80, reads="A"),
+        F(0xC02, "A", "B", blended="most"),
+        P((3, 2), **MOTION, beta=0x80, reads="B"),
+        F(0xC03, "A", "C", blended="none"),
+        P((3, 2), **MOTION, beta=0x80, reads="C"),
+        F(0xC04, "A", "A", blended="most"),
+    ],
+}
