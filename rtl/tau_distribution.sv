@@ -1,0 +1,68 @@
+// -----------------------------------------------------------------------------
+// tau_distribution.sv : register stage at one slice port edge
+// -----------------------------------------------------------------------------
+
+module tau_distribution
+  import tau_pkg::*;
+(
+  input  logic                 clk_core,
+  input  logic                 rst_n,
+
+  // issue bus, e1 to e2
+  input  logic [7:0]           issue_read_in,
+  input  logic [7:0]           issue_write_in,
+  input  logic [63:0]          issue_addr_in,
+  input  logic [3*TAPS-1:0]    issue_select_in,
+  input  logic [13*TAPS-1:0]   issue_weight_in,
+  input  logic [CELLS-1:0]     issue_blend_in,
+  output logic [7:0]           issue_read,
+  output logic [7:0]           issue_write,
+  output logic [63:0]          issue_addr,
+  output logic [3*TAPS-1:0]    issue_select,
+  output logic [13*TAPS-1:0]   issue_weight,
+  output logic [CELLS-1:0]     issue_blend,
+
+  // fill bus
+  input  logic [1:0]           fill_valid_in,
+  input  logic [5:0]           fill_bank_in,
+  input  logic [15:0]          fill_word_in,
+  input  logic [63:0]          fill_data_in,
+  output logic [1:0]           fill_valid,
+  output logic [5:0]           fill_bank,
+  output logic [15:0]          fill_word,
+  output logic [63:0]          fill_data,
+
+  // current beat, e6 to e7, both cells of the pair
+  input  logic [63:0]          current_data_in,
+  input  logic [7:0]           current_weight_in,
+  output logic [63:0]          current_data,
+  output logic [7:0]           current_weight
+);
+
+  // commands
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      issue_read  <= '0;
+      issue_write <= '0;
+      fill_valid  <= '0;
+    end else begin
+      issue_read  <= issue_read_in;
+      issue_write <= issue_write_in;
+      fill_valid  <= fill_valid_in;
+    end
+  end
+
+  // addresses, weights and data
+  always_ff @(posedge clk_core) begin
+    issue_addr     <= issue_addr_in;
+    issue_select   <= issue_select_in;
+    issue_weight   <= issue_weight_in;
+    issue_blend    <= issue_blend_in;
+    fill_bank      <= fill_bank_in;
+    fill_word      <= fill_word_in;
+    fill_data      <= fill_data_in;
+    current_data   <= current_data_in;
+    current_weight <= current_weight_in;
+  end
+
+endmodule

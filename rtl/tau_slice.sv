@@ -1,0 +1,286 @@
+// -----------------------------------------------------------------------------
+// tau_slice.sv : bank, crossbar and lane slice of Auburn-TAU
+// -----------------------------------------------------------------------------
+
+module tau_slice
+  import tau_pkg::*;
+(
+  input  logic                     clk_core,
+  input  logic                     rst_n,
+
+  input  logic [BANKS-1:0]         issue_read,
+  input  logic [BANKS-1:0]         issue_write,
+  input  logic [8*BANKS-1:0]       issue_addr,
+  input  logic [3*TAPS-1:0]        issue_select,
+  input  logic [WEIGHT_W*TAPS-1:0] issue_weight,
+  input  logic [CELLS-1:0]         issue_blend,
+
+  input  logic [1:0]               fill_valid,
+  input  logic [5:0]               fill_bank,
+  input  logic [15:0]              fill_word,
+  input  logic [63:0]              fill_data,
+
+  input  logic [32*CELLS-1:0]      current_data,
+  input  logic [7:0]               current_weight,
+
+  output logic [32*CELLS-1:0]      result_data,
+
+  input  logic                     scan_en,
+  input  logic [3:0]               scan_in,
+  output logic [3:0]               scan_out
+);
+
+  // ---------------------------------------------------------------------------
+  // Slice input register (e3)
+  // ---------------------------------------------------------------------------
+
+  logic [BANKS-1:0]         issue_read_e3;
+  logic [BANKS-1:0]         issue_write_e3;
+  logic [8*BANKS-1:0]       issue_addr_e3;
+  logic [3*TAPS-1:0]        issue_select_e3;
+  logic [WEIGHT_W*TAPS-1:0] issue_weight_e3;
+  logic [CELLS-1:0]         issue_blend_e3;
+  logic [1:0]               fill_valid_e3;
+  logic [5:0]               fill_bank_e3;
+  logic [15:0]              fill_word_e3;
+  logic [63:0]              fill_data_e3;
+
+  // Pushes and pops are cleared in reset, so no fill or write command
+  // reaches a queue in the cycle after reset ends.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      issue_write_e3 <= '0;
+      fill_valid_e3  <= '0;
+    end else begin
+      issue_write_e3 <= issue_write;
+      fill_valid_e3  <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    issue_read_e3   <= issue_read;
+    issue_addr_e3   <= issue_addr;
+    issue_select_e3 <= issue_select;
+    issue_weight_e3 <= issue_weight;
+    issue_blend_e3  <= issue_blend;
+    fill_bank_e3    <= fill_bank;
+    fill_word_e3    <= fill_word;
+    fill_data_e3    <= fill_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write queues and bank commands
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]          fill_hit [BANKS];
+  logic [BANKS-1:0]    push;
+  logic [7:0]          push_word [BANKS];
+  logic [31:0]         push_data [BANKS];
+  logic [7:0]          head_word [BANKS];
+  logic [31:0]         head_data [BANKS];
+  logic [BANKS-1:0]    bank_enable;
+  logic [7:0]          bank_address [BANKS];
+  logic [32*BANKS-1:0] bank_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_queue
+
+    // fill cell to bank
+    assign fill_hit[b][0] = fill_valid_e3[0] && fill_bank_e3[2:0] == 3'(b);
+    assign fill_hit[b][1] = fill_valid_e3[1] && fill_bank_e3[5:3] == 3'(b);
+    assign push[b]        = |fill_hit[b];
+    assign push_word[b]   = fill_hit[b][1] ? fill_word_e3[15:8] : fill_word_e3[7:0];
+    assign push_data[b]   = fill_hit[b][1] ? fill_data_e3[63:32] : fill_data_e3[31:0];
+
+    tau_write_queue u_queue (
+      .clk_core  (clk_core),
+      .rst_n     (rst_n),
+      .push      (push[b]),
+      .push_word (push_word[b]),
+      .push_data (push_data[b]),
+      .pop       (issue_write_e3[b]),
+      .head_word (head_word[b]),
+      .head_data (head_data[b])
+    );
+
+    // a write takes the queue head, a read the issued word
+    assign bank_enable[b]  = issue_read_e3[b] || issue_write_e3[b];
+    assign bank_address[b] = issue_write_e3[b] ? head_word[b] : issue_addr_e3[8*b +: 8];
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank SRAMs (e4)
+  // ---------------------------------------------------------------------------
+
+  tau_bank_ram u_bank0 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[0]),
+    .write_enable (issue_write_e3[0]),
+    .address      (bank_address[0]),
+    .write_data   (head_data[0]),
+    .read_data    (bank_data[31:0])
+  );
+
+  tau_bank_ram u_bank1 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[1]),
+    .write_enable (issue_write_e3[1]),
+    .address      (bank_address[1]),
+    .write_data   (head_data[1]),
+    .read_data    (bank_data[63:32])
+  );
+
+  tau_bank_ram u_bank2 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[2]),
+    .write_enable (issue_write_e3[2]),
+    .address      (bank_address[2]),
+    .write_data   (head_data[2]),
+    .read_data    (bank_data[95:64])
+  );
+
+  tau_bank_ram u_bank3 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[3]),
+    .write_enable (issue_write_e3[3]),
+    .address      (bank_address[3]),
+    .write_data   (head_data[3]),
+    .read_data    (bank_data[127:96])
+  );
+
+  tau_bank_ram u_bank4 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[4]),
+    .write_enable (issue_write_e3[4]),
+    .address      (bank_address[4]),
+    .write_data   (head_data[4]),
+    .read_data    (bank_data[159:128])
+  );
+
+  tau_bank_ram u_bank5 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[5]),
+    .write_enable (issue_write_e3[5]),
+    .address      (bank_address[5]),
+    .write_data   (head_data[5]),
+    .read_data    (bank_data[191:160])
+  );
+
+  tau_bank_ram u_bank6 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[6]),
+    .write_enable (issue_write_e3[6]),
+    .address      (bank_address[6]),
+    .write_data   (head_data[6]),
+    .read_data    (bank_data[223:192])
+  );
+
+  tau_bank_ram u_bank7 (
+    .clk_core     (clk_core),
+    .enable       (bank_enable[7]),
+    .write_enable (issue_write_e3[7]),
+    .address      (bank_address[7]),
+    .write_data   (head_data[7]),
+    .read_data    (bank_data[255:224])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Crossbar (e5)
+  // ---------------------------------------------------------------------------
+
+  logic [3*TAPS-1:0]  select_e4;
+  logic [32*TAPS-1:0] tap_e5;
+
+  always_ff @(posedge clk_core) begin
+    select_e4 <= issue_select_e3;
+  end
+
+  tau_crossbar u_crossbar (
+    .clk_core  (clk_core),
+    .select    (select_e4),
+    .bank_data (bank_data),
+    .tap_data  (tap_e5)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Lane controls
+  // ---------------------------------------------------------------------------
+
+  logic [WEIGHT_W*TAPS-1:0] weight_e4;
+  logic [WEIGHT_W*TAPS-1:0] weight_e5;
+  logic [CELLS-1:0]         blend_stage [4:9];
+  logic [32*CELLS-1:0]      current_e8;
+  logic [7:0]               beta_e8;
+
+  always_ff @(posedge clk_core) begin
+    weight_e4 <= issue_weight_e3;
+    weight_e5 <= weight_e4;
+  end
+
+  always_ff @(posedge clk_core) begin
+    blend_stage[4] <= issue_blend_e3;
+    for (int e = 5; e <= 9; e++) begin
+      blend_stage[e] <= blend_stage[e-1];
+    end
+  end
+
+  // current port register
+  always_ff @(posedge clk_core) begin
+    current_e8 <= current_data;
+    beta_e8    <= current_weight;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes (e6 to e10)
+  // ---------------------------------------------------------------------------
+
+  logic [32*CELLS-1:0] lane_result;
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane
+
+    localparam int CELL    = l / 4;
+    localparam int CHANNEL = l % 4;
+
+    logic [31:0] prior_byte;
+
+    for (genvar i = 0; i < 4; i++) begin : gen_tap
+      assign prior_byte[8*i +: 8] = tap_e5[32*(4*CELL+i) + 8*CHANNEL +: 8];
+    end
+
+    tau_lane u_lane (
+      .clk_core     (clk_core),
+      .prior_byte   (prior_byte),
+      .tap_weight   (weight_e5[4*WEIGHT_W*CELL +: 4*WEIGHT_W]),
+      .current_byte (current_e8[8*l +: 8]),
+      .blend_weight (beta_e8),
+      .blended      (blend_stage[9][CELL]),
+      .result_byte  (lane_result[8*l +: 8])
+    );
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register (e11)
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    result_data <= lane_result;
+  end
+
+  // scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------------------
+  // Command checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!(fill_valid_e3 == 2'b11 && fill_bank_e3[2:0] == fill_bank_e3[5:3]))
+        else $error("both fill cells in one bank");
+      assert ((issue_read_e3 & issue_write_e3) == '0)
+        else $error("read and write to one bank in one cycle");
+    end
+  end
+
+endmodule
