@@ -1,0 +1,1115 @@
+// -----------------------------------------------------------------------------
+// tau_tb.sv : self-checking top-level testbench of tau_top
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tau_tb;
+  import tau_pkg::*;
+  import tau_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Bench constants
+  // ---------------------------------------------------------------------------
+
+  // Stimulus from the sequential code changes this long after the clock
+  // edge, so that the design never samples it in the edge's own time step.
+  localparam real    DRIVE_NS         = 0.1;
+
+  localparam int     RESET_CYCLES     = 16;
+  localparam int     CUT_RESET_CYCLES = 8;
+  localparam int     POWER_SETTLE     = 32;
+  localparam longint STATUS_LATENCY   = 16;
+  localparam longint REQUEST_DROP     = 16;
+  localparam longint FAULT_WINDOW     = 24;
+  localparam int     FAULT_UNSURE     = 3;
+  localparam longint HOLD_CYCLES      = 200;
+  localparam int     HOIST_BEAT       = 20;
+  localparam int     TEST_MODE_CYCLES = 64;
+  localparam longint STALL_LIMIT      = 20000;
+  localparam int     MAX_ERRORS       = 20;
+
+  // ---------------------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------------------
+
+  logic         clk_core      = 1'b0;
+  logic         rst_n         = 1'b0;
+
+  logic [255:0] s_axis_tdata  = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic         s_axis_tlast  = 1'b0;
+  logic         s_axis_tuser  = 1'b0;
+
+  logic [255:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         m_axis_tlast;
+  logic [3:0]   m_axis_tuser;
+
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic         pwr_sw_req;
+  logic         pwr_sw_good;
+  logic         status_error;
+
+  logic         scan_en       = 1'b0;
+  logic         test_mode     = 1'b0;
+  logic [19:0]  scan_in       = '0;
+  logic [19:0]  scan_out;
+
+  tau_top dut (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .pwr_sw_req    (pwr_sw_req),
+    .pwr_sw_good   (pwr_sw_good),
+    .status_error  (status_error),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+
+  string       test_name       = "workload";
+  string       case_name       = "";
+  real         period_ns       = 0.909;
+  int unsigned seed            = 1;
+  int          in_gap          = 0;
+  int          out_stall       = 0;
+  int          ar_gap          = 0;
+  int          r_gap           = 0;
+  int          rise_cycles     = 64;
+  int          fall_cycles     = 32;
+  longint      max_cycles      = 0;
+
+  bit          hoist_enable    = 0;
+  bit          fixed_stalls    = 0;
+  bit          slow_supply     = 0;
+  bit          reset_cuts      = 0;
+  bit          supply_fault_on = 0;
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  longint        cycle          = 0;
+  int            errors         = 0;
+
+  byte           record_kind  [$];
+  logic [1023:0] record_field [$];
+  int            record_line  [$];
+
+  typedef struct packed {
+    int          record;
+    longint      seed;
+    byte         mode;
+    logic [39:0] sbase0;
+    logic [39:0] sbase1;
+    logic [39:0] sbase2;
+    logic [39:0] sbase3;
+    logic [39:0] spitch;
+    int          width_blocks;
+    int          height_blocks;
+    bit          bypass;
+    int          exp_start;
+    int          beats;
+  } frame_t;
+
+  frame_t        frames [$];
+  int            record_frame [$];
+  longint        frame_first_out [];
+  longint        frame_last_out [];
+  longint        frame_packet_cycle [];
+  bit            frame_cut [];
+
+  logic [36:0]   expected [$];
+
+  // event plan
+  int            event_frame [$];
+  int            event_beat  [$];
+  bit            event_hold  [$];
+  int            hoist_source       = -1;
+  int            hoist_frame        = -1;
+  bit            pulse_before [];
+
+  // progress
+  int            in_exp             = 0;
+  int            out_index          = 0;
+  int            out_frame          = 0;
+  longint        last_out_cycle     = 0;
+  longint        owed_since         = 0;
+  longint        input_beats        = 0;
+  longint        output_beats       = 0;
+  bit            no_gap_next        = 0;
+  longint        release_cycle      = -1;
+  longint        hold_until         = 0;
+  int            forced_low         = 0;
+  int            fixed_stall_count  = 0;
+  int unsigned   input_random       = 32'h2545_F491;
+  int unsigned   output_random      = 32'h9E37_79B9;
+  bit            run_done           = 0;
+
+  // packets and errors seen at the ports
+  longint        last_packet_cycle  = -1;
+  int            last_packet_record = -1;
+  longint        last_frame_start   = -1;
+  int            packets            = 0;
+  int            packets_at_fall    = 0;
+  int            align_packets      = 0;
+  longint        last_error_event   = -1000000;
+  longint        status_deadline    = -1;
+  int            status_rises       = 0;
+
+  // supply fault
+  logic          supply_enable      = 1'b0;
+  logic          supply_fault       = 1'b0;
+  int            fault_frame        = -1;
+  longint        fault_cycle        = -1;
+  longint        fault_good_rise    = -1;
+  bit            fault_request_low  = 0;
+  bit            fault_seen_current = 0;
+  int            fault_unsure       = 0;
+  int            fault_current_beats = 0;
+  int            fault_in_window    = 0;
+  int            fault_out_window   = 0;
+
+  // memory
+  logic          store_valid        = 1'b0;
+  logic [39:0]   store_address      = '0;
+  logic [255:0]  store_data         = '0;
+  logic          error_add          = 1'b0;
+  int            error_burst        = 0;
+  logic          memory_hold        = 1'b0;
+  int            outstanding;
+  int            max_outstanding;
+  int            bursts;
+  logic          error_beat;
+  int            memory_errors;
+
+  // supply
+  longint        rise_lag_min;
+  longint        fall_lag_min;
+  int            rises;
+  int            falls;
+
+  // ---------------------------------------------------------------------------
+  // Models around the design
+  // ---------------------------------------------------------------------------
+
+  tau_tb_memory u_memory (
+    .clk_core        (clk_core),
+    .rst_n           (rst_n),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .store_valid     (store_valid),
+    .store_address   (store_address),
+    .store_data      (store_data),
+    .error_add       (error_add),
+    .error_burst     (error_burst),
+    .hold            (memory_hold),
+    .ar_gap_percent  (ar_gap),
+    .r_gap_percent   (r_gap),
+    .seed            (seed),
+    .outstanding     (outstanding),
+    .max_outstanding (max_outstanding),
+    .bursts          (bursts),
+    .error_beat      (error_beat),
+    .errors          (memory_errors)
+  );
+
+  tau_tb_supply u_supply (
+    .clk_core     (clk_core),
+    .pwr_sw_req   (pwr_sw_req),
+    .enable       (supply_enable),
+    .fault        (supply_fault),
+    .rise_cycles  (rise_cycles),
+    .fall_cycles  (fall_cycles),
+    .pwr_sw_good  (pwr_sw_good),
+    .rise_lag_min (rise_lag_min),
+    .fall_lag_min (fall_lag_min),
+    .rises        (rises),
+    .falls        (falls)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clock
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_ns) clk_core = 1'b1;
+      #(period_ns - high_ns) clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
+    errors = errors + 1;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + memory_errors;
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in run %s", total, test_name);
+    $finish;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (errors + memory_errors >= MAX_ERRORS && !run_done) begin
+      run_done = 1;
+      $display("stopping after %0d errors", errors + memory_errors);
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case and expected beats
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [63:0] field(input int record, input int index);
+    logic [1023:0] values;
+    values = record_field[record];
+    return values[64*index +: 64];
+  endfunction
+
+  function automatic void load_case(input string path);
+    int     file;
+    string  line;
+    string  tokens [$];
+    int     line_number;
+    int     width_blocks;
+    int     height_blocks;
+    bit     bypass;
+    bit     have_packet;
+    int     exp_index;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number   = 0;
+    width_blocks  = 0;
+    height_blocks = 0;
+    bypass        = 0;
+    have_packet   = 0;
+    exp_index     = 0;
+    while ($fgets(line, file) != 0) begin
+      logic [1023:0] values;
+      bit            ok;
+      int            count;
+      byte           kind;
+      line_number = line_number + 1;
+      split_line(line, tokens);
+      if (tokens.size() == 0) continue;
+      kind = (tokens[0] == "END") ? byte'("Z") : tokens[0][0];
+      if (kind == "G") continue;
+      values = '0;
+      count  = 0;
+      for (int i = 1; i < tokens.size() && i <= 16; i++) begin
+        if (kind == "F" && i == 2) begin
+          values[64*(i-1) +: 64] = longint'(tokens[i][0]);
+        end else begin
+          values[64*(i-1) +: 64] = parse_hex(tokens[i], ok);
+          if (!ok) fail($sformatf("%s line %0d: bad number '%s'", path, line_number, tokens[i]));
+        end
+        count = count + 1;
+      end
+      case (kind)
+        "P": if (count != 15) fail($sformatf("%s line %0d: P needs 15 fields", path, line_number));
+        "F": if (count != 7) fail($sformatf("%s line %0d: F needs 7 fields", path, line_number));
+        "E": if (count != 1) fail($sformatf("%s line %0d: E needs 1 field", path, line_number));
+        "U", "Z": ;
+        default: fail($sformatf("%s line %0d: unknown record '%s'", path, line_number, tokens[0]));
+      endcase
+      record_kind.push_back(kind);
+      record_field.push_back(values);
+      record_line.push_back(line_number);
+      record_frame.push_back(-1);
+      if (kind == "P") begin
+        width_blocks  = int'(values[64*7 +: 64]);
+        height_blocks = int'(values[64*8 +: 64]);
+        bypass        = values[64*9];
+        have_packet   = 1;
+        if (width_blocks < 1 || width_blocks > 8 || height_blocks < 1 || height_blocks > 8) begin
+          fail($sformatf("%s line %0d: grid of %0d x %0d blocks", path, line_number, width_blocks, height_blocks));
+        end
+      end
+      if (kind == "F") begin
+        frame_t frame;
+        if (!have_packet) fail($sformatf("%s line %0d: frame before any packet", path, line_number));
+        frame.record        = record_kind.size() - 1;
+        frame.seed          = values[63:0];
+        frame.mode          = byte'(values[127:64]);
+        frame.sbase0        = values[64*2 +: 40];
+        frame.sbase1        = values[64*3 +: 40];
+        frame.sbase2        = values[64*4 +: 40];
+        frame.sbase3        = values[64*5 +: 40];
+        frame.spitch        = values[64*6 +: 40];
+        frame.width_blocks  = width_blocks;
+        frame.height_blocks = height_blocks;
+        frame.bypass        = bypass;
+        frame.exp_start     = exp_index;
+        frame.beats         = width_blocks * height_blocks * 1152;
+        if (frame.mode != "A" && frame.mode != "N") begin
+          fail($sformatf("%s line %0d: frame mode '%c'", path, line_number, frame.mode));
+        end
+        record_frame[frame.record] = frames.size();
+        frames.push_back(frame);
+        exp_index = exp_index + frame.beats;
+      end
+      if (kind == "Z") break;
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void load_expected(input string path);
+    int          file;
+    string       line;
+    int          line_number;
+    logic [31:0] crc;
+    logic [3:0]  user;
+    logic [31:0] last;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number = line_number + 1;
+      if (line.len() < 2 || line[0] == "G") continue;
+      if ($sscanf(line, "%h %h %h", crc, user, last) != 3) begin
+        fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+        continue;
+      end
+      expected.push_back({crc, user, last[0]});
+    end
+    $fclose(file);
+  endfunction
+
+  // A frame can take a reset or a supply fault when it blends with fills
+  // running (the frame before it aligned on the same grid) and the packet right
+  // after it invalidates the history anyway (bypass or a new grid), so that the
+  // expected beats of the later frames hold whether or not the event happened.
+  function automatic bit event_frame_ok(input int record);
+    int index;
+    int previous;
+    index = record_frame[record];
+    if (record_kind[record] != "F" || frames[index].bypass || index == 0) return 0;
+    if (record + 1 >= record_kind.size() || record_kind[record+1] != "P") return 0;
+    previous = index - 1;
+    if (frames[previous].bypass || frames[previous].width_blocks != frames[index].width_blocks
+        || frames[previous].height_blocks != frames[index].height_blocks) return 0;
+    return field(record + 1, 9) != 0 || field(record + 1, 7) != 64'(frames[index].width_blocks)
+           || field(record + 1, 8) != 64'(frames[index].height_blocks);
+  endfunction
+
+  function automatic void plan_events();
+    int candidates [$];
+    for (int r = 0; r < record_kind.size(); r++) begin
+      if (record_kind[r] == "F" && event_frame_ok(r)) candidates.push_back(record_frame[r]);
+    end
+    if (reset_cuts) begin
+      int second;
+      second = -1;
+      for (int i = 1; i < candidates.size() && second < 0; i++) begin
+        if (field(frames[candidates[i]].record + 1, 9) == 0) second = candidates[i];
+      end
+      if (candidates.size() < 1 || second < 0) begin
+        fail("reset case needs two frames for a cut, the second followed by an aligning packet");
+      end else begin
+        event_frame.push_back(candidates[0]);
+        event_beat.push_back(frames[candidates[0]].beats * 2 / 5);
+        event_hold.push_back(1);
+        event_frame.push_back(second);
+        event_beat.push_back(frames[second].beats * 2 / 5);
+        event_hold.push_back(0);
+      end
+    end
+    if (supply_fault_on) begin
+      if (candidates.size() < 1) begin
+        fail("fault case needs an aligned frame that follows a frame and precedes a packet");
+      end else begin
+        event_frame.push_back(candidates[0]);
+        event_beat.push_back(frames[candidates[0]].beats * 7 / 20);
+        event_hold.push_back(0);
+      end
+    end
+    if (hoist_enable) begin
+      for (int r = 0; r + 4 < record_kind.size(); r++) begin
+        if (record_kind[r] == "F" && record_kind[r+1] == "P" && record_kind[r+2] == "F"
+            && record_kind[r+3] == "P" && record_kind[r+4] == "F"
+            && frames[record_frame[r+2]].mode == "N") begin
+          hoist_frame  = record_frame[r+2];
+          hoist_source = r + 3;
+          break;
+        end
+      end
+      if (hoist_source < 0) fail("stalls case needs the records F P F(N) P F in a row");
+    end
+    pulse_before = new[record_kind.size()];
+    if (slow_supply) begin
+      int previous;
+      previous = -1;
+      for (int r = 0; r < record_kind.size(); r++) begin
+        if (record_kind[r] == "F") previous = record_frame[r];
+        if (record_kind[r] == "P" && previous >= 0 && frames[previous].bypass && field(r, 9) == 0) begin
+          pulse_before[r] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Input stream
+  // ---------------------------------------------------------------------------
+
+  function automatic bit chance(ref int unsigned state, input int percent);
+    return percent > 0 && (next_random(state) % 100) < percent;
+  endfunction
+
+  task automatic send_beat(input logic [255:0] data, input logic user, input logic last);
+    if (!no_gap_next) begin
+      while (chance(input_random, in_gap)) @(posedge clk_core);
+    end
+    no_gap_next = 0;
+    s_axis_tdata  <= #(DRIVE_NS) data;
+    s_axis_tuser  <= #(DRIVE_NS) user;
+    s_axis_tlast  <= #(DRIVE_NS) last;
+    s_axis_tvalid <= #(DRIVE_NS) 1'b1;
+    @(posedge clk_core);
+    while (!s_axis_tready) @(posedge clk_core);
+    s_axis_tvalid <= #(DRIVE_NS) 1'b0;
+    input_beats = input_beats + 1;
+    if (release_cycle >= 0) begin
+      $display("first beat after the reset presented at cycle %0d, taken at cycle %0d", release_cycle, cycle);
+      release_cycle = -1;
+    end
+  endtask
+
+  task automatic send_packet(input int record);
+    logic [255:0] beat0;
+    logic [255:0] beat1;
+    logic [1023:0] values;
+    beat0 = '0;
+    beat1 = '0;
+    values         = record_field[record];
+    beat0[17:0]    = values[64*0 +: 18];
+    beat0[35:18]   = values[64*1 +: 18];
+    beat0[53:36]   = values[64*2 +: 18];
+    beat0[71:54]   = values[64*3 +: 18];
+    beat0[97:72]   = values[64*4 +: 26];
+    beat0[123:98]  = values[64*5 +: 26];
+    beat0[131:124] = values[64*6 +: 8];
+    beat0[135:132] = values[64*7 +: 4];
+    beat0[139:136] = values[64*8 +: 4];
+    beat0[140]     = values[64*9];
+    beat1[39:0]    = values[64*10 +: 40];
+    beat1[79:40]   = values[64*11 +: 40];
+    beat1[119:80]  = values[64*12 +: 40];
+    beat1[159:120] = values[64*13 +: 40];
+    beat1[183:160] = values[64*14 +: 24];
+    send_beat(beat0, 1'b1, 1'b0);
+    send_beat(beat1, 1'b1, 1'b1);
+    last_packet_cycle  = cycle;
+    last_packet_record = record;
+    packets = packets + 1;
+    if (!values[64*9]) align_packets = align_packets + 1;
+  endtask
+
+  task automatic wait_outputs(input int index);
+    while (out_index < index) @(posedge clk_core);
+  endtask
+
+  task automatic wait_power();
+    int high;
+    high = 0;
+    while (high < POWER_SETTLE) begin
+      @(posedge clk_core);
+      high = (pwr_sw_req && pwr_sw_good) ? high + 1 : 0;
+    end
+  endtask
+
+  task automatic pulse_test_mode();
+    test_mode <= #(DRIVE_NS) 1'b1;
+    repeat (TEST_MODE_CYCLES) @(posedge clk_core);
+    test_mode <= #(DRIVE_NS) 1'b0;
+    @(posedge clk_core);
+  endtask
+
+  // rst_n alone in mid-traffic; the rest of the frame is never sent
+  task automatic cut_by_reset(input int frame, input bit hold);
+    longint start;
+    if (hold) begin
+      memory_hold <= #(DRIVE_NS) 1'b1;
+      start = cycle;
+      while (outstanding < 16 && cycle - start < 64'd4000) @(posedge clk_core);
+      if (outstanding < 16) begin
+        fail($sformatf("only %0d AXI bursts outstanding with the read data held", outstanding));
+      end
+    end
+    start = cycle;
+    while (out_index <= frames[frame].exp_start && cycle - start < STALL_LIMIT) @(posedge clk_core);
+    $display("reset in frame %0d after %0d of its output beats, %0d AXI bursts outstanding",
+             frame, out_index - frames[frame].exp_start, outstanding);
+    rst_n <= #(DRIVE_NS) 1'b0;
+    repeat (CUT_RESET_CYCLES) @(posedge clk_core);
+    frame_cut[frame] = 1;
+    out_index   = frames[frame].exp_start + frames[frame].beats;
+    out_frame   = frame;
+    in_exp      = out_index;
+    memory_hold <= #(DRIVE_NS) 1'b0;
+    rst_n       <= #(DRIVE_NS) 1'b1;
+    no_gap_next = 1;
+    release_cycle = cycle + 1;
+  endtask
+
+  // supply fault under a high request, with the frame still streaming
+  task automatic fault_supply(input int frame);
+    while (out_index <= frames[frame].exp_start) @(posedge clk_core);
+    if (!pwr_sw_req || !pwr_sw_good) fail("supply fault planned while the slices are not powered");
+    supply_fault <= #(DRIVE_NS) 1'b1;
+    @(posedge clk_core);
+    supply_fault <= #(DRIVE_NS) 1'b0;
+    fault_frame  = frame;
+    fault_cycle  = cycle + 1;
+    $display("supply fault in frame %0d after %0d of its output beats", frame, out_index - frames[frame].exp_start);
+  endtask
+
+  task automatic send_frame(input int index);
+    frame_t frame;
+    frame = frames[index];
+    frame_packet_cycle[index] = (last_packet_cycle > last_frame_start) ? last_packet_cycle : -1;
+    last_frame_start = cycle;
+    for (int n = 0; n < frame.beats; n++) begin
+      place_t place;
+      if (index == hoist_frame && n == HOIST_BEAT) begin
+        hold_until = cycle + HOLD_CYCLES;
+        send_packet(hoist_source);
+        $display("packet of case line %0d taken after %0d beats of frame %0d, output %0s at beat %0d of frame %0d",
+                 record_line[hoist_source], n, index, cycle < hold_until ? "held" : "running",
+                 out_index - frames[out_frame].exp_start, out_frame);
+      end
+      foreach (event_frame[e]) begin
+        if (event_frame[e] == index && event_beat[e] == n) begin
+          if (reset_cuts) begin
+            cut_by_reset(index, event_hold[e]);
+            return;
+          end
+          fault_supply(index);
+        end
+      end
+      place = beat_place(n, frame.width_blocks);
+      send_beat(feature_beat(frame.seed, place.x, place.y, place.group), 1'b0, n == frame.beats - 1);
+      in_exp = frame.exp_start + n + 1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output monitor
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [39:0] store_base(input frame_t frame, input int group);
+    case (group)
+      0: return frame.sbase0;
+      1: return frame.sbase1;
+      2: return frame.sbase2;
+      default: return frame.sbase3;
+    endcase
+  endfunction
+
+  task automatic check_output();
+    frame_t       frame;
+    place_t       place;
+    int           n;
+    logic [255:0] current;
+    logic [31:0]  crc;
+    logic [31:0]  crc_expected;
+    logic [3:0]   user_expected;
+    logic         last_expected;
+    bit           match;
+    bit           fallback;
+    string        where;
+
+    if (out_index >= expected.size()) begin
+      fail($sformatf("output beat %0d beyond the %0d expected, tuser %h", out_index, expected.size(), m_axis_tuser));
+      out_index = out_index + 1;
+      return;
+    end
+    while (out_frame + 1 < frames.size() && out_index >= frames[out_frame].exp_start + frames[out_frame].beats) begin
+      out_frame = out_frame + 1;
+    end
+    frame   = frames[out_frame];
+    n       = out_index - frame.exp_start;
+    place   = beat_place(n, frame.width_blocks);
+    current = feature_beat(frame.seed, place.x, place.y, place.group);
+    crc     = crc32_beat(m_axis_tdata);
+    {crc_expected, user_expected, last_expected} = expected[out_index];
+    where = $sformatf("output beat %0d (frame %0d beat %0d: block %0d group %0d row %0d pair %0d, cells (%0d,%0d) and (%0d,%0d))",
+                      out_index, out_frame, n, place.block, place.group, place.row, place.beat,
+                      place.x, place.y, place.x + 1, place.y);
+
+    if (n == 0) begin
+      frame_first_out[out_frame] = cycle;
+      if (frame_packet_cycle[out_frame] >= 0 && last_error_event < frame_packet_cycle[out_frame] - STATUS_LATENCY
+          && status_error) begin
+        fail($sformatf("status_error still set at frame %0d, although a packet came after the last error", out_frame));
+      end
+    end
+    frame_last_out[out_frame] = cycle;
+
+    // the SoC stores every output beat as the next prior map
+    store_valid   <= 1'b1;
+    store_address <= store_base(frame, place.group) + 40'(place.y) * frame.spitch + 40'(16 * place.x);
+    store_data    <= m_axis_tdata;
+
+    // rules that hold for every beat
+    if (m_axis_tuser[0] != (n == 0)) fail($sformatf("%s: tuser[0] is %0d", where, m_axis_tuser[0]));
+    if (m_axis_tlast != (n == frame.beats - 1)) fail($sformatf("%s: tlast is %0d", where, m_axis_tlast));
+    if (!m_axis_tuser[1] && m_axis_tdata[127:0] != current[127:0]) begin
+      fail($sformatf("%s: cell x not blended but not the current features", where));
+    end
+    if (!m_axis_tuser[2] && m_axis_tdata[255:128] != current[255:128]) begin
+      fail($sformatf("%s: cell x+1 not blended but not the current features", where));
+    end
+    if (m_axis_tuser[3] && m_axis_tuser[2:1] != 2'b00) begin
+      fail($sformatf("%s: block flagged as not fitting but a cell is blended", where));
+    end
+
+    match    = crc == crc_expected && m_axis_tuser == user_expected && m_axis_tlast == last_expected;
+    fallback = m_axis_tdata == current && m_axis_tuser[2:1] == 2'b00 && m_axis_tuser[0] == user_expected[0]
+               && (m_axis_tuser[3] == user_expected[3] || !m_axis_tuser[3]) && m_axis_tlast == last_expected;
+
+    if (out_frame == fault_frame && fault_cycle >= 0 && cycle > fault_cycle) begin
+      // Beats that reach the port within the window may still carry slice
+      // results; later ones must all be current features.
+      if (cycle <= fault_cycle + FAULT_WINDOW) begin
+        if (!match && !fallback) begin
+          fault_unsure = fault_unsure + 1;
+          if (fault_unsure > FAULT_UNSURE) begin
+            fail($sformatf("%s: more than %0d beats after the fault neither aligned nor current", where, FAULT_UNSURE));
+          end
+        end else if (match && !fallback && fault_seen_current) begin
+          fail($sformatf("%s: aligned beat after a fallen-back one", where));
+        end
+      end else if (!fallback) begin
+        fail($sformatf("%s: beat after the supply fault is not on the bypass path, tuser %h", where, m_axis_tuser));
+      end
+      if (fallback && !match) begin
+        fault_seen_current  = 1;
+        fault_current_beats = fault_current_beats + 1;
+      end
+    end else if (!match) begin
+      fail($sformatf("%s: expected crc %h tuser %h tlast %0d, got crc %h tuser %h tlast %0d%s, tdata %h",
+                     where, crc_expected, user_expected, last_expected, crc, m_axis_tuser, m_axis_tlast,
+                     m_axis_tdata == current ? " (the current features)" : "", m_axis_tdata));
+    end
+
+    out_index      = out_index + 1;
+    output_beats   = output_beats + 1;
+    last_out_cycle = cycle;
+  endtask
+
+  always @(posedge clk_core) begin
+    bit ready;
+    store_valid <= 1'b0;
+    if (rst_n && m_axis_tvalid && m_axis_tready) check_output();
+
+    if (fixed_stalls && rst_n && m_axis_tvalid && m_axis_tready && frames.size() > 0) begin
+      int n;
+      n = out_index - 1 - frames[out_frame].exp_start;
+      if (frames[out_frame].beats >= 800) begin
+        if (n == 300) forced_low = 1;
+        if (n == 500) forced_low = 3;
+        if (n == 700) forced_low = 20;
+        if (n == 300 || n == 500 || n == 700) fixed_stall_count = fixed_stall_count + 1;
+      end
+    end
+    if (cycle < hold_until) begin
+      ready = 1'b0;
+    end else if (forced_low > 0) begin
+      ready      = 1'b0;
+      forced_low = forced_low - 1;
+    end else begin
+      ready = !chance(output_random, out_stall);
+    end
+    m_axis_tready <= ready;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port rules
+  // ---------------------------------------------------------------------------
+
+  logic         reset_previous   = 1'b1;
+  logic         request_previous = 1'b0;
+  logic         status_previous  = 1'b0;
+  logic         ar_waiting       = 1'b0;
+  logic [39:0]  ar_address       = '0;
+  logic [7:0]   ar_length        = '0;
+  logic         out_waiting      = 1'b0;
+  logic [260:0] out_beat         = '0;
+  logic         good_previous    = 1'b0;
+  bit           started          = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) started = 1;
+
+    // during reset
+    if (started && !reset_previous) begin
+      if (s_axis_tready) fail("s_axis_tready high during rst_n");
+      if (m_axi_rready) fail("m_axi_rready high during rst_n");
+      if (m_axis_tvalid) fail("m_axis_tvalid high during rst_n");
+      if (m_axi_arvalid) fail("m_axi_arvalid high during rst_n");
+      if (status_error) fail("status_error high during rst_n");
+      if (pwr_sw_req && !test_mode) fail("pwr_sw_req high during rst_n");
+    end
+
+    // supply handshake edges, for the log
+    if (started && (pwr_sw_req != request_previous || pwr_sw_good != good_previous)) begin
+      $display("cycle %0d: pwr_sw_req %0d pwr_sw_good %0d test_mode %0d, output beat %0d", cycle, pwr_sw_req,
+               pwr_sw_good, test_mode, out_index);
+    end
+
+    // burst size and type are constant
+    if (started && reset_previous && (m_axi_arsize != 3'd5 || m_axi_arburst != 2'd1)) begin
+      fail($sformatf("m_axi_arsize %0d m_axi_arburst %0d, expected 5 and 1", m_axi_arsize, m_axi_arburst));
+    end
+
+    // test mode holds the supply on
+    if (test_mode && !pwr_sw_req) fail("pwr_sw_req low while test_mode is high");
+
+    // four-phase handshake with the regulator
+    if (started && reset_previous && pwr_sw_req && !request_previous && !test_mode) begin
+      if (pwr_sw_good) fail("pwr_sw_req raised while pwr_sw_good is still high");
+      if (align_packets == 0) fail("pwr_sw_req raised with no aligning packet since reset");
+    end
+
+    // valid held until accepted, payload stable
+    if (started && rst_n && reset_previous) begin
+      if (ar_waiting && (!m_axi_arvalid || m_axi_araddr != ar_address || m_axi_arlen != ar_length)) begin
+        fail("read address changed or withdrawn before m_axi_arready");
+      end
+      if (out_waiting && (!m_axis_tvalid || {m_axis_tdata, m_axis_tuser, m_axis_tlast} != out_beat)) begin
+        fail("output beat changed or withdrawn before m_axis_tready");
+      end
+    end
+    ar_waiting  = rst_n && m_axi_arvalid && !m_axi_arready;
+    ar_address  = m_axi_araddr;
+    ar_length   = m_axi_arlen;
+    out_waiting = rst_n && m_axis_tvalid && !m_axis_tready;
+    out_beat    = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
+
+    // status_error: set by an error within STATUS_LATENCY cycles, kept until a packet
+    if (error_beat) begin
+      last_error_event = cycle;
+      status_deadline  = cycle + STATUS_LATENCY;
+    end
+    if (supply_fault) begin
+      last_error_event = cycle;
+      status_deadline  = cycle + STATUS_LATENCY;
+    end
+    if (!rst_n) begin
+      status_deadline = -1;
+      packets_at_fall = packets;
+    end else if (started && reset_previous) begin
+      if (status_error && !status_previous) begin
+        status_rises = status_rises + 1;
+        if (cycle - last_error_event > STATUS_LATENCY) fail("status_error rose with no AXI error or supply fault");
+      end
+      if (!status_error && status_previous) begin
+        if (packets == packets_at_fall) fail("status_error fell with no packet since it was last cleared");
+        packets_at_fall = packets;
+      end
+      if (status_deadline >= 0) begin
+        if (status_error) status_deadline = -1;
+        else if (cycle > status_deadline) begin
+          fail("status_error not set after an AXI error or supply fault");
+          status_deadline = -1;
+        end
+      end
+    end
+
+    // supply fault: the request drops, the slices come back with traffic flowing
+    if (fault_cycle >= 0) begin
+      if (cycle > fault_cycle && !pwr_sw_req) fault_request_low = 1;
+      if (cycle == fault_cycle + REQUEST_DROP && !fault_request_low) fail("pwr_sw_req not dropped after a supply fault");
+      if (fault_good_rise < 0 && cycle > fault_cycle && pwr_sw_good && !good_previous) fault_good_rise = cycle;
+      if (fault_good_rise >= 0 && cycle > fault_good_rise + 4 && cycle <= fault_good_rise + 24) begin
+        if (s_axis_tvalid && s_axis_tready) fault_in_window = fault_in_window + 1;
+        if (m_axis_tvalid && m_axis_tready) fault_out_window = fault_out_window + 1;
+      end
+    end
+
+    reset_previous   = rst_n;
+    request_previous = pwr_sw_req;
+    status_previous  = status_error;
+    good_previous    = pwr_sw_good;
+  end
+
+  // error responses of the memory named by E records
+  task automatic add_error_burst(input int number);
+    error_burst <= #(DRIVE_NS) number;
+    error_add   <= #(DRIVE_NS) 1'b1;
+    @(posedge clk_core);
+    error_add   <= #(DRIVE_NS) 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    if (!run_done && max_cycles > 0 && cycle > max_cycles) begin
+      run_done = 1;
+      fail($sformatf("watchdog: run longer than %0d cycles, output beat %0d of %0d, input beat %0d",
+                     max_cycles, out_index, expected.size(), in_exp));
+      finish_run();
+    end
+    if (in_exp <= out_index || memory_hold || cycle < hold_until) owed_since = cycle;
+    if (!run_done && cycle - owed_since > STALL_LIMIT && cycle - last_out_cycle > STALL_LIMIT) begin
+      run_done = 1;
+      fail($sformatf("watchdog: no output beat for %0d cycles, waiting for beat %0d of %0d",
+                     STALL_LIMIT, out_index, expected.size()));
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------
+
+  task automatic report_throughput(input string name);
+    longint span;
+    if (frames.size() < 2) begin
+      fail("no second frame to measure");
+      return;
+    end
+    span = frame_last_out[1] - frame_first_out[1] + 1;
+    $display("frame 1: %0d beats out in %0d cycles", frames[1].beats, span);
+    $display("FIGURE %s %0d", name, (2 * longint'(frames[1].beats) * 1000 + span / 2) / span);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    string  cases;
+    longint budget;
+    int     max_beats;
+
+    // run settings, by test and then by plusarg
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    case (test_name)
+      "stalls": begin
+        in_gap       = 10;
+        out_stall    = 10;
+        ar_gap       = 10;
+        r_gap        = 10;
+        hoist_enable = 1;
+        fixed_stalls = 1;
+      end
+      "power":  slow_supply     = 1;
+      "reset":  reset_cuts      = 1;
+      "fault":  supply_fault_on = 1;
+      default: ;
+    endcase
+    input_random  = input_random ^ seed;
+    output_random = output_random ^ (seed * 7);
+
+    cases = "tests/cases/";
+    load_case({cases, case_name, ".case"});
+    load_expected({cases, case_name, ".exp"});
+    frame_first_out    = new[frames.size()];
+    frame_last_out     = new[frames.size()];
+    frame_packet_cycle = new[frames.size()];
+    frame_cut          = new[frames.size()];
+    if (frames.size() > 0 && expected.size() != frames[frames.size()-1].exp_start + frames[frames.size()-1].beats) begin
+      fail($sformatf("%0d expected beats, but the case sends %0d", expected.size(),
+                     frames[frames.size()-1].exp_start + frames[frames.size()-1].beats));
+    end
+
+    // supply delays: in the power run longer than any frame can take
+    max_beats = 0;
+    foreach (frames[j]) if (frames[j].beats > max_beats) max_beats = frames[j].beats;
+    if (slow_supply) begin
+      rise_cycles = 3 * max_beats + 1000;
+      fall_cycles = 3 * max_beats + 1000;
+    end
+    void'($value$plusargs("in_gap=%d", in_gap));
+    void'($value$plusargs("out_stall=%d", out_stall));
+    void'($value$plusargs("ar_gap=%d", ar_gap));
+    void'($value$plusargs("r_gap=%d", r_gap));
+    void'($value$plusargs("rise_cycles=%d", rise_cycles));
+    void'($value$plusargs("fall_cycles=%d", fall_cycles));
+
+    plan_events();
+
+    budget = 20000;
+    foreach (frames[j]) budget = budget + 4 * frames[j].beats;
+    foreach (record_kind[r]) begin
+      if (record_kind[r] == "U" || record_kind[r] == "P") budget = budget + 2 * longint'(rise_cycles + fall_cycles) + 1000;
+    end
+    max_cycles = budget;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    $display("run %s: case %s, %0d records, %0d frames, %0d expected beats", test_name, case_name,
+             record_kind.size(), frames.size(), expected.size());
+    $display("run %s: supply rise %0d fall %0d cycles, watchdog %0d cycles", test_name, rise_cycles, fall_cycles,
+             max_cycles);
+    if (errors > 0) finish_run();
+
+    // reset
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk_core);
+    rst_n <= #(DRIVE_NS) 1'b1;
+    @(posedge clk_core);
+
+    if (slow_supply) pulse_test_mode();
+
+    // records in stream order
+    for (int r = 0; r < record_kind.size(); r++) begin
+      case (record_kind[r])
+        "P": begin
+          if (r == hoist_source) continue;
+          if (pulse_before[r]) begin
+            wait_outputs(in_exp);
+            if (!pwr_sw_req) pulse_test_mode();
+          end
+          send_packet(r);
+        end
+        "U": begin
+          wait_outputs(in_exp);
+          supply_enable <= #(DRIVE_NS) 1'b1;
+        end
+        "E": add_error_burst(int'(field(r, 0)));
+        "F": begin
+          int index;
+          index = record_frame[r];
+          if (frames[index].mode == "A") begin
+            wait_outputs(frames[index].exp_start);
+            wait_power();
+          end
+          send_frame(index);
+        end
+        default: break;
+      endcase
+    end
+
+    // drain and look for extra beats
+    wait_outputs(expected.size());
+    repeat (300) @(posedge clk_core);
+
+    // a last packet, with no frame behind it, clears status_error
+    if (last_packet_record >= 0) begin
+      bit was_set;
+      was_set = status_error;
+      send_packet(last_packet_record);
+      repeat (STATUS_LATENCY) @(posedge clk_core);
+      if (status_error) fail("status_error still set after the closing packet");
+      $display("closing packet sent with status_error %0d before it", was_set);
+    end
+    repeat (8) @(posedge clk_core);
+    run_done = 1;
+
+    // end-of-run checks
+    u_memory.summary();
+    errors = errors + u_memory.unserved_errors();
+    if (status_deadline >= 0) fail("status_error never set after the last error");
+    if (reset_cuts) begin
+      foreach (event_frame[e]) begin
+        if (!frame_cut[event_frame[e]]) fail($sformatf("frame %0d was never cut by a reset", event_frame[e]));
+      end
+    end
+    if (supply_fault_on) begin
+      $display("supply fault: %0d beats fell back, %0d unsure, power-good back at cycle %0d", fault_current_beats,
+               fault_unsure, fault_good_rise);
+      $display("supply fault: %0d input and %0d output beats while the slices left reset", fault_in_window,
+               fault_out_window);
+      if (fault_cycle < 0) fail("no supply fault was injected");
+      if (fault_good_rise < 0) fail("pwr_sw_good never returned after the fault");
+      if (fault_in_window < 10 || fault_out_window < 10) fail("traffic did not flow while the slices came back");
+    end
+    if (slow_supply) begin
+      longint longest;
+      longest = 0;
+      foreach (frames[j]) begin
+        if (frame_last_out[j] - frame_first_out[j] + 1 > longest) longest = frame_last_out[j] - frame_first_out[j] + 1;
+      end
+      $display("supply: %0d rises, shortest lag %0d cycles; %0d falls, shortest lag %0d cycles; longest frame %0d cycles",
+               rises, rise_lag_min, falls, fall_lag_min, longest);
+      if (rises < 2 || falls < 1) fail("the power run did not cycle the supply");
+      if (rise_lag_min <= longest || fall_lag_min <= longest) fail("power-good lags the request by less than a frame");
+    end
+    $display("run %s: %0d input beats, %0d output beats checked, %0d status_error rises, %0d fixed output stalls",
+             test_name, input_beats, output_beats, status_rises, fixed_stall_count);
+
+    if (test_name == "workload") begin
+      report_throughput("cells_per_kcycle");
+      $display("FIGURE lanes %0d", LANES);
+      $display("FIGURE measure_start_ns %0d", longint'(real'(frame_first_out[1]) * period_ns));
+      $display("FIGURE measure_end_ns %0d", longint'(real'(frame_last_out[1]) * period_ns));
+    end
+    if (test_name == "zero_deg") report_throughput("cells_per_kcycle_zero_deg");
+    finish_run();
+  end
+
+endmodule
