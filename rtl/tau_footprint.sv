@@ -26,8 +26,6 @@ module tau_footprint
   input  logic signed [POS_W-1:0] band_step_y,
   input  logic signed [POS_W-1:0] span_step_x,
   input  logic signed [POS_W-1:0] span_step_y,
-  input  logic signed [POS_W-1:0] span_row_step_x,
-  input  logic signed [POS_W-1:0] span_row_step_y,
   output logic                    idle,
 
   input  logic [5:0]              info_block,
@@ -43,16 +41,17 @@ module tau_footprint
 
   localparam int INT_W = POS_W - POS_FRAC;
 
-  // Step numbers of a block. Steps 0 and 1 feed the first and last row
-  // segments for the window, step 4 settles it, steps 5 to 28 feed the 24
-  // row segments for the spans, and their updates land in steps 8 to 31.
-  localparam logic [5:0] STEP_BOX_LAST    = 6'd1;
-  localparam logic [5:0] STEP_BOX_FIRST   = 6'd2;
-  localparam logic [5:0] STEP_BOX_SECOND  = 6'd3;
-  localparam logic [5:0] STEP_WINDOW      = 6'd4;
-  localparam logic [5:0] STEP_SPAN_FIRST  = 6'd5;
-  localparam logic [5:0] STEP_UPDATE_LOW  = 6'd8;
-  localparam logic [5:0] STEP_UPDATE_HIGH = 6'd31;
+  // Step numbers of a block. The origin enters the segment register at
+  // step 0 and every segment of the block follows, one a cycle, so the box
+  // takes the first segment at step 3 and the last at step 26. The window
+  // settles at step 27, the segments run again from step 28, and their span
+  // updates land in steps 31 to 54.
+  localparam logic [5:0] STEP_BOX_FIRST   = 6'd3;
+  localparam logic [5:0] STEP_BOX_LAST    = 6'd26;
+  localparam logic [5:0] STEP_WINDOW      = 6'd27;
+  localparam logic [5:0] STEP_SPANS       = 6'd28;
+  localparam logic [5:0] STEP_UPDATE_LOW  = 6'd31;
+  localparam logic [5:0] STEP_UPDATE_HIGH = 6'd54;
 
   typedef enum logic [1:0] {
     WORK_EMPTY,
@@ -86,20 +85,19 @@ module tau_footprint
   logic [31:0]             work_used;
   logic [4:0]              work_low [32];
   logic [4:0]              work_high [32];
+  logic [32*5-1:0]         span_low_bits;
+  logic [32*5-1:0]         span_high_bits;
 
   // segment pipeline
+  logic                    segment_origin;
   logic signed [POS_W-1:0] segment_x;
   logic signed [POS_W-1:0] segment_y;
-  logic signed [POS_W-1:0] segment_base_x;
-  logic signed [POS_W-1:0] segment_base_y;
-  logic signed [POS_W-1:0] segment_step_x;
-  logic signed [POS_W-1:0] segment_step_y;
+  logic signed [INT_W-1:0] start_floor_x;
+  logic signed [INT_W-1:0] start_floor_y;
   logic signed [INT_W-1:0] end_floor_x;
   logic signed [INT_W-1:0] end_floor_y;
   logic signed [INT_W-1:0] floor_x_low;
-  logic signed [INT_W-1:0] floor_x_high;
   logic signed [INT_W-1:0] floor_y_low;
-  logic signed [INT_W-1:0] floor_y_high;
   logic signed [INT_W-1:0] reach_x;
   logic signed [INT_W-1:0] reach_y;
   logic [7:0]              map_x_low;
@@ -149,10 +147,20 @@ module tau_footprint
   // Block order
   // ---------------------------------------------------------------------------
 
-  assign col_last = ({1'b0, block_col} == width_blocks - 4'd1);
-  assign row_last = ({1'b0, block_row} == height_blocks - 4'd1);
-  assign jump_x   = col_last ? band_x + band_step_x : block_x + block_step_x;
-  assign jump_y   = col_last ? band_y + band_step_y : block_y + block_step_y;
+  // The block position moves once per block, at least 32 cycles apart, so
+  // its edge flags and the next origin are summed ahead in free-running
+  // registers.
+  always_ff @(posedge clk_core) begin
+    col_last <= ({1'b0, block_col} == width_blocks - 4'd1);
+    row_last <= ({1'b0, block_row} == height_blocks - 4'd1);
+    if (col_last) begin
+      jump_x <= band_x + band_step_x;
+      jump_y <= band_y + band_step_y;
+    end else begin
+      jump_x <= block_x + block_step_x;
+      jump_y <= block_y + block_step_y;
+    end
+  end
 
   assign block_taken = (work == WORK_OFFER) && pass_take && (group == 2'd3);
 
@@ -197,7 +205,7 @@ module tau_footprint
   // One table serves both the work and the descriptors: a block is worked
   // on once the last descriptor of the block before it is taken. The
   // prefetch takes pass p+1 only after issuing every burst of pass p, and
-  // pass p's reads wait for those bursts, so the 32 steps are over before
+  // pass p's reads wait for those bursts, so the 55 steps are over before
   // the hand-over can release the first pass of the new block.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -215,7 +223,7 @@ module tau_footprint
         WORK_BUSY: begin
           step  <= step + 6'd1;
           group <= '0;
-          if ((step == STEP_SPAN_FIRST && !work_fill) || step == STEP_UPDATE_HIGH) begin
+          if ((step == STEP_SPANS && !work_fill) || step == STEP_UPDATE_HIGH) begin
             work <= WORK_OFFER;
           end
         end
@@ -235,48 +243,49 @@ module tau_footprint
   // Row segments
   // ---------------------------------------------------------------------------
 
-  // The segment register runs free: it is loaded at steps 0 and 5 and steps
-  // one row a cycle after step 5; its other values are never used.
-  assign segment_base_x = (step == STEP_BOX_LAST) ? block_x : segment_x;
-  assign segment_base_y = (step == STEP_BOX_LAST) ? block_y : segment_y;
-  assign segment_step_x = (step == STEP_BOX_LAST) ? span_row_step_x : row_step_x;
-  assign segment_step_y = (step == STEP_BOX_LAST) ? span_row_step_y : row_step_y;
+  // The segment register runs free: it takes the block origin at steps 0
+  // and 27 and steps one row a cycle after them; other values go unused.
+  always_ff @(posedge clk_core) begin
+    segment_origin <= (work == WORK_EMPTY) || (work == WORK_BUSY && step == STEP_WINDOW - 6'd1);
+  end
 
   always_ff @(posedge clk_core) begin
-    if (step == 6'd0 || step == STEP_SPAN_FIRST) begin
+    if (segment_origin) begin
       segment_x <= block_x;
       segment_y <= block_y;
     end else begin
-      segment_x <= segment_base_x + segment_step_x;
-      segment_y <= segment_base_y + segment_step_y;
+      segment_x <= segment_x + row_step_x;
+      segment_y <= segment_y + row_step_y;
     end
   end
 
-  // Floors of the segment ends; the sign of the span step tells which end
-  // is the low one.
-  assign end_floor_x = INT_W'((segment_x + span_step_x) >>> POS_FRAC);
-  assign end_floor_y = INT_W'((segment_y + span_step_y) >>> POS_FRAC);
+  // Floors of both segment ends
+  always_ff @(posedge clk_core) begin
+    start_floor_x <= segment_x[POS_W-1:POS_FRAC];
+    start_floor_y <= segment_y[POS_W-1:POS_FRAC];
+    end_floor_x   <= INT_W'((segment_x + span_step_x) >>> POS_FRAC);
+    end_floor_y   <= INT_W'((segment_y + span_step_y) >>> POS_FRAC);
+  end
 
+  // The sign of the span step tells which end is the low one.
   always_ff @(posedge clk_core) begin
     if (span_step_x[POS_W-1]) begin
-      floor_x_low  <= end_floor_x;
-      floor_x_high <= segment_x[POS_W-1:POS_FRAC];
+      floor_x_low <= end_floor_x;
+      reach_x     <= start_floor_x + INT_W'(1);
     end else begin
-      floor_x_low  <= segment_x[POS_W-1:POS_FRAC];
-      floor_x_high <= end_floor_x;
+      floor_x_low <= start_floor_x;
+      reach_x     <= end_floor_x + INT_W'(1);
     end
     if (span_step_y[POS_W-1]) begin
-      floor_y_low  <= end_floor_y;
-      floor_y_high <= segment_y[POS_W-1:POS_FRAC];
+      floor_y_low <= end_floor_y;
+      reach_y     <= start_floor_y + INT_W'(1);
     end else begin
-      floor_y_low  <= segment_y[POS_W-1:POS_FRAC];
-      floor_y_high <= end_floor_y;
+      floor_y_low <= start_floor_y;
+      reach_y     <= end_floor_y + INT_W'(1);
     end
   end
 
-  // Tap box of a segment, clamped to the map and made window-local.
-  assign reach_x      = floor_x_high + INT_W'(1);
-  assign reach_y      = floor_y_high + INT_W'(1);
+  // Tap box of a segment, clamped to the map and made window-local
   assign map_x_low    = clamp_cell(floor_x_low, width_last);
   assign map_x_high   = clamp_cell(reach_x, width_last);
   assign map_y_low    = clamp_cell(floor_y_low, height_last);
@@ -300,7 +309,7 @@ module tau_footprint
   // Box edges move monotonically down the block, with the signs of a_xy and
   // a_yy, so each edge comes from either the first or the last row segment.
   assign box_first  = (work == WORK_BUSY) && (step == STEP_BOX_FIRST);
-  assign box_second = (work == WORK_BUSY) && (step == STEP_BOX_SECOND);
+  assign box_second = (work == WORK_BUSY) && (step == STEP_BOX_LAST);
   assign x_falls    = row_step_x[POS_W-1];
   assign y_falls    = row_step_y[POS_W-1];
 
@@ -388,10 +397,13 @@ module tau_footprint
 
   always_comb begin
     for (int v = 0; v < 32; v++) begin
-      pass_desc.span_lo[5*v +: 5] = work_low[v];
-      pass_desc.span_hi[5*v +: 5] = work_high[v];
+      span_low_bits[5*v +: 5]  = work_low[v];
+      span_high_bits[5*v +: 5] = work_high[v];
     end
   end
+
+  assign pass_desc.span_lo = span_low_bits;
+  assign pass_desc.span_hi = span_high_bits;
 
   // ---------------------------------------------------------------------------
   // Window for the walk

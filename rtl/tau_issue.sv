@@ -75,8 +75,6 @@ module tau_issue
   logic signed [POS_W-1:0] band_step_y;
   logic signed [POS_W-1:0] span_step_x;
   logic signed [POS_W-1:0] span_step_y;
-  logic signed [POS_W-1:0] span_row_step_x;
-  logic signed [POS_W-1:0] span_row_step_y;
 
   logic [5:0]              info_block;
   logic                    info_valid;
@@ -107,15 +105,14 @@ module tau_issue
   logic [1:0]              cand_reads;
   logic                    cand_conflict;
   logic [5:0]              cand_need;
+  logic                    cand_rows_ok;
   logic [BANKS-1:0]        cand_read_x;
   logic [BANKS-1:0]        cand_read_y;
   logic [7:0]              cand_row_word_x;
   logic [7:0]              cand_row_word_y;
   logic [11:0]             cand_col_word_x;
   logic [11:0]             cand_col_word_y;
-  logic [9:0]              cand_rows_x;
-  logic [9:0]              cand_rows_y;
-  logic [1:0]              cand_tails;
+  logic [1:0]              cand_errors;
   logic [23:0]             cand_select;
   logic [WEIGHT_W*8-1:0]   cand_weight;
 
@@ -156,9 +153,7 @@ module tau_issue
     .band_step_x      (band_step_x),
     .band_step_y      (band_step_y),
     .span_step_x      (span_step_x),
-    .span_step_y      (span_step_y),
-    .span_row_step_x  (span_row_step_x),
-    .span_row_step_y  (span_row_step_y)
+    .span_step_y      (span_step_y)
   );
 
   // ---------------------------------------------------------------------------
@@ -186,8 +181,6 @@ module tau_issue
     .band_step_y     (band_step_y),
     .span_step_x     (span_step_x),
     .span_step_y     (span_step_y),
-    .span_row_step_x (span_row_step_x),
-    .span_row_step_y (span_row_step_y),
     .idle            (footprint_idle),
     .info_block      (info_block),
     .info_valid      (info_valid),
@@ -250,6 +243,9 @@ module tau_issue
     .fill_frame       (fill_frame),
     .width_last       (width_last),
     .height_last      (height_last),
+    .buf_pass         (buf_pass),
+    .rows_ready       (rows_ready),
+    .row_error        (row_error),
     .pair_valid       (pair_valid),
     .pair_x0          (pair_x0),
     .pair_y0          (pair_y0),
@@ -271,15 +267,14 @@ module tau_issue
     .cand_reads       (cand_reads),
     .cand_conflict    (cand_conflict),
     .cand_need        (cand_need),
+    .cand_rows_ok     (cand_rows_ok),
     .cand_read_x      (cand_read_x),
     .cand_read_y      (cand_read_y),
     .cand_row_word_x  (cand_row_word_x),
     .cand_row_word_y  (cand_row_word_y),
     .cand_col_word_x  (cand_col_word_x),
     .cand_col_word_y  (cand_col_word_y),
-    .cand_rows_x      (cand_rows_x),
-    .cand_rows_y      (cand_rows_y),
-    .cand_tails       (cand_tails),
+    .cand_errors      (cand_errors),
     .cand_select      (cand_select),
     .cand_weight      (cand_weight)
   );
@@ -304,15 +299,14 @@ module tau_issue
     .cand_reads       (cand_reads),
     .cand_conflict    (cand_conflict),
     .cand_need        (cand_need),
+    .cand_rows_ok     (cand_rows_ok),
     .cand_read_x      (cand_read_x),
     .cand_read_y      (cand_read_y),
     .cand_row_word_x  (cand_row_word_x),
     .cand_row_word_y  (cand_row_word_y),
     .cand_col_word_x  (cand_col_word_x),
     .cand_col_word_y  (cand_col_word_y),
-    .cand_rows_x      (cand_rows_x),
-    .cand_rows_y      (cand_rows_y),
-    .cand_tails       (cand_tails),
+    .cand_errors      (cand_errors),
     .cand_select      (cand_select),
     .cand_weight      (cand_weight),
     .advance          (advance),
@@ -322,7 +316,6 @@ module tau_issue
     .bank_count       (bank_count),
     .buf_pass         (buf_pass),
     .rows_ready       (rows_ready),
-    .row_error        (row_error),
     .issue_read       (issue_read),
     .issue_write      (issue_write),
     .issue_addr       (issue_addr),

@@ -22,15 +22,14 @@ module tau_issue_arbiter
   input  logic [1:0]                cand_reads,
   input  logic                      cand_conflict,
   input  logic [5:0]                cand_need,
+  input  logic                      cand_rows_ok,
   input  logic [BANKS-1:0]          cand_read_x,
   input  logic [BANKS-1:0]          cand_read_y,
   input  logic [7:0]                cand_row_word_x,
   input  logic [7:0]                cand_row_word_y,
   input  logic [11:0]               cand_col_word_x,
   input  logic [11:0]               cand_col_word_y,
-  input  logic [9:0]                cand_rows_x,
-  input  logic [9:0]                cand_rows_y,
-  input  logic [1:0]                cand_tails,
+  input  logic [1:0]                cand_errors,
   input  logic [23:0]               cand_select,
   input  logic [WEIGHT_W*8-1:0]     cand_weight,
   output logic                      advance,
@@ -41,7 +40,6 @@ module tau_issue_arbiter
   input  logic [4*BANKS-1:0]        bank_count,
   input  logic [2*8-1:0]            buf_pass,
   input  logic [2*6-1:0]            rows_ready,
-  input  logic [2*32-1:0]           row_error,
 
   output logic [BANKS-1:0]          issue_read,
   output logic [BANKS-1:0]          issue_write,
@@ -72,9 +70,6 @@ module tau_issue_arbiter
   logic               pass_match;
   logic [5:0]         rows_filled;
   logic               rows_ok;
-  logic [31:0]        errors;
-  logic               error_x;
-  logic               error_y;
   logic               queue_full;
   logic               go;
   logic               split;
@@ -114,14 +109,13 @@ module tau_issue_arbiter
   assign pass_match  = buffer ? (buf_pass[15:8] == cand_pass) : (buf_pass[7:0] == cand_pass);
   assign rows_filled = buffer ? rows_ready[11:6] : rows_ready[5:0];
   assign rows_ok     = pass_match && (rows_filled >= cand_need);
-  assign errors      = buffer ? row_error[63:32] : row_error[31:0];
-  assign error_x     = errors[cand_rows_x[4:0]] || (cand_tails[0] && errors[cand_rows_x[9:5]]);
-  assign error_y     = errors[cand_rows_y[4:0]] || (cand_tails[1] && errors[cand_rows_y[9:5]]);
 
+  // A count never exceeds the depth, so at least the depth means full; the
+  // compare then reduces to the top bit of each count.
   always_comb begin
     queue_full = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_count[4*b +: 4] == 4'(WQ_DEPTH)) begin
+      if (bank_count[4*b +: 4] >= 4'(WQ_DEPTH)) begin
         queue_full = 1'b1;
       end
     end
@@ -134,15 +128,15 @@ module tau_issue_arbiter
   assign go      = cand_valid
                 && beat_ready
                 && (frozen || credit_ok)
-                && (!reading || (rows_ok && !queue_full));
+                && (!reading || (cand_rows_ok && !queue_full));
   assign split   = go && reading && cand_conflict && !frozen;
   assign advance = !cand_valid || (go && !split);
 
   // A masked cell reads nothing, so its read enable is its blend flag. The
   // frozen cell keeps the flag it got at the first issue unless the slices
   // have dropped since.
-  assign blend_x = reading && cand_reads[0] && !error_x;
-  assign blend_y = frozen ? (held_blend_y && !bypass_now) : (reading && cand_reads[1] && !error_y);
+  assign blend_x = reading && cand_reads[0] && !cand_errors[0];
+  assign blend_y = frozen ? (held_blend_y && !bypass_now) : (reading && cand_reads[1] && !cand_errors[1]);
   assign read_x  = go && !frozen && blend_x;
   assign read_y  = go && !split && blend_y;
 
@@ -236,7 +230,7 @@ module tau_issue_arbiter
         else $error("frozen cell without a candidate");
       assert (!(queue_full && read_next != '0))
         else $error("read issued while a write queue is full");
-      assert (!(go && reading && !frozen && !rows_ok))
+      assert (!(go && reading && !rows_ok))
         else $error("read of a row that is not filled");
       for (int b = 0; b < BANKS; b++) begin
         assert (bank_count[4*b +: 4] <= 4'(WQ_DEPTH))

@@ -42,9 +42,7 @@ module tau_issue_frame
   output logic signed [POS_W-1:0] band_step_x,
   output logic signed [POS_W-1:0] band_step_y,
   output logic signed [POS_W-1:0] span_step_x,
-  output logic signed [POS_W-1:0] span_step_y,
-  output logic signed [POS_W-1:0] span_row_step_x,
-  output logic signed [POS_W-1:0] span_row_step_y
+  output logic signed [POS_W-1:0] span_step_y
 );
 
   localparam int STEP_W = MAT_W + 5;
@@ -61,8 +59,6 @@ module tau_issue_frame
   logic signed [STEP_W-1:0]  band_y24;
   logic signed [STEP_W-1:0]  span_x23;
   logic signed [STEP_W-1:0]  span_y23;
-  logic signed [STEP_W-1:0]  span_row_x23;
-  logic signed [STEP_W-1:0]  span_row_y23;
   logic                      setup_first;
   logic                      setup_second;
 
@@ -134,8 +130,6 @@ module tau_issue_frame
     band_y24     <= (STEP_W'(a_yy) <<< 4) + (STEP_W'(a_yy) <<< 3);
     span_x23     <= block_x24 - STEP_W'(a_xx);
     span_y23     <= block_y24 - STEP_W'(a_yx);
-    span_row_x23 <= band_x24 - STEP_W'(a_xy);
-    span_row_y23 <= band_y24 - STEP_W'(a_yy);
   end
 
   assign block_step_x    = POS_W'(block_x24);
@@ -144,7 +138,5 @@ module tau_issue_frame
   assign band_step_y     = POS_W'(band_y24);
   assign span_step_x     = POS_W'(span_x23);
   assign span_step_y     = POS_W'(span_y23);
-  assign span_row_step_x = POS_W'(span_row_x23);
-  assign span_row_step_y = POS_W'(span_row_y23);
 
 endmodule

@@ -14,16 +14,21 @@ module tau_lane
   output logic [7:0]              result_byte
 );
 
+  localparam int HALF_W    = WEIGHT_W + 4;
   localparam int PRODUCT_W = 21;
   localparam int BLEND_W   = 17;
 
-  logic signed [7:0]           prior [4];
-  logic signed [WEIGHT_W:0]    weight [4];
+  logic signed [3:0]           prior_high [4];
+  logic [3:0]                  prior_low [4];
+  logic [WEIGHT_W-1:0]         weight [4];
+  logic signed [HALF_W-1:0]    high_product [4];
+  logic [HALF_W-1:0]           low_product [4];
   logic signed [PRODUCT_W-1:0] product [4];
   logic signed [PRODUCT_W-1:0] partial [2];
   logic signed [PRODUCT_W-1:0] rounded_sum;
   logic signed [7:0]           interp;
-  logic [8:0]                  current_share;
+  logic signed [7:0]           current;
+  logic [7:0]                  inverse_weight;
   logic signed [BLEND_W-1:0]   current_product;
   logic signed [BLEND_W-1:0]   history_product;
   logic signed [7:0]           current_delayed;
@@ -33,15 +38,24 @@ module tau_lane
   // Bilinear interpolation (e6 to e8)
   // ---------------------------------------------------------------------------
 
+  // Each prior byte is split into its signed high and unsigned low nibble,
+  // and the two halves of a product are added in e7. A whole 8 x 13 product
+  // does not fit one stage at the slow corner.
   for (genvar i = 0; i < 4; i++) begin : gen_tap
-    assign prior[i]  = prior_byte[8*i +: 8];
-    assign weight[i] = {1'b0, tap_weight[WEIGHT_W*i +: WEIGHT_W]};
+    assign prior_high[i] = prior_byte[8*i+4 +: 4];
+    assign prior_low[i]  = prior_byte[8*i +: 4];
+    assign weight[i]     = tap_weight[WEIGHT_W*i +: WEIGHT_W];
   end
 
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < 4; i++) begin
-      product[i] <= PRODUCT_W'(prior[i]) * PRODUCT_W'(weight[i]);
+      high_product[i] <= HALF_W'(prior_high[i]) * HALF_W'(signed'({1'b0, weight[i]}));
+      low_product[i]  <= HALF_W'(prior_low[i]) * HALF_W'(weight[i]);
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : gen_product
+    assign product[i] = (PRODUCT_W'(high_product[i]) <<< 4) + PRODUCT_W'(signed'({1'b0, low_product[i]}));
   end
 
   always_ff @(posedge clk_core) begin
@@ -59,12 +73,15 @@ module tau_lane
   // Blend with the current cell (e9 and e10)
   // ---------------------------------------------------------------------------
 
-  assign current_share = 9'd256 - 9'(blend_weight);
+  // cur * (256 - beta) is formed as cur * ~beta + cur, which keeps the
+  // increment out of the multiplier input.
+  assign current        = current_byte;
+  assign inverse_weight = ~blend_weight;
 
   always_ff @(posedge clk_core) begin
-    current_product <= BLEND_W'(signed'(current_byte)) * BLEND_W'(signed'({1'b0, current_share}));
+    current_product <= BLEND_W'(current) * BLEND_W'(signed'({1'b0, inverse_weight})) + BLEND_W'(current);
     history_product <= BLEND_W'(interp) * BLEND_W'(signed'({1'b0, blend_weight}));
-    current_delayed <= current_byte;
+    current_delayed <= current;
   end
 
   assign blend_sum = current_product + history_product + BLEND_W'(128);

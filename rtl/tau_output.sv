@@ -48,70 +48,63 @@ module tau_output
   // Record pipeline, e2 to e12
   // ---------------------------------------------------------------------------
 
-  typedef struct packed {
-    logic       valid;
-    logic       last;
-    logic [1:0] cells;
-    logic       bypass;
-    logic       frame_first;
-    logic       frame_last;
-    logic [1:0] blended;
-    logic       miss;
-  } record_t;
-
-  record_t    issued;
-  record_t    stage [2:12];
-  record_t    returning;
-  record_t    leaving;
-  logic [7:0] beta [2:6];
-
-  always_comb begin
-    issued.valid       = rec_valid;
-    issued.last        = rec_last;
-    issued.cells       = rec_cells;
-    issued.bypass      = rec_bypass;
-    issued.frame_first = rec_frame_first;
-    issued.frame_last  = rec_frame_last;
-    issued.blended     = rec_blended;
-    issued.miss        = rec_miss;
-  end
+  logic       stage_valid [2:12];
+  logic       stage_last [2:12];
+  logic [1:0] stage_cells [2:12];
+  logic       stage_bypass [2:12];
+  logic       stage_frame_first [2:12];
+  logic       stage_frame_last [2:12];
+  logic [1:0] stage_blended [2:12];
+  logic       stage_miss [2:12];
+  logic [7:0] stage_beta [2:6];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       for (int s = 2; s <= 12; s++) begin
-        stage[s] <= '0;
+        stage_valid[s] <= 1'b0;
       end
     end else begin
-      stage[2] <= issued;
+      stage_valid[2] <= rec_valid;
       for (int s = 3; s <= 12; s++) begin
-        stage[s] <= stage[s-1];
+        stage_valid[s] <= stage_valid[s-1];
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    beta[2] <= rec_beta;
-    for (int s = 3; s <= 6; s++) begin
-      beta[s] <= beta[s-1];
+    stage_last[2]        <= rec_last;
+    stage_cells[2]       <= rec_cells;
+    stage_bypass[2]      <= rec_bypass;
+    stage_frame_first[2] <= rec_frame_first;
+    stage_frame_last[2]  <= rec_frame_last;
+    stage_blended[2]     <= rec_blended;
+    stage_miss[2]        <= rec_miss;
+    for (int s = 3; s <= 12; s++) begin
+      stage_last[s]        <= stage_last[s-1];
+      stage_cells[s]       <= stage_cells[s-1];
+      stage_bypass[s]      <= stage_bypass[s-1];
+      stage_frame_first[s] <= stage_frame_first[s-1];
+      stage_frame_last[s]  <= stage_frame_last[s-1];
+      stage_blended[s]     <= stage_blended[s-1];
+      stage_miss[s]        <= stage_miss[s-1];
     end
   end
 
-  assign current_weight = beta[6];
-  assign returning      = stage[11];
-  assign leaving        = stage[12];
-
-  logic [12:1] aligned;
-
-  assign aligned[1] = rec_valid & ~rec_bypass;
-
-  for (genvar s = 2; s <= 12; s++) begin : g_aligned
-    record_t view;
-
-    assign view       = stage[s];
-    assign aligned[s] = view.valid & ~view.bypass;
+  always_ff @(posedge clk_core) begin
+    stage_beta[2] <= rec_beta;
+    for (int s = 3; s <= 6; s++) begin
+      stage_beta[s] <= stage_beta[s-1];
+    end
   end
 
-  assign aligned_in_flight = |aligned;
+  assign current_weight = stage_beta[6];
+
+  always_comb begin
+    aligned_in_flight = rec_valid & ~rec_bypass;
+    for (int s = 2; s <= 12; s++) begin
+      aligned_in_flight = aligned_in_flight | (stage_valid[s] & ~stage_bypass[s]);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Current beat delay line, e8 to e12
@@ -140,7 +133,7 @@ module tau_output
     logic [127:0] data;
     logic         open;
 
-    assign load = returning.valid & returning.cells[c];
+    assign load = stage_valid[11] & stage_cells[11][c];
 
     tau_clock_gate u_gate (
       .clk_core    (clk_core),
@@ -181,35 +174,39 @@ module tau_output
   logic [3:0]   beat_user;
   logic         beat_last;
 
-  assign arrive     = leaving.valid & leaving.last;
-  assign use_bypass = leaving.bypass | ~returned_open[0] | ~returned_open[1];
+  assign arrive     = stage_valid[12] & stage_last[12];
+  assign use_bypass = stage_bypass[12] | ~returned_open[0] | ~returned_open[1];
   assign beat_data  = use_bypass ? current[12] : {returned[1], returned[0]};
-  assign beat_user  = {leaving.miss,
-                       leaving.blended[1] & ~use_bypass,
-                       leaving.blended[0] & ~use_bypass,
-                       leaving.frame_first};
-  assign beat_last  = leaving.frame_last;
+  assign beat_user  = {stage_miss[12],
+                       stage_blended[12][1] & ~use_bypass,
+                       stage_blended[12][0] & ~use_bypass,
+                       stage_frame_first[12]};
+  assign beat_last  = stage_frame_last[12];
 
   // ---------------------------------------------------------------------------
   // Output queue and port register
   // ---------------------------------------------------------------------------
 
-  logic [255:0]     queue_data [OUTQ_DEPTH];
-  logic [3:0]       queue_user [OUTQ_DEPTH];
-  logic             queue_last [OUTQ_DEPTH];
+  logic [255:0]       queue_data [OUTQ_DEPTH];
+  logic [3:0]         queue_user [OUTQ_DEPTH];
+  logic               queue_last [OUTQ_DEPTH];
   logic [QUEUE_W-1:0] queue_write;
   logic [QUEUE_W-1:0] queue_read;
   logic [QUEUE_W:0]   queue_count;
 
-  logic             port_load;
-  logic             from_queue;
-  logic             straight;
-  logic             push;
+  logic               port_load;
+  logic               from_queue;
+  logic               straight;
+  logic               push;
+  logic               queue_empty;
+  logic               port_enable;
 
-  assign port_load  = ~m_axis_tvalid | m_axis_tready;
-  assign from_queue = port_load & (queue_count != '0);
-  assign straight   = port_load & (queue_count == '0) & arrive;
-  assign push       = arrive & ~straight;
+  assign queue_empty = queue_count == '0;
+  assign port_load   = ~m_axis_tvalid | m_axis_tready;
+  assign from_queue  = port_load & ~queue_empty;
+  assign straight    = port_load & queue_empty & arrive;
+  assign port_enable = from_queue | straight;
+  assign push        = arrive & ~straight;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -229,7 +226,10 @@ module tau_output
 
   // one clock gate for each entry
   for (genvar i = 0; i < OUTQ_DEPTH; i++) begin : g_queue
-    logic clock;
+    logic         clock;
+    logic [255:0] data;
+    logic [3:0]   user;
+    logic         last;
 
     tau_clock_gate u_gate (
       .clk_core    (clk_core),
@@ -237,10 +237,6 @@ module tau_output
       .test_enable (scan_en),
       .gated_clock (clock)
     );
-
-    logic [255:0] data;
-    logic [3:0]   user;
-    logic         last;
 
     always_ff @(posedge clock) begin
       data <= beat_data;
@@ -261,29 +257,39 @@ module tau_output
     end
   end
 
-  // The head is selected by an AND-OR of one-hot terms, which maps to far
-  // fewer cells than a tree of two-input multiplexers.
-  logic [OUTQ_DEPTH-1:0] read_select;
+  // The source of the port register is an AND-OR of one-hot terms, which
+  // maps to far fewer cells than a tree of two-input multiplexers. The
+  // selects come from registers, so the ready input reaches only the load
+  // enable.
+  logic [OUTQ_DEPTH-1:0] head_select;
   logic [255:0]          port_data;
   logic [3:0]            port_user;
   logic                  port_last;
 
   always_comb begin
-    port_data = beat_data & {256{straight}};
-    port_user = beat_user & {4{straight}};
-    port_last = beat_last & straight;
+    port_data = beat_data & {256{queue_empty}};
+    port_user = beat_user & {4{queue_empty}};
+    port_last = beat_last & queue_empty;
     for (int i = 0; i < OUTQ_DEPTH; i++) begin
-      read_select[i] = from_queue && queue_read == QUEUE_W'(i);
-      port_data      = port_data | (queue_data[i] & {256{read_select[i]}});
-      port_user      = port_user | (queue_user[i] & {4{read_select[i]}});
-      port_last      = port_last | (queue_last[i] & read_select[i]);
+      head_select[i] = !queue_empty && queue_read == QUEUE_W'(i);
+      port_data      = port_data | (queue_data[i] & {256{head_select[i]}});
+      port_user      = port_user | (queue_user[i] & {4{head_select[i]}});
+      port_last      = port_last | (queue_last[i] & head_select[i]);
     end
   end
 
   // The ready input drives the load enable of the port register.
   always_ff @(posedge clk_core) begin
-    if (from_queue || straight) begin
+    if (port_enable) begin
       m_axis_tdata <= port_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 4'd0;
+      m_axis_tlast <= 1'b0;
+    end else if (port_enable) begin
       m_axis_tuser <= port_user;
       m_axis_tlast <= port_last;
     end
@@ -312,7 +318,7 @@ module tau_output
       if (rec_valid) begin
         beat_open <= ~rec_last;
       end
-      credits_used <= credits_used + (QUEUE_W + 1)'(first_issue) - (QUEUE_W + 1)'(from_queue | straight);
+      credits_used <= credits_used + (QUEUE_W + 1)'(first_issue) - (QUEUE_W + 1)'(port_enable);
     end
   end
 

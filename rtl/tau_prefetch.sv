@@ -106,7 +106,7 @@ module tau_prefetch
                          passes_done >= {1'b0, pass_desc.pass_index} - 9'd1;
   assign pass_start    = generator == GEN_IDLE && pass_valid &&
                          {1'b0, pass_desc.pass_index} == next_pass && previous_done &&
-                         rows_ready_q[desc_buffer] == 6'd32 && !pass_take;
+                         rows_ready_q[desc_buffer] == 6'd32;
   assign start_fill    = pass_start & pass_desc.need_fill & ~clear;
 
   always_ff @(posedge clk_core) begin
@@ -141,6 +141,7 @@ module tau_prefetch
   logic [4:0]            split_beats;
   logic [6:0]            split_u;
   logic [4:0]            outstanding;
+  logic [4:0]            outstanding_next;
 
   logic [31:0]           span_used;
   logic [32*5-1:0]       span_lo_all;
@@ -224,7 +225,7 @@ module tau_prefetch
           end
         end
         GEN_MULTIPLY: begin
-          if (clear) begin
+          if (generator_finish) begin
             generator <= GEN_IDLE;
           end else if (multiply_step == 3'd7) begin
             generator <= GEN_ROWS;
@@ -249,6 +250,16 @@ module tau_prefetch
   end
 
   // row base = plane base + (wy + row) * pitch, multiplied by shift and add
+  // on the adder that later steps from row to row
+  logic [AXI_ADDR_W-1:0] row_step;
+
+  always_comb begin
+    row_step = {{(AXI_ADDR_W-24){1'b0}}, pitch};
+    if (generator == GEN_MULTIPLY) begin
+      row_step = multiplier[0] ? multiplicand : '0;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (start_fill) begin
       row_base      <= plane_base[pass_desc.group];
@@ -259,15 +270,13 @@ module tau_prefetch
       fill_buffer   <= desc_buffer;
       any_burst     <= 1'b0;
     end else if (generator == GEN_MULTIPLY) begin
-      if (multiplier[0]) begin
-        row_base <= row_base + multiplicand;
-      end
+      row_base      <= row_base + row_step;
       multiplicand  <= multiplicand << 1;
       multiplier    <= multiplier >> 1;
       multiply_step <= multiply_step + 3'd1;
     end else begin
       if (row_advance) begin
-        row_base <= row_base + {{(AXI_ADDR_W-24){1'b0}}, pitch};
+        row_base <= row_base + row_step;
         row      <= row + 5'd1;
       end
       if (ar_load) begin
@@ -297,9 +306,7 @@ module tau_prefetch
     if (!rst_n) begin
       pass_take <= 1'b0;
     end else begin
-      pass_take <= (pass_start && !start_fill) ||
-                   ((generator == GEN_ROWS || generator == GEN_SPLIT || generator == GEN_MULTIPLY) &&
-                    generator_finish);
+      pass_take <= (pass_start && !start_fill) || generator_finish;
     end
   end
 
@@ -321,14 +328,19 @@ module tau_prefetch
 
   tau_clock_gate u_address_gate (
     .clk_core    (clk_core),
-    .enable      (ar_load),
+    .enable      (ar_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (address_clock)
   );
 
   always_ff @(posedge address_clock) begin
-    m_axi_araddr <= ar_address;
-    m_axi_arlen  <= {3'd0, ar_beats - 5'd1};
+    if (!rst_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arlen  <= 8'd0;
+    end else begin
+      m_axi_araddr <= ar_address;
+      m_axi_arlen  <= {3'd0, ar_beats - 5'd1};
+    end
   end
 
   assign m_axi_arsize  = 3'd5;
@@ -363,7 +375,8 @@ module tau_prefetch
   end
 
   for (genvar i = 0; i < OUTSTANDING; i++) begin : g_burst
-    logic clock;
+    logic   clock;
+    burst_t entry;
 
     tau_clock_gate u_gate (
       .clk_core    (clk_core),
@@ -371,8 +384,6 @@ module tau_prefetch
       .test_enable (scan_en),
       .gated_clock (clock)
     );
-
-    burst_t entry;
 
     always_ff @(posedge clock) begin
       entry <= burst_new;
@@ -523,7 +534,7 @@ module tau_prefetch
       burst_write <= 4'd0;
       burst_read  <= 4'd0;
     end else begin
-      outstanding <= outstanding + 5'(ar_load) - 5'(burst_end);
+      outstanding <= outstanding_next;
       drop_bursts <= drop_bursts_next;
       if (ar_load) begin
         burst_write <= burst_write + 4'd1;
@@ -597,8 +608,11 @@ module tau_prefetch
   assign next_room      = (next_u >= 7'd32 || count_next[next_even_bank] < 4'(WQ_DEPTH)) &&
                           (next_u_odd >= 7'd32 || count_next[next_odd_bank] < 4'(WQ_DEPTH));
 
-  assign ready_next = drop_bursts_next != 5'd0 ||
-                      (next_room && record_count_next != 3'(RECORDS));
+  // With no burst outstanding no beat can arrive, and the descriptors that
+  // the prediction reads may never have been written.
+  assign outstanding_next = outstanding + 5'(ar_load) - 5'(burst_end);
+  assign ready_next       = drop_bursts_next != 5'd0 ||
+                            (outstanding_next != 5'd0 && next_room && record_count_next != 3'(RECORDS));
 
   // ---------------------------------------------------------------------------
   // Row completion
@@ -617,13 +631,14 @@ module tau_prefetch
   logic [4:0]         push_count [BANKS];
   logic [4:0]         pop_count [BANKS];
   logic [5*BANKS-1:0] push_next;
-  record_t            records [RECORDS];
   logic [BANKS-1:0]   reached [RECORDS];
   logic [1:0]         record_write;
   logic [1:0]         record_read;
   logic               record_done;
   record_t            record_new;
-  record_t            record_head;
+  logic               record_buffer [RECORDS];
+  logic [4:0]         record_row [RECORDS];
+  logic               record_pass_end [RECORDS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -631,7 +646,6 @@ module tau_prefetch
     end
   end
 
-  assign record_head       = records[record_read];
   assign record_done       = record_count != 3'd0 && (&reached[record_read]);
   assign record_count_next = clear ? 3'd0 : record_count + 3'(row_complete) - 3'(record_done);
 
@@ -694,8 +708,10 @@ module tau_prefetch
       entry <= record_new;
     end
 
-    assign records[i] = entry;
-    assign snapshot   = entry.snapshot;
+    assign snapshot           = entry.snapshot;
+    assign record_buffer[i]   = entry.buffer;
+    assign record_row[i]      = entry.row;
+    assign record_pass_end[i] = entry.pass_end;
 
     always_ff @(posedge clk_core) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -736,8 +752,8 @@ module tau_prefetch
           rows_ready_q[j] <= start_fill ? 6'd0 : 6'd32;
         end else if (generator_finish && !any_burst && !ar_load && fill_buffer == 1'(j)) begin
           rows_ready_q[j] <= 6'd32;
-        end else if (record_done && record_head.buffer == 1'(j)) begin
-          rows_ready_q[j] <= record_head.pass_end ? 6'd32 : {1'b0, record_head.row} + 6'd1;
+        end else if (record_done && record_buffer[record_read] == 1'(j)) begin
+          rows_ready_q[j] <= record_pass_end[record_read] ? 6'd32 : {1'b0, record_row[record_read]} + 6'd1;
         end
 
         if (pass_start && desc_buffer == 1'(j)) begin
@@ -768,6 +784,7 @@ module tau_prefetch
         assert (clear || !(issue_write[b] && count[b] == 4'd0));
       end
       data_without_burst: assert (!(head_valid && !dropping && outstanding == 5'd0));
+      beat_overwritten: assert (!(ready_q && head_valid && !consume));
     end
   end
 

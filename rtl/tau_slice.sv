@@ -45,8 +45,8 @@ module tau_slice
   logic [15:0]              fill_word_e3;
   logic [63:0]              fill_data_e3;
 
-  // Pushes and pops are cleared in reset, so no fill or write command
-  // reaches a queue in the cycle after reset ends.
+  // Fill and write commands sampled during reset are dropped, so the
+  // queues accept no transfer while the slice is held in reset.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       issue_write_e3 <= '0;
@@ -274,7 +274,7 @@ module tau_slice
   // Command checks
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core) begin
+  always @(posedge clk_core) begin
     if (rst_n) begin
       assert (!(fill_valid_e3 == 2'b11 && fill_bank_e3[2:0] == fill_bank_e3[5:3]))
         else $error("both fill cells in one bank");

@@ -74,7 +74,10 @@ module tau_stream_in
   // Each entry has its own clock gate, so the pins reach the flops with no
   // multiplexer.
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic clock;
+    logic         clock;
+    logic [255:0] data;
+    logic         user;
+    logic         last;
 
     tau_clock_gate u_gate (
       .clk_core    (clk_core),
@@ -82,10 +85,6 @@ module tau_stream_in
       .test_enable (scan_en),
       .gated_clock (clock)
     );
-
-    logic [255:0] data;
-    logic         user;
-    logic         last;
 
     always_ff @(posedge clock) begin
       data <= s_axis_tdata;
@@ -246,7 +245,7 @@ module tau_stream_in
     if (!rst_n) begin
       in_frame <= 1'b0;
     end else if (frame_start) begin
-      in_frame <= frame_beats != 18'd1;
+      in_frame <= 1'b1;
     end else if (queue_write_valid && beats_left == 18'd1) begin
       in_frame <= 1'b0;
     end

@@ -15,6 +15,10 @@ module tau_tap_gen
   input  logic [7:0]               width_last,
   input  logic [7:0]               height_last,
 
+  input  logic [2*8-1:0]           buf_pass,
+  input  logic [2*6-1:0]           rows_ready,
+  input  logic [2*32-1:0]          row_error,
+
   input  logic                     pair_valid,
   input  logic signed [POS_W-1:0]  pair_x0,
   input  logic signed [POS_W-1:0]  pair_y0,
@@ -37,15 +41,14 @@ module tau_tap_gen
   output logic [1:0]               cand_reads,
   output logic                     cand_conflict,
   output logic [5:0]               cand_need,
+  output logic                     cand_rows_ok,
+  output logic [1:0]               cand_errors,
   output logic [BANKS-1:0]         cand_read_x,
   output logic [BANKS-1:0]         cand_read_y,
   output logic [7:0]               cand_row_word_x,
   output logic [7:0]               cand_row_word_y,
   output logic [11:0]              cand_col_word_x,
   output logic [11:0]              cand_col_word_y,
-  output logic [9:0]               cand_rows_x,
-  output logic [9:0]               cand_rows_y,
-  output logic [1:0]               cand_tails,
   output logic [23:0]              cand_select,
   output logic [WEIGHT_W*8-1:0]    cand_weight
 );
@@ -91,6 +94,11 @@ module tau_tap_gen
   logic [BANKS-1:0]         read_map [2];
   logic [4:0]               bottom [2];
   logic [4:0]               bottom_max;
+  logic [5:0]               need;
+  logic [19:0]              cand_rows;
+  logic [1:0]               cand_tails;
+  logic [19:0]              rows;
+  logic [1:0]               tails;
   logic                     conflict;
 
   // ---------------------------------------------------------------------------
@@ -222,6 +230,55 @@ module tau_tap_gen
   end
 
   assign bottom_max = (bottom[0] > bottom[1]) ? bottom[0] : bottom[1];
+  assign need       = (reads != 2'b00) ? {1'b0, bottom_max} + 6'd1 : 6'd0;
+
+  // ---------------------------------------------------------------------------
+  // Row readiness
+  // ---------------------------------------------------------------------------
+
+  // Readiness and row errors are registered with the candidate and
+  // refreshed every cycle it is held, so the issue decision sees them one
+  // cycle late. That is safe: the rows of a buffer only fill up while it
+  // holds the pass, the buffer moves on only after the pass has issued, and
+  // a row is marked errored no later than it counts as filled.
+  function automatic logic rows_filled(input logic [7:0] pass, input logic [5:0] rows_needed,
+                                       input logic [2*8-1:0] passes, input logic [2*6-1:0] filled);
+    logic result;
+    if (rows_needed == 6'd0) begin
+      result = 1'b1;
+    end else if (pass[0]) begin
+      result = (passes[15:8] == pass) && (filled[11:6] >= rows_needed);
+    end else begin
+      result = (passes[7:0] == pass) && (filled[5:0] >= rows_needed);
+    end
+    return result;
+  endfunction
+
+  // Only rows of nonzero-weight taps mask a sample: the top row always, the
+  // bottom row when fy is not zero.
+  function automatic logic [1:0] cell_errors(input logic buffer, input logic [19:0] cell_rows,
+                                             input logic [1:0] cell_tails, input logic [2*32-1:0] errored);
+    logic [31:0] flags;
+    logic [1:0]  result;
+    flags = buffer ? errored[63:32] : errored[31:0];
+    for (int c = 0; c < 2; c++) begin
+      result[c] = flags[cell_rows[10*c +: 5]] || (cell_tails[c] && flags[cell_rows[10*c+5 +: 5]]);
+    end
+    return result;
+  endfunction
+
+  assign rows  = {tap_row1[1], tap_row0[1], tap_row1[0], tap_row0[0]};
+  assign tails = {tap_fraction_y[1] != '0, tap_fraction_y[0] != '0};
+
+  always_ff @(posedge clk_core) begin
+    if (advance) begin
+      cand_rows_ok <= rows_filled(tap_pass, need, buf_pass, rows_ready);
+      cand_errors  <= cell_errors(tap_pass[0], rows, tails, row_error);
+    end else begin
+      cand_rows_ok <= rows_filled(cand_pass, cand_need, buf_pass, rows_ready);
+      cand_errors  <= cell_errors(cand_pass[0], cand_rows, cand_tails, row_error);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Candidate register
@@ -244,16 +301,15 @@ module tau_tap_gen
       cand_pass_last   <= tap_pass_last;
       cand_reads       <= reads;
       cand_conflict    <= conflict;
-      cand_need        <= (reads != 2'b00) ? {1'b0, bottom_max} + 6'd1 : 6'd0;
+      cand_need        <= need;
       cand_read_x      <= read_map[0];
       cand_read_y      <= read_map[1];
       cand_row_word_x  <= {row_word[0][1], row_word[0][0]};
       cand_row_word_y  <= {row_word[1][1], row_word[1][0]};
       cand_col_word_x  <= {col_word[0][3], col_word[0][2], col_word[0][1], col_word[0][0]};
       cand_col_word_y  <= {col_word[1][3], col_word[1][2], col_word[1][1], col_word[1][0]};
-      cand_rows_x      <= {tap_row1[0], tap_row0[0]};
-      cand_rows_y      <= {tap_row1[1], tap_row0[1]};
-      cand_tails       <= {tap_fraction_y[1] != '0, tap_fraction_y[0] != '0};
+      cand_rows        <= rows;
+      cand_tails       <= tails;
       for (int t = 0; t < 8; t++) begin
         cand_select[3*t +: 3]               <= bank[t];
         cand_weight[WEIGHT_W*t +: WEIGHT_W] <= weight[t];

@@ -212,15 +212,15 @@ module tau_top
   // Power sequencer, frame state and slice clock
   // ---------------------------------------------------------------------------
 
-  logic power_request;
-  logic slices_on_next;
-  logic aligning;
-  logic slice_clock_enable;
-  logic slice_reset_n;
-  logic power_up;
-  logic fault;
-  logic drain_done;
-  logic aligned_in_flight;
+  logic       power_request;
+  logic       slices_on_next;
+  logic       aligning;
+  logic       slice_clock_enable;
+  logic       slice_reset_n;
+  logic       power_up;
+  logic       fault;
+  logic       drain_done;
+  logic       aligned_in_flight;
   logic [7:0] issue_beta;
 
   tau_power_seq u_power_seq (
@@ -363,9 +363,8 @@ module tau_top
     .current_weight    (dist0_current_weight)
   );
 
-  assign current_beat[31:0] = dist0_current_data[31:0];
+  assign current_beat[31:0]    = dist0_current_data[31:0];
   assign current_beat[159:128] = dist0_current_data[63:32];
-
 
   tau_slice u_slice0 (
     .clk_core       (slice_clock),
@@ -447,9 +446,8 @@ module tau_top
     .current_weight    (dist1_current_weight)
   );
 
-  assign current_beat[63:32] = dist1_current_data[31:0];
+  assign current_beat[63:32]   = dist1_current_data[31:0];
   assign current_beat[191:160] = dist1_current_data[63:32];
-
 
   tau_slice u_slice1 (
     .clk_core       (slice_clock),
@@ -531,9 +529,8 @@ module tau_top
     .current_weight    (dist2_current_weight)
   );
 
-  assign current_beat[95:64] = dist2_current_data[31:0];
+  assign current_beat[95:64]   = dist2_current_data[31:0];
   assign current_beat[223:192] = dist2_current_data[63:32];
-
 
   tau_slice u_slice2 (
     .clk_core       (slice_clock),
@@ -615,9 +612,8 @@ module tau_top
     .current_weight    (dist3_current_weight)
   );
 
-  assign current_beat[127:96] = dist3_current_data[31:0];
+  assign current_beat[127:96]  = dist3_current_data[31:0];
   assign current_beat[255:224] = dist3_current_data[63:32];
-
 
   tau_slice u_slice3 (
     .clk_core       (slice_clock),

@@ -105,8 +105,13 @@ module tau_transform
 
   assign pass_end    = (beat == 4'd11) && (row == 5'd23);
   assign block_end   = pass_end && (group == 2'd3);
-  assign col_last    = ({1'b0, block_col} == width_blocks - 4'd1);
-  assign row_last    = ({1'b0, block_row} == height_blocks - 4'd1);
+  // The block counters move once in 1,152 pairs, so their edge flags are
+  // registered and lag them by a cycle.
+  always_ff @(posedge clk_core) begin
+    col_last <= ({1'b0, block_col} == width_blocks - 4'd1);
+    row_last <= ({1'b0, block_row} == height_blocks - 4'd1);
+  end
+
   assign frame_end   = block_end && col_last && row_last;
   assign enter_block = fresh || block_end;
 
@@ -135,29 +140,26 @@ module tau_transform
   // ---------------------------------------------------------------------------
 
   // The row, block and band moves take their target from a register that is
-  // summed a cycle ahead. A row moves at most once in 12 pairs and a block
-  // once in 1,152, so the sum is always settled when it is used; only the
-  // pair step stays in the emit path.
-  always_comb begin
-    if (row != 5'd23) begin
-      base_x = line_x;
-      base_y = line_y;
-      step_x = row_step_x;
-      step_y = row_step_y;
-    end else if (!col_last) begin
-      base_x = block_x;
-      base_y = block_y;
-      step_x = block_step_x;
-      step_y = block_step_y;
-    end else begin
-      base_x = band_x;
-      base_y = band_y;
-      step_x = band_step_x;
-      step_y = band_step_y;
-    end
-  end
-
+  // summed ahead, its operands registered first. A row moves at most once in
+  // 12 pairs and a block once in 1,152, so the sum has settled three cycles
+  // after a move and only the pair step stays in the emit path.
   always_ff @(posedge clk_core) begin
+    if (row != 5'd23) begin
+      base_x <= line_x;
+      base_y <= line_y;
+      step_x <= row_step_x;
+      step_y <= row_step_y;
+    end else if (!col_last) begin
+      base_x <= block_x;
+      base_y <= block_y;
+      step_x <= block_step_x;
+      step_y <= block_step_y;
+    end else begin
+      base_x <= band_x;
+      base_y <= band_y;
+      step_x <= band_step_x;
+      step_y <= band_step_y;
+    end
     jump_x <= base_x + step_x;
     jump_y <= base_y + step_y;
   end

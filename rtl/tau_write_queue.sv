@@ -80,7 +80,7 @@ module tau_write_queue
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always @(posedge clk_core) begin
     if (rst_n) begin
       assert (!(pop && count == '0))
         else $error("pop of an empty write queue");
