@@ -147,7 +147,7 @@ module tau_footprint
   // Block order
   // ---------------------------------------------------------------------------
 
-  // The block position moves once per block, at least 32 cycles apart, so
+  // The block position moves once per block, at least 55 cycles apart, so
   // its edge flags and the next origin are summed ahead in free-running
   // registers.
   always_ff @(posedge clk_core) begin

@@ -102,13 +102,8 @@ module tau_issue_arbiter
   assign reading    = (cand_reads != 2'b00) && !bypass_now;
 
   // ---------------------------------------------------------------------------
-  // Window state of the candidate's pass
+  // Full write queues
   // ---------------------------------------------------------------------------
-
-  assign buffer      = cand_pass[0];
-  assign pass_match  = buffer ? (buf_pass[15:8] == cand_pass) : (buf_pass[7:0] == cand_pass);
-  assign rows_filled = buffer ? rows_ready[11:6] : rows_ready[5:0];
-  assign rows_ok     = pass_match && (rows_filled >= cand_need);
 
   // A count never exceeds the depth, so at least the depth means full; the
   // compare then reduces to the top bit of each count.
@@ -203,6 +198,8 @@ module tau_issue_arbiter
   // Data fields load every cycle and matter only with a read or a blend.
   // A bank takes the word of cell x when x reads it in this issue, else the
   // word of cell x+1; both are equal when both read it.
+  assign buffer = cand_pass[0];
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       word_x[b] = {buffer, cand_row_word_x[4*(b/4) +: 4], cand_col_word_x[3*(b%4) +: 3]};
@@ -221,6 +218,11 @@ module tau_issue_arbiter
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+
+  // Readiness as the inputs show it now, one cycle after the decision's view
+  assign pass_match  = buffer ? (buf_pass[15:8] == cand_pass) : (buf_pass[7:0] == cand_pass);
+  assign rows_filled = buffer ? rows_ready[11:6] : rows_ready[5:0];
+  assign rows_ok     = pass_match && (rows_filled >= cand_need);
 
   always_ff @(posedge clk_core) begin
     if (rst_n) begin

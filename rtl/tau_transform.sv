@@ -105,6 +105,7 @@ module tau_transform
 
   assign pass_end    = (beat == 4'd11) && (row == 5'd23);
   assign block_end   = pass_end && (group == 2'd3);
+
   // The block counters move once in 1,152 pairs, so their edge flags are
   // registered and lag them by a cycle.
   always_ff @(posedge clk_core) begin
