@@ -7,6 +7,9 @@ A pose is the ego-motion from the previous frame: the prior position of output
 cell q is c + R(yaw) (q - c) + shift, where c is the grid centre ((W-1)/2, (H-1)/2)
 and shift is in cells (negative y is forward). Grids are in 24-cell blocks.
 A packet reads the planes of a memory region; a frame stores its output in one.
+A packet given an affine (a_xx, a_xy, a_yx, a_yy, t_x, t_y) in the packet's fixed
+point sends it as it stands, in place of yaw and shift. A frame marked untimed
+gets no duration from the cycle model.
 """
 
 # -----------------------------------------------------------------------------
@@ -21,16 +24,17 @@ REGIONS = {
 }
 
 
-def P(grid, yaw=0.0, shift=(0, 0), beta=0x80, reads="B", bypass=False):
-    return {"record": "P", "grid": grid, "yaw": yaw, "shift": shift, "beta": beta, "reads": reads, "bypass": bypass}
+def P(grid, yaw=0.0, shift=(0, 0), beta=0x80, reads="B", bypass=False, affine=None):
+    return {"record": "P", "grid": grid, "yaw": yaw, "shift": shift, "beta": beta, "reads": reads, "bypass": bypass,
+            "affine": affine}
 
 
 def U():
     return {"record": "U"}
 
 
-def F(seed, mode, stores, **expect):
-    return {"record": "F", "seed": seed, "mode": mode, "stores": stores, "expect": expect}
+def F(seed, mode, stores, timed=True, **expect):
+    return {"record": "F", "seed": seed, "mode": mode, "stores": stores, "timed": timed, "expect": expect}
 
 
 def E(burst):
@@ -43,6 +47,13 @@ def E(burst):
 
 MOTION = {"yaw": 5.0, "shift": (0, -4)}
 STILL = {"yaw": 0.0, "shift": (0, -4)}
+
+# The prior y rises by one unit (1/65536 cell) a column, so the end of every
+# row segment of the first block column (x = 23) lands exactly on prior row
+# y - 2, and every block origin is an odd number of units. An origin that
+# loses its lowest bit moves those ends into the row before, which drops the
+# last row of the footprint.
+ON_ROWS = (0x10000, 0, 1, 0x10000, 0x14000, -23 - 2 * 0x10000)
 
 CASES = {
     "workload": [
@@ -107,6 +118,8 @@ CASES = {
         F(0x702, "A", "B", blended="all"),
         P((4, 4), shift=(4, 0), beta=0x80, reads="B"),
         F(0x703, "A", "A", blended="most", cells=[((0, 91), (0, 95), True), ((92, 95), (0, 95), False)]),
+        P((4, 4), affine=ON_ROWS, beta=0x80, reads="A"),
+        F(0x704, "A", "B", blended="most"),
     ],
     "yaw_max": [
         P((3, 3), yaw=23.08, shift=(0, -4), beta=0x80, reads="B"),
@@ -121,6 +134,11 @@ CASES = {
         F(0x901, "A", "A", blended="none"),
         P((2, 2), yaw=22.42, shift=(0, -4), beta=0x80, reads="A"),
         F(0x902, "A", "B", blended="some", miss="some"),
+        # A half turn reads the window rows in reverse, so every pass waits for
+        # its whole fill. The cycle model leaves out a few cycles of prefetch
+        # latency a pass, which then show, and is about 4% fast there.
+        P((2, 2), yaw=180.0, shift=(0.25, -1.5), beta=0x80, reads="B"),
+        F(0x903, "A", "A", timed=False, blended="most", miss="none"),
     ],
     "axi_error": [
         P((2, 2), **MOTION, beta=0x80, reads="A"),

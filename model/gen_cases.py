@@ -6,7 +6,19 @@
 
     python3 model/gen_cases.py [NAME ...]      all cases when no name is given
 
-NAME.ar lists the expected read bursts (araddr arlen) in order, for debugging.
+NAME.ar lists the expected read bursts in request order, one a line as
+"araddr arlen frame" in hex, frame counted from 0 in the case. The testbench
+compares every AR transfer with it.
+
+Each F record of NAME.case is followed by records
+
+    T lanes depth cycles
+
+that give the cycle model's duration of that frame, from its first output beat
+to its last, both counted, at LANES = lanes and WQ_DEPTH = depth, with the
+testbench's memory latency, no input gaps and the output always ready. The
+testbench compares the frames that it runs under those conditions. A frame that
+its case marks untimed has no T records.
 """
 
 import math
@@ -14,9 +26,14 @@ import os
 import sys
 
 import cases
+import tau_cycle
 import tau_model as tm
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# lanes and write-queue depths of the T records
+TIMED_LANES  = (8,)
+TIMED_DEPTHS = (6, 8)
 
 
 # -----------------------------------------------------------------------------
@@ -44,7 +61,8 @@ def region_planes(name):
 
 def packet_settings(step):
     bases, pitch = region_planes(step["reads"])
-    return tm.Settings(*pose(step["grid"], step["yaw"], step["shift"]), step["beta"],
+    affine = step.get("affine") or pose(step["grid"], step["yaw"], step["shift"])
+    return tm.Settings(*affine, step["beta"],
                        step["grid"][0], step["grid"][1], int(step["bypass"]), *bases, pitch)
 
 
@@ -130,6 +148,22 @@ def check_frame(frame, expect, step_settings):
 # Writing
 # -----------------------------------------------------------------------------
 
+def add_timing(text, records, timed):
+    """Case text with the T records of every timed frame after its F record."""
+    spans = {(lanes, depth): tau_cycle.output_spans(records, lanes, depth)
+             for lanes in TIMED_LANES for depth in TIMED_DEPTHS}
+    lines = []
+    frame = 0
+    for line in text.splitlines():
+        lines.append(line)
+        if line.startswith("F "):
+            for (lanes, depth), cycles in spans.items():
+                if timed[frame]:
+                    lines.append(f"T {lanes:x} {depth:x} {cycles[frame]:x}")
+            frame += 1
+    return "\n".join(lines) + "\n"
+
+
 def generate(name, steps):
     records = build_records(steps)
     model = tm.Model()
@@ -147,7 +181,7 @@ def generate(name, steps):
     for index, (frame, step, packet) in enumerate(zip(model.frames, frame_steps, packets)):
         problems += [f"{name} frame {index}: {problem}" for problem in check_frame(frame, step["expect"], packet)]
 
-    text = tm.format_case(records)
+    text = add_timing(tm.format_case(records), records, [step["timed"] for step in frame_steps])
     if tm.parse_case(text) != records:
         problems.append(f"{name}: the case file does not read back as its records")
     with open(os.path.join(CASE_DIR, name + ".case"), "w") as handle:
@@ -156,11 +190,13 @@ def generate(name, steps):
         handle.write(tm.GENERATED_LINE + "\n")
         for beat in beats:
             handle.write(f"{beat.crc:08x} {beat.tuser:x} {beat.tlast}\n")
-    bursts = [burst for frame in model.frames for outcome in frame.passes for burst in outcome.bursts]
+    bursts = [(index, burst) for index, frame in enumerate(model.frames) for outcome in frame.passes
+              for burst in outcome.bursts]
     with open(os.path.join(CASE_DIR, name + ".ar"), "w") as handle:
         handle.write(tm.GENERATED_LINE + "\n")
-        for burst in bursts:
-            handle.write(f"{burst.address:010x} {burst.beats - 1:x}\n")
+        for index, burst in bursts:
+            handle.write(f"{burst.address:010x} {burst.beats - 1:x} {index:x}\n")
+    bursts = [burst for _, burst in bursts]
 
     cells = sum(bin(beat.tuser & 6).count("1") for beat in beats)
     misses = sum(1 for beat in beats if beat.tuser & 8)

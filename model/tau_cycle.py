@@ -9,7 +9,8 @@
 
 Frames, reads and fills come from the function model (tau_model.py). From a script,
 CycleModel(case_items(records, lanes), lanes, depth, ready=function of the cycle)
-runs a case with output backpressure.
+runs a case with output backpressure, and output_spans(records, lanes, depth) gives
+the cycles from the first to the last output beat of each frame.
 """
 
 import argparse
@@ -147,10 +148,12 @@ class PassState:
 
 
 class FrameStats:
-    def __init__(self, work, start, banks, counters):
+    def __init__(self, work, start, banks, counters, beats_before=0):
         self.work = work
         self.start = start
+        self.first_out = None
         self.end = None
+        self.beats_before = beats_before
         self.bank_start = [(bank.reads, bank.writes) for bank in banks]
         self.peaks = [bank.count for bank in banks]
         self.counter_start = dict(counters)
@@ -264,7 +267,8 @@ class CycleModel:
             self.input_left += 1
         elif self.input_left > 0 and self.queue_held < QUEUE_BEATS:
             if self.input_left == self.input_frame.beats:
-                stats = FrameStats(self.input_frame, cycle, self.banks, self.counters)
+                stats = FrameStats(self.input_frame, cycle, self.banks, self.counters,
+                                   self.beats_total - self.input_frame.beats)
                 self.frames.append(stats)
                 self.open_stats.append(stats)
                 self.pending_frames.append(self.input_frame)
@@ -404,6 +408,9 @@ class CycleModel:
             self.out_queue.popleft()
             self.credits -= 1
             self.delivered += 1
+            for stats in self.open_stats:
+                if stats.first_out is None and self.delivered == stats.beats_before + 1:
+                    stats.first_out = cycle
             while self.open_stats:
                 stats = self.open_stats[0]
                 done = sum(frame.work.beats for frame in self.frames[:self.frames.index(stats) + 1])
@@ -430,6 +437,12 @@ def cached_items(name, lanes):
 def sustained(name, lanes, depth, handover):
     model = CycleModel(cached_items(name, lanes), lanes, depth, handover).run()
     return model.frames[SUSTAINED_FRAME]
+
+
+def output_spans(records, lanes, depth):
+    """Cycles from the first to the last output beat of each frame of a case."""
+    model = CycleModel(case_items(records, lanes), lanes, depth).run()
+    return [stats.end - stats.first_out + 1 for stats in model.frames]
 
 
 def frame_figures(stats):

@@ -439,6 +439,8 @@ def parse_case(text):
                                  tuple(int(token, 16) for token in tokens[3:7]), int(tokens[7], 16)))
         elif kind == "E":
             records.append(AxiError(int(tokens[1], 16)))
+        elif kind == "T":
+            continue
         elif kind == "END":
             break
         else:

@@ -18,6 +18,7 @@ module tau_tb;
 
   localparam int     RESET_CYCLES     = 16;
   localparam int     CUT_RESET_CYCLES = 8;
+  localparam int     SHORT_RESET      = 1;
   localparam int     POWER_SETTLE     = 32;
   localparam longint STATUS_LATENCY   = 16;
   localparam longint REQUEST_DROP     = 16;
@@ -28,6 +29,11 @@ module tau_tb;
   localparam int     TEST_MODE_CYCLES = 64;
   localparam longint STALL_LIMIT      = 20000;
   localparam int     MAX_ERRORS       = 20;
+
+  // A frame's duration, first output beat to last, may differ from the cycle
+  // model's by this many thousandths. The model matched every frame of the
+  // cases within 0.6%, so a loss of a few percent in the design shows.
+  localparam int     SPAN_TOLERANCE   = 20;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -149,6 +155,8 @@ module tau_tb;
     bit          bypass;
     int          exp_start;
     int          beats;
+    bit          timed;
+    longint      model_span;
   } frame_t;
 
   frame_t        frames [$];
@@ -160,13 +168,23 @@ module tau_tb;
 
   logic [36:0]   expected [$];
 
+  // read bursts of the model, in request order
+  logic [39:0]   burst_expected_address [$];
+  logic [7:0]    burst_expected_length  [$];
+  int            burst_expected_frame   [$];
+  int            burst_next         = 0;
+  int            bursts_matched     = 0;
+  int            bursts_skipped     = 0;
+
   // event plan
   int            event_frame [$];
   int            event_beat  [$];
   bit            event_hold  [$];
+  int            event_length [$];
   int            hoist_source       = -1;
   int            hoist_frame        = -1;
   bit            pulse_before [];
+  bit            last_alone [];
 
   // progress
   int            in_exp             = 0;
@@ -338,6 +356,7 @@ module tau_tb;
     bit     bypass;
     bit     have_packet;
     int     exp_index;
+    byte    previous_kind;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -349,6 +368,7 @@ module tau_tb;
     bypass        = 0;
     have_packet   = 0;
     exp_index     = 0;
+    previous_kind = "G";
     while ($fgets(line, file) != 0) begin
       logic [1023:0] values;
       bit            ok;
@@ -374,9 +394,26 @@ module tau_tb;
         "P": if (count != 15) fail($sformatf("%s line %0d: P needs 15 fields", path, line_number));
         "F": if (count != 7) fail($sformatf("%s line %0d: F needs 7 fields", path, line_number));
         "E": if (count != 1) fail($sformatf("%s line %0d: E needs 1 field", path, line_number));
+        "T": if (count != 3) fail($sformatf("%s line %0d: T needs 3 fields", path, line_number));
         "U", "Z": ;
         default: fail($sformatf("%s line %0d: unknown record '%s'", path, line_number, tokens[0]));
       endcase
+
+      // durations of the frame before, kept with the frame and not sent
+      if (kind == "T") begin
+        if (previous_kind != "F" && previous_kind != "T") begin
+          fail($sformatf("%s line %0d: T record not after a frame", path, line_number));
+        end else begin
+          frames[frames.size()-1].timed = 1;
+          if (values[63:0] == 64'(LANES) && values[127:64] == 64'(WQ_DEPTH)) begin
+            frames[frames.size()-1].model_span = longint'(values[191:128]);
+          end
+        end
+        previous_kind = kind;
+        continue;
+      end
+      previous_kind = kind;
+
       record_kind.push_back(kind);
       record_field.push_back(values);
       record_line.push_back(line_number);
@@ -406,6 +443,8 @@ module tau_tb;
         frame.bypass        = bypass;
         frame.exp_start     = exp_index;
         frame.beats         = width_blocks * height_blocks * 1152;
+        frame.timed         = 0;
+        frame.model_span    = -1;
         if (frame.mode != "A" && frame.mode != "N") begin
           fail($sformatf("%s line %0d: frame mode '%c'", path, line_number, frame.mode));
         end
@@ -439,6 +478,33 @@ module tau_tb;
         continue;
       end
       expected.push_back({crc, user, last[0]});
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void load_bursts(input string path);
+    int          file;
+    string       line;
+    int          line_number;
+    logic [39:0] address;
+    logic [7:0]  length;
+    int          frame;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number = line_number + 1;
+      if (line.len() < 2 || line[0] == "G") continue;
+      if ($sscanf(line, "%h %h %h", address, length, frame) != 3) begin
+        fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+        continue;
+      end
+      burst_expected_address.push_back(address);
+      burst_expected_length.push_back(length);
+      burst_expected_frame.push_back(frame);
     end
     $fclose(file);
   endfunction
@@ -477,9 +543,11 @@ module tau_tb;
         event_frame.push_back(candidates[0]);
         event_beat.push_back(frames[candidates[0]].beats * 2 / 5);
         event_hold.push_back(1);
+        event_length.push_back(CUT_RESET_CYCLES);
         event_frame.push_back(second);
         event_beat.push_back(frames[second].beats * 2 / 5);
         event_hold.push_back(0);
+        event_length.push_back(SHORT_RESET);
       end
     end
     if (supply_fault_on) begin
@@ -489,6 +557,7 @@ module tau_tb;
         event_frame.push_back(candidates[0]);
         event_beat.push_back(frames[candidates[0]].beats * 7 / 20);
         event_hold.push_back(0);
+        event_length.push_back(0);
       end
     end
     if (hoist_enable) begin
@@ -503,6 +572,17 @@ module tau_tb;
       end
       if (hoist_source < 0) fail("stalls case needs the records F P F(N) P F in a row");
     end
+    // The last beat of an aligned frame that a bypass packet follows goes in
+    // alone, once every earlier beat has left, so that the drain before the
+    // power-down sees a single aligned beat in the pipeline.
+    last_alone = new[frames.size()];
+    for (int r = 0; r + 1 < record_kind.size(); r++) begin
+      if (record_kind[r] == "F" && record_kind[r+1] == "P" && field(r + 1, 9) != 0
+          && !frames[record_frame[r]].bypass) begin
+        last_alone[record_frame[r]] = 1;
+      end
+    end
+
     pulse_before = new[record_kind.size()];
     if (slow_supply) begin
       int previous;
@@ -594,7 +674,7 @@ module tau_tb;
   endtask
 
   // rst_n alone in mid-traffic; the rest of the frame is never sent
-  task automatic cut_by_reset(input int frame, input bit hold);
+  task automatic cut_by_reset(input int frame, input bit hold, input int length);
     longint start;
     if (hold) begin
       memory_hold <= #(DRIVE_NS) 1'b1;
@@ -606,10 +686,10 @@ module tau_tb;
     end
     start = cycle;
     while (out_index <= frames[frame].exp_start && cycle - start < STALL_LIMIT) @(posedge clk_core);
-    $display("reset in frame %0d after %0d of its output beats, %0d AXI bursts outstanding",
-             frame, out_index - frames[frame].exp_start, outstanding);
+    $display("reset of %0d cycles in frame %0d after %0d of its output beats, %0d AXI bursts outstanding",
+             length, frame, out_index - frames[frame].exp_start, outstanding);
     rst_n <= #(DRIVE_NS) 1'b0;
-    repeat (CUT_RESET_CYCLES) @(posedge clk_core);
+    repeat (length) @(posedge clk_core);
     frame_cut[frame] = 1;
     out_index   = frames[frame].exp_start + frames[frame].beats;
     out_frame   = frame;
@@ -649,11 +729,15 @@ module tau_tb;
       foreach (event_frame[e]) begin
         if (event_frame[e] == index && event_beat[e] == n) begin
           if (reset_cuts) begin
-            cut_by_reset(index, event_hold[e]);
+            cut_by_reset(index, event_hold[e], event_length[e]);
             return;
           end
           fault_supply(index);
         end
+      end
+      if (last_alone[index] && n == frame.beats - 1) begin
+        wait_outputs(frame.exp_start + n);
+        $display("last beat of frame %0d sent alone at cycle %0d", index, cycle);
       end
       place = beat_place(n, frame.width_blocks);
       send_beat(feature_beat(frame.seed, place.x, place.y, place.group), 1'b0, n == frame.beats - 1);
@@ -902,6 +986,50 @@ module tau_tb;
     good_previous    = pwr_sw_good;
   end
 
+  // ---------------------------------------------------------------------------
+  // Read bursts against the model's list
+  // ---------------------------------------------------------------------------
+
+  // A frame cut by a reset or a supply fault requests only part of its
+  // bursts, still in order. After a supply fault the passes taken while the
+  // slices were off go without fills, and the later ones of the same frame may
+  // be filled again once the slices are back.
+  function automatic bit burst_skippable(input int frame);
+    return frame_cut[frame] || (frame == fault_frame && fault_cycle >= 0);
+  endfunction
+
+  function automatic bit burst_matches(input int index);
+    return m_axi_araddr == burst_expected_address[index] && m_axi_arlen == burst_expected_length[index];
+  endfunction
+
+  function automatic void check_burst();
+    int probe;
+    probe = burst_next;
+    while (probe < burst_expected_address.size() && !burst_matches(probe)
+           && burst_skippable(burst_expected_frame[probe])) begin
+      probe = probe + 1;
+    end
+    bursts_skipped = bursts_skipped + probe - burst_next;
+    burst_next     = probe;
+    if (burst_next >= burst_expected_address.size()) begin
+      fail($sformatf("read burst at %h of %0d beats, after the %0d bursts of the model", m_axi_araddr,
+                     int'(m_axi_arlen) + 1, burst_expected_address.size()));
+      return;
+    end
+    if (!burst_matches(burst_next)) begin
+      fail($sformatf("read burst %0d (frame %0d) at %h of %0d beats, the model's is at %h of %0d beats", burst_next,
+                     burst_expected_frame[burst_next], m_axi_araddr, int'(m_axi_arlen) + 1,
+                     burst_expected_address[burst_next], int'(burst_expected_length[burst_next]) + 1));
+    end else begin
+      bursts_matched = bursts_matched + 1;
+    end
+    burst_next = burst_next + 1;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (started && rst_n && m_axi_arvalid && m_axi_arready) check_burst();
+  end
+
   // error responses of the memory named by E records
   task automatic add_error_burst(input int number);
     error_burst <= #(DRIVE_NS) number;
@@ -929,6 +1057,45 @@ module tau_tb;
       finish_run();
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Frame durations against the cycle model
+  // ---------------------------------------------------------------------------
+
+  // Only runs without random gaps match the model's conditions. Frames cut
+  // by a reset or a supply fault, or whose last beat was held back, have no
+  // figure.
+  task automatic check_spans();
+    int compared;
+    compared = 0;
+    if (in_gap != 0 || out_stall != 0 || ar_gap != 0 || r_gap != 0) begin
+      $display("frame durations not compared, because the run has random gaps");
+      return;
+    end
+    foreach (frames[j]) begin
+      longint span;
+      longint model;
+      if (frame_cut[j] || j == fault_frame || last_alone[j]) continue;
+      if (!frames[j].timed) begin
+        $display("frame %0d: not timed by the model", j);
+        continue;
+      end
+      model = frames[j].model_span;
+      if (model <= 0) begin
+        fail($sformatf("frame %0d has no model duration for %0d lanes and write queues of %0d", j, LANES, WQ_DEPTH));
+        continue;
+      end
+      span = frame_last_out[j] - frame_first_out[j] + 1;
+      $display("frame %0d: %0d beats out in %0d cycles, model %0d cycles (%0.1f%%)", j, frames[j].beats, span, model,
+               100.0 * real'(span - model) / real'(model));
+      if ((span > model ? span - model : model - span) * 1000 > longint'(SPAN_TOLERANCE) * model) begin
+        fail($sformatf("frame %0d took %0d cycles from its first output beat to its last, the model %0d", j, span,
+                       model));
+      end
+      compared = compared + 1;
+    end
+    $display("frame durations: %0d frames within %0d per mille of the model", compared, SPAN_TOLERANCE);
+  endtask
 
   // ---------------------------------------------------------------------------
   // Figures
@@ -979,6 +1146,7 @@ module tau_tb;
     cases = "tests/cases/";
     load_case({cases, case_name, ".case"});
     load_expected({cases, case_name, ".exp"});
+    load_bursts({cases, case_name, ".ar"});
     frame_first_out    = new[frames.size()];
     frame_last_out     = new[frames.size()];
     frame_packet_cycle = new[frames.size()];
@@ -1073,6 +1241,17 @@ module tau_tb;
     // end-of-run checks
     u_memory.summary();
     errors = errors + u_memory.unserved_errors();
+    while (burst_next < burst_expected_address.size() && burst_skippable(burst_expected_frame[burst_next])) begin
+      burst_next     = burst_next + 1;
+      bursts_skipped = bursts_skipped + 1;
+    end
+    if (burst_next < burst_expected_address.size()) begin
+      fail($sformatf("%0d read bursts of the model never requested, the first at %h (frame %0d)",
+                     burst_expected_address.size() - burst_next, burst_expected_address[burst_next],
+                     burst_expected_frame[burst_next]));
+    end
+    $display("read bursts: %0d as in the model, %0d of cut frames not requested", bursts_matched, bursts_skipped);
+    check_spans();
     if (status_deadline >= 0) fail("status_error never set after the last error");
     if (reset_cuts) begin
       foreach (event_frame[e]) begin
