@@ -13,13 +13,13 @@ module tau_distribution
   input  logic [7:0]           issue_write_in,
   input  logic [63:0]          issue_addr_in,
   input  logic [3*TAPS-1:0]    issue_select_in,
-  input  logic [13*TAPS-1:0]   issue_weight_in,
+  input  logic [12*CELLS-1:0]  issue_fraction_in,
   input  logic [CELLS-1:0]     issue_blend_in,
   output logic [7:0]           issue_read,
   output logic [7:0]           issue_write,
   output logic [63:0]          issue_addr,
   output logic [3*TAPS-1:0]    issue_select,
-  output logic [13*TAPS-1:0]   issue_weight,
+  output logic [12*CELLS-1:0]  issue_fraction,
   output logic [CELLS-1:0]     issue_blend,
 
   // fill bus
@@ -52,11 +52,11 @@ module tau_distribution
     end
   end
 
-  // addresses, weights and data
+  // addresses, fractions and data
   always_ff @(posedge clk_core) begin
     issue_addr     <= issue_addr_in;
     issue_select   <= issue_select_in;
-    issue_weight   <= issue_weight_in;
+    issue_fraction <= issue_fraction_in;
     issue_blend    <= issue_blend_in;
     fill_bank      <= fill_bank_in;
     fill_word      <= fill_word_in;

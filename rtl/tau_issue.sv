@@ -36,7 +36,7 @@ module tau_issue
   output logic [BANKS-1:0]         issue_write,
   output logic [8*BANKS-1:0]       issue_addr,
   output logic [3*TAPS-1:0]        issue_select,
-  output logic [WEIGHT_W*TAPS-1:0] issue_weight,
+  output logic [12*CELLS-1:0]      issue_fraction,
   output logic [CELLS-1:0]         issue_blend,
 
   // issue record
@@ -114,7 +114,7 @@ module tau_issue
   logic [11:0]             cand_col_word_y;
   logic [1:0]              cand_errors;
   logic [23:0]             cand_select;
-  logic [WEIGHT_W*8-1:0]   cand_weight;
+  logic [23:0]             cand_fraction;
 
   assign fill_frame = aligned && history;
 
@@ -276,7 +276,7 @@ module tau_issue
     .cand_col_word_y  (cand_col_word_y),
     .cand_errors      (cand_errors),
     .cand_select      (cand_select),
-    .cand_weight      (cand_weight)
+    .cand_fraction    (cand_fraction)
   );
 
   // ---------------------------------------------------------------------------
@@ -308,7 +308,7 @@ module tau_issue
     .cand_col_word_y  (cand_col_word_y),
     .cand_errors      (cand_errors),
     .cand_select      (cand_select),
-    .cand_weight      (cand_weight),
+    .cand_fraction    (cand_fraction),
     .advance          (advance),
     .slices_on        (slices_on),
     .beat_ready       (beat_ready),
@@ -320,7 +320,7 @@ module tau_issue
     .issue_write      (issue_write),
     .issue_addr       (issue_addr),
     .issue_select     (issue_select),
-    .issue_weight     (issue_weight),
+    .issue_fraction   (issue_fraction),
     .issue_blend      (issue_blend),
     .rec_valid        (rec_valid),
     .rec_last         (rec_last),

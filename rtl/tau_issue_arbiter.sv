@@ -31,7 +31,7 @@ module tau_issue_arbiter
   input  logic [11:0]               cand_col_word_y,
   input  logic [1:0]                cand_errors,
   input  logic [23:0]               cand_select,
-  input  logic [WEIGHT_W*8-1:0]     cand_weight,
+  input  logic [23:0]               cand_fraction,
   output logic                      advance,
 
   input  logic                      slices_on,
@@ -45,7 +45,7 @@ module tau_issue_arbiter
   output logic [BANKS-1:0]          issue_write,
   output logic [8*BANKS-1:0]        issue_addr,
   output logic [23:0]               issue_select,
-  output logic [WEIGHT_W*8-1:0]     issue_weight,
+  output logic [23:0]               issue_fraction,
   output logic [1:0]                issue_blend,
 
   output logic                      rec_valid,
@@ -105,8 +105,7 @@ module tau_issue_arbiter
   // Full write queues
   // ---------------------------------------------------------------------------
 
-  // A count never exceeds the depth, so at least the depth means full; the
-  // compare then reduces to the top bit of each count.
+  // A count never exceeds the depth, so at least the depth means full.
   always_comb begin
     queue_full = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
@@ -211,8 +210,8 @@ module tau_issue_arbiter
     for (int b = 0; b < BANKS; b++) begin
       issue_addr[8*b +: 8] <= (cand_read_x[b] && !frozen) ? word_x[b] : word_y[b];
     end
-    issue_select <= cand_select;
-    issue_weight <= cand_weight;
+    issue_select   <= cand_select;
+    issue_fraction <= cand_fraction;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,65 +5,89 @@
 module tau_lane
   import tau_pkg::*;
 (
-  input  logic                    clk_core,
-  input  logic [31:0]             prior_byte,
-  input  logic [4*WEIGHT_W-1:0]   tap_weight,
-  input  logic [7:0]              current_byte,
-  input  logic [7:0]              blend_weight,
-  input  logic                    blended,
-  output logic [7:0]              result_byte
+  input  logic                clk_core,
+  input  logic [31:0]         prior_byte,
+  input  logic [FRAC_W-1:0]   fraction_x,
+  input  logic [FRAC_W-1:0]   fraction_y,
+  input  logic [7:0]          current_byte,
+  input  logic [7:0]          blend_weight,
+  input  logic                blended,
+  output logic [7:0]          result_byte
 );
 
-  localparam int HALF_W    = WEIGHT_W + 4;
-  localparam int PRODUCT_W = 21;
-  localparam int BLEND_W   = 17;
+  localparam int ROW_W   = 8 + FRAC_W;
+  localparam int DIFF_W  = ROW_W + 1;
+  localparam int SUM_W   = ROW_W + FRAC_W;
+  localparam int BLEND_W = 16;
 
-  logic signed [3:0]           prior_high [4];
-  logic [3:0]                  prior_low [4];
-  logic [WEIGHT_W-1:0]         weight [4];
-  logic signed [HALF_W-1:0]    high_product [4];
-  logic [HALF_W-1:0]           low_product [4];
-  logic signed [PRODUCT_W-1:0] product [4];
-  logic signed [PRODUCT_W-1:0] partial [2];
-  logic signed [PRODUCT_W-1:0] rounded_sum;
-  logic signed [7:0]           interp;
-  logic signed [7:0]           current;
-  logic [7:0]                  inverse_weight;
-  logic signed [BLEND_W-1:0]   current_product;
-  logic signed [BLEND_W-1:0]   history_product;
-  logic signed [7:0]           current_delayed;
-  logic signed [BLEND_W-1:0]   blend_sum;
+  logic [FRAC_W-1:0]         fraction_x_local;
+  logic [FRAC_W-1:0]         fraction_y_local;
+  logic signed [7:0]         current;
+  logic [7:0]                beta;
+  logic signed [7:0]         prior [4];
+  logic signed [8:0]         step_top;
+  logic signed [8:0]         step_bottom;
+  logic signed [DIFF_W-1:0]  product_top;
+  logic signed [DIFF_W-1:0]  product_bottom;
+  logic signed [8:0]         step_column;
+  logic signed [7:0]         prior_top;
+  logic signed [8:0]         column_difference;
+  logic signed [ROW_W-1:0]   row_top;
+  logic signed [DIFF_W-1:0]  row_difference;
+  logic signed [SUM_W-1:0]   rounded_sum;
+  logic signed [7:0]         interp;
+  logic signed [8:0]         history_step;
+  logic signed [BLEND_W-1:0] blend_product;
+  logic signed [7:0]         current_delayed;
+  logic signed [BLEND_W-1:0] rounded_product;
+
+  // ---------------------------------------------------------------------------
+  // Lane copies of the controls
+  // ---------------------------------------------------------------------------
+
+  // Fractions and blend weight are registered in every lane, one stage
+  // before use, so that no register drives the multipliers of several lanes.
+  // The current byte and the blend weight load here at e8.
+  always_ff @(posedge clk_core) begin
+    fraction_x_local <= fraction_x;
+    fraction_y_local <= fraction_y;
+    current          <= current_byte;
+    beta             <= blend_weight;
+  end
 
   // ---------------------------------------------------------------------------
   // Bilinear interpolation (e6 to e8)
   // ---------------------------------------------------------------------------
 
-  // Each prior byte is split into its signed high and unsigned low nibble,
-  // and the two halves of a product are added in e7. A whole 8 x 13 product
-  // does not fit one stage at the slow corner.
+  // The weighted sum is taken as 64*a + fy*(b - a), with a and b the two
+  // rows interpolated in x. Every step is exact, so the result equals the
+  // four-weight sum bit for bit.
   for (genvar i = 0; i < 4; i++) begin : gen_tap
-    assign prior_high[i] = prior_byte[8*i+4 +: 4];
-    assign prior_low[i]  = prior_byte[8*i +: 4];
-    assign weight[i]     = tap_weight[WEIGHT_W*i +: WEIGHT_W];
+    assign prior[i] = prior_byte[8*i +: 8];
   end
+
+  // row products
+  assign step_top    = 9'(prior[1]) - 9'(prior[0]);
+  assign step_bottom = 9'(prior[3]) - 9'(prior[2]);
+  assign step_column = 9'(prior[2]) - 9'(prior[0]);
 
   always_ff @(posedge clk_core) begin
-    for (int i = 0; i < 4; i++) begin
-      high_product[i] <= HALF_W'(prior_high[i]) * HALF_W'(signed'({1'b0, weight[i]}));
-      low_product[i]  <= HALF_W'(prior_low[i]) * HALF_W'(weight[i]);
-    end
+    product_top       <= DIFF_W'(step_top) * DIFF_W'(signed'({1'b0, fraction_x_local}));
+    product_bottom    <= DIFF_W'(step_bottom) * DIFF_W'(signed'({1'b0, fraction_x_local}));
+    prior_top         <= prior[0];
+    column_difference <= step_column;
   end
 
-  for (genvar i = 0; i < 4; i++) begin : gen_product
-    assign product[i] = (PRODUCT_W'(high_product[i]) <<< 4) + PRODUCT_W'(signed'({1'b0, low_product[i]}));
-  end
-
+  // rows in x
   always_ff @(posedge clk_core) begin
-    partial[0] <= product[0] + product[1];
-    partial[1] <= product[2] + product[3];
+    row_top        <= (ROW_W'(prior_top) <<< FRAC_W) + ROW_W'(product_top);
+    row_difference <= (DIFF_W'(column_difference) <<< FRAC_W) + product_bottom - product_top;
   end
 
-  assign rounded_sum = partial[0] + partial[1] + PRODUCT_W'(2048);
+  // column and rounding
+  assign rounded_sum = (SUM_W'(row_top) <<< FRAC_W)
+                     + SUM_W'(row_difference) * SUM_W'(signed'({1'b0, fraction_y_local}))
+                     + SUM_W'(2048);
 
   always_ff @(posedge clk_core) begin
     interp <= 8'(rounded_sum >>> 12);
@@ -73,22 +97,21 @@ module tau_lane
   // Blend with the current cell (e9 and e10)
   // ---------------------------------------------------------------------------
 
-  // cur * (256 - beta) is formed as cur * ~beta + cur, which keeps the
-  // increment out of the multiplier input.
-  assign current        = current_byte;
-  assign inverse_weight = ~blend_weight;
+  // The blend is taken as cur + (((interp - cur)*beta + 128) >>> 8). The
+  // result lies in the INT8 range, so only the low 16 bits of the product
+  // are kept.
+  assign history_step = 9'(interp) - 9'(current);
 
   always_ff @(posedge clk_core) begin
-    current_product <= BLEND_W'(current) * BLEND_W'(signed'({1'b0, inverse_weight})) + BLEND_W'(current);
-    history_product <= BLEND_W'(interp) * BLEND_W'(signed'({1'b0, blend_weight}));
+    blend_product   <= BLEND_W'(history_step) * BLEND_W'(signed'({1'b0, beta}));
     current_delayed <= current;
   end
 
-  assign blend_sum = current_product + history_product + BLEND_W'(128);
+  assign rounded_product = blend_product + BLEND_W'(128);
 
   always_ff @(posedge clk_core) begin
     if (blended) begin
-      result_byte <= 8'(blend_sum >>> 8);
+      result_byte <= current_delayed + 8'(rounded_product >>> 8);
     end else begin
       result_byte <= current_delayed;
     end

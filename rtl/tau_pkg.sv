@@ -9,12 +9,11 @@ package tau_pkg;
   localparam int CELLS      = LANES / 4;
   localparam int TAPS       = 4 * CELLS;
   localparam int BANKS      = 8;
-  localparam int WQ_DEPTH   = 8;
+  localparam int WQ_DEPTH   = 6;
   localparam int OUTQ_DEPTH = 16;
   localparam int FQ_DEPTH   = 128;
 
   // number formats
-  localparam int WEIGHT_W   = 13;
   localparam int FRAC_W     = 6;
   localparam int POS_FRAC   = 16;
   localparam int MAT_W      = 18;

@@ -12,7 +12,7 @@ module tau_slice
   input  logic [BANKS-1:0]         issue_write,
   input  logic [8*BANKS-1:0]       issue_addr,
   input  logic [3*TAPS-1:0]        issue_select,
-  input  logic [WEIGHT_W*TAPS-1:0] issue_weight,
+  input  logic [12*CELLS-1:0]      issue_fraction,
   input  logic [CELLS-1:0]         issue_blend,
 
   input  logic [1:0]               fill_valid,
@@ -38,7 +38,7 @@ module tau_slice
   logic [BANKS-1:0]         issue_write_e3;
   logic [8*BANKS-1:0]       issue_addr_e3;
   logic [3*TAPS-1:0]        issue_select_e3;
-  logic [WEIGHT_W*TAPS-1:0] issue_weight_e3;
+  logic [12*CELLS-1:0]      issue_fraction_e3;
   logic [CELLS-1:0]         issue_blend_e3;
   logic [1:0]               fill_valid_e3;
   logic [5:0]               fill_bank_e3;
@@ -58,14 +58,14 @@ module tau_slice
   end
 
   always_ff @(posedge clk_core) begin
-    issue_read_e3   <= issue_read;
-    issue_addr_e3   <= issue_addr;
-    issue_select_e3 <= issue_select;
-    issue_weight_e3 <= issue_weight;
-    issue_blend_e3  <= issue_blend;
-    fill_bank_e3    <= fill_bank;
-    fill_word_e3    <= fill_word;
-    fill_data_e3    <= fill_data;
+    issue_read_e3     <= issue_read;
+    issue_addr_e3     <= issue_addr;
+    issue_select_e3   <= issue_select;
+    issue_fraction_e3 <= issue_fraction;
+    issue_blend_e3    <= issue_blend;
+    fill_bank_e3      <= fill_bank;
+    fill_word_e3      <= fill_word;
+    fill_data_e3      <= fill_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -206,15 +206,18 @@ module tau_slice
   // Lane controls
   // ---------------------------------------------------------------------------
 
-  logic [WEIGHT_W*TAPS-1:0] weight_e4;
-  logic [WEIGHT_W*TAPS-1:0] weight_e5;
-  logic [CELLS-1:0]         blend_stage [4:9];
-  logic [32*CELLS-1:0]      current_e8;
-  logic [7:0]               beta_e8;
+  logic [12*CELLS-1:0] fraction_e4;
+  logic [6*CELLS-1:0]  fraction_y_e5;
+  logic [6*CELLS-1:0]  fraction_y_e6;
+  logic [CELLS-1:0]    blend_stage [4:9];
 
+  // fx is used at e6 and fy at e8, each from a register in the lane
   always_ff @(posedge clk_core) begin
-    weight_e4 <= issue_weight_e3;
-    weight_e5 <= weight_e4;
+    fraction_e4 <= issue_fraction_e3;
+    for (int c = 0; c < CELLS; c++) begin
+      fraction_y_e5[6*c +: 6] <= fraction_e4[12*c+6 +: 6];
+    end
+    fraction_y_e6 <= fraction_y_e5;
   end
 
   always_ff @(posedge clk_core) begin
@@ -224,14 +227,8 @@ module tau_slice
     end
   end
 
-  // current port register
-  always_ff @(posedge clk_core) begin
-    current_e8 <= current_data;
-    beta_e8    <= current_weight;
-  end
-
   // ---------------------------------------------------------------------------
-  // Lanes (e6 to e10)
+  // Lanes (e5 to e10)
   // ---------------------------------------------------------------------------
 
   logic [32*CELLS-1:0] lane_result;
@@ -250,9 +247,10 @@ module tau_slice
     tau_lane u_lane (
       .clk_core     (clk_core),
       .prior_byte   (prior_byte),
-      .tap_weight   (weight_e5[4*WEIGHT_W*CELL +: 4*WEIGHT_W]),
-      .current_byte (current_e8[8*l +: 8]),
-      .blend_weight (beta_e8),
+      .fraction_x   (fraction_e4[12*CELL +: 6]),
+      .fraction_y   (fraction_y_e6[6*CELL +: 6]),
+      .current_byte (current_data[8*l +: 8]),
+      .blend_weight (current_weight),
       .blended      (blend_stage[9][CELL]),
       .result_byte  (lane_result[8*l +: 8])
     );

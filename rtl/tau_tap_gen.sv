@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// tau_tap_gen.sv : taps, weights and bank words of a pair
+// tau_tap_gen.sv : taps, fractions and bank words of a pair
 // -----------------------------------------------------------------------------
 
 module tau_tap_gen
@@ -50,7 +50,7 @@ module tau_tap_gen
   output logic [11:0]              cand_col_word_x,
   output logic [11:0]              cand_col_word_y,
   output logic [23:0]              cand_select,
-  output logic [WEIGHT_W*8-1:0]    cand_weight
+  output logic [23:0]              cand_fraction
 );
 
   localparam int INT_W = POS_W - POS_FRAC;
@@ -82,10 +82,8 @@ module tau_tap_gen
   logic [4:0]               tap_row1 [2];
   logic [FRAC_W-1:0]        tap_fraction_x [2];
   logic [FRAC_W-1:0]        tap_fraction_y [2];
-  logic [2*FRAC_W-1:0]      tap_product [2];
 
   logic [1:0]               reads;
-  logic [WEIGHT_W-1:0]      weight [8];
   logic [2:0]               bank [8];
   logic [3:0]               row_word [2][2];
   logic [2:0]               col_word [2][4];
@@ -159,25 +157,17 @@ module tau_tap_gen
         tap_row1[c]       <= row1[c];
         tap_fraction_x[c] <= fraction_x[c];
         tap_fraction_y[c] <= fraction_y[c];
-        tap_product[c]    <= fraction_x[c] * fraction_y[c];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Weights and tap banks
+  // Tap banks
   // ---------------------------------------------------------------------------
 
-  // With p = fx*fy the four weights are 4096 - 64*(fx+fy) + p, 64*fx - p,
-  // 64*fy - p and p, so one product per sample is enough.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       reads[c]      = fill_frame && tap_fits && tap_on_map[c];
-      weight[4*c]   = WEIGHT_W'(tap_product[c])
-                    + {(7'd64 - 7'(tap_fraction_x[c]) - 7'(tap_fraction_y[c])), 6'b000000};
-      weight[4*c+1] = {1'b0, tap_fraction_x[c], 6'b000000} - WEIGHT_W'(tap_product[c]);
-      weight[4*c+2] = {1'b0, tap_fraction_y[c], 6'b000000} - WEIGHT_W'(tap_product[c]);
-      weight[4*c+3] = WEIGHT_W'(tap_product[c]);
       bank[4*c]     = {tap_row0[c][0], tap_col0[c][1:0]};
       bank[4*c+1]   = {tap_row0[c][0], tap_col1[c][1:0]};
       bank[4*c+2]   = {tap_row1[c][0], tap_col0[c][1:0]};
@@ -311,8 +301,10 @@ module tau_tap_gen
       cand_rows        <= rows;
       cand_tails       <= tails;
       for (int t = 0; t < 8; t++) begin
-        cand_select[3*t +: 3]               <= bank[t];
-        cand_weight[WEIGHT_W*t +: WEIGHT_W] <= weight[t];
+        cand_select[3*t +: 3] <= bank[t];
+      end
+      for (int c = 0; c < 2; c++) begin
+        cand_fraction[12*c +: 12] <= {tap_fraction_y[c], tap_fraction_x[c]};
       end
     end
   end

@@ -115,7 +115,7 @@ module tau_top
   logic [7:0]           issue_write;
   logic [63:0]          issue_addr;
   logic [3*TAPS-1:0]    issue_select;
-  logic [13*TAPS-1:0]   issue_weight;
+  logic [12*CELLS-1:0]  issue_fraction;
   logic [CELLS-1:0]     issue_blend;
   logic [1:0]           rec_cells;
   logic                 rec_bypass;
@@ -147,7 +147,7 @@ module tau_top
     .issue_write     (issue_write),
     .issue_addr      (issue_addr),
     .issue_select    (issue_select),
-    .issue_weight    (issue_weight),
+    .issue_fraction  (issue_fraction),
     .issue_blend     (issue_blend),
     .rec_valid       (rec_valid),
     .rec_last        (rec_last),
@@ -323,7 +323,7 @@ module tau_top
   logic [7:0]            dist0_issue_write;
   logic [63:0]           dist0_issue_addr;
   logic [3*TAPS-1:0]     dist0_issue_select;
-  logic [13*TAPS-1:0]    dist0_issue_weight;
+  logic [12*CELLS-1:0]   dist0_issue_fraction;
   logic [CELLS-1:0]      dist0_issue_blend;
   logic [1:0]            dist0_fill_valid;
   logic [5:0]            dist0_fill_bank;
@@ -341,13 +341,13 @@ module tau_top
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
     .issue_select_in   (issue_select),
-    .issue_weight_in   (issue_weight),
+    .issue_fraction_in (issue_fraction),
     .issue_blend_in    (issue_blend),
     .issue_read        (dist0_issue_read),
     .issue_write       (dist0_issue_write),
     .issue_addr        (dist0_issue_addr),
     .issue_select      (dist0_issue_select),
-    .issue_weight      (dist0_issue_weight),
+    .issue_fraction    (dist0_issue_fraction),
     .issue_blend       (dist0_issue_blend),
     .fill_valid_in     (fill_valid),
     .fill_bank_in      (fill_bank),
@@ -373,7 +373,7 @@ module tau_top
     .issue_write    (dist0_issue_write),
     .issue_addr     (dist0_issue_addr),
     .issue_select   (dist0_issue_select),
-    .issue_weight   (dist0_issue_weight),
+    .issue_fraction (dist0_issue_fraction),
     .issue_blend    (dist0_issue_blend),
     .fill_valid     (dist0_fill_valid),
     .fill_bank      (dist0_fill_bank),
@@ -406,7 +406,7 @@ module tau_top
   logic [7:0]            dist1_issue_write;
   logic [63:0]           dist1_issue_addr;
   logic [3*TAPS-1:0]     dist1_issue_select;
-  logic [13*TAPS-1:0]    dist1_issue_weight;
+  logic [12*CELLS-1:0]   dist1_issue_fraction;
   logic [CELLS-1:0]      dist1_issue_blend;
   logic [1:0]            dist1_fill_valid;
   logic [5:0]            dist1_fill_bank;
@@ -424,13 +424,13 @@ module tau_top
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
     .issue_select_in   (issue_select),
-    .issue_weight_in   (issue_weight),
+    .issue_fraction_in (issue_fraction),
     .issue_blend_in    (issue_blend),
     .issue_read        (dist1_issue_read),
     .issue_write       (dist1_issue_write),
     .issue_addr        (dist1_issue_addr),
     .issue_select      (dist1_issue_select),
-    .issue_weight      (dist1_issue_weight),
+    .issue_fraction    (dist1_issue_fraction),
     .issue_blend       (dist1_issue_blend),
     .fill_valid_in     (fill_valid),
     .fill_bank_in      (fill_bank),
@@ -456,7 +456,7 @@ module tau_top
     .issue_write    (dist1_issue_write),
     .issue_addr     (dist1_issue_addr),
     .issue_select   (dist1_issue_select),
-    .issue_weight   (dist1_issue_weight),
+    .issue_fraction (dist1_issue_fraction),
     .issue_blend    (dist1_issue_blend),
     .fill_valid     (dist1_fill_valid),
     .fill_bank      (dist1_fill_bank),
@@ -489,7 +489,7 @@ module tau_top
   logic [7:0]            dist2_issue_write;
   logic [63:0]           dist2_issue_addr;
   logic [3*TAPS-1:0]     dist2_issue_select;
-  logic [13*TAPS-1:0]    dist2_issue_weight;
+  logic [12*CELLS-1:0]   dist2_issue_fraction;
   logic [CELLS-1:0]      dist2_issue_blend;
   logic [1:0]            dist2_fill_valid;
   logic [5:0]            dist2_fill_bank;
@@ -507,13 +507,13 @@ module tau_top
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
     .issue_select_in   (issue_select),
-    .issue_weight_in   (issue_weight),
+    .issue_fraction_in (issue_fraction),
     .issue_blend_in    (issue_blend),
     .issue_read        (dist2_issue_read),
     .issue_write       (dist2_issue_write),
     .issue_addr        (dist2_issue_addr),
     .issue_select      (dist2_issue_select),
-    .issue_weight      (dist2_issue_weight),
+    .issue_fraction    (dist2_issue_fraction),
     .issue_blend       (dist2_issue_blend),
     .fill_valid_in     (fill_valid),
     .fill_bank_in      (fill_bank),
@@ -539,7 +539,7 @@ module tau_top
     .issue_write    (dist2_issue_write),
     .issue_addr     (dist2_issue_addr),
     .issue_select   (dist2_issue_select),
-    .issue_weight   (dist2_issue_weight),
+    .issue_fraction (dist2_issue_fraction),
     .issue_blend    (dist2_issue_blend),
     .fill_valid     (dist2_fill_valid),
     .fill_bank      (dist2_fill_bank),
@@ -572,7 +572,7 @@ module tau_top
   logic [7:0]            dist3_issue_write;
   logic [63:0]           dist3_issue_addr;
   logic [3*TAPS-1:0]     dist3_issue_select;
-  logic [13*TAPS-1:0]    dist3_issue_weight;
+  logic [12*CELLS-1:0]   dist3_issue_fraction;
   logic [CELLS-1:0]      dist3_issue_blend;
   logic [1:0]            dist3_fill_valid;
   logic [5:0]            dist3_fill_bank;
@@ -590,13 +590,13 @@ module tau_top
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
     .issue_select_in   (issue_select),
-    .issue_weight_in   (issue_weight),
+    .issue_fraction_in (issue_fraction),
     .issue_blend_in    (issue_blend),
     .issue_read        (dist3_issue_read),
     .issue_write       (dist3_issue_write),
     .issue_addr        (dist3_issue_addr),
     .issue_select      (dist3_issue_select),
-    .issue_weight      (dist3_issue_weight),
+    .issue_fraction    (dist3_issue_fraction),
     .issue_blend       (dist3_issue_blend),
     .fill_valid_in     (fill_valid),
     .fill_bank_in      (fill_bank),
@@ -622,7 +622,7 @@ module tau_top
     .issue_write    (dist3_issue_write),
     .issue_addr     (dist3_issue_addr),
     .issue_select   (dist3_issue_select),
-    .issue_weight   (dist3_issue_weight),
+    .issue_fraction (dist3_issue_fraction),
     .issue_blend    (dist3_issue_blend),
     .fill_valid     (dist3_fill_valid),
     .fill_bank      (dist3_fill_bank),
