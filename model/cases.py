@@ -55,6 +55,12 @@ STILL = {"yaw": 0.0, "shift": (0, -4)}
 # last row of the footprint.
 ON_ROWS = (0x10000, 0, 1, 0x10000, 0x14000, -23 - 2 * 0x10000)
 
+# Output cell (x, y) samples the prior point (y, 10.5), so a pass fills two
+# window rows 25 cells wide, while each output row reads the same four banks
+# throughout. The write queues of those banks fill up and hold issue, at 4
+# lanes too.
+TRANSPOSED = (0, 0x10000, 0, 0, 0, 0xA8000)
+
 CASES = {
     "workload": [
         P((4, 4), **MOTION, beta=0xC0, reads="B"),
@@ -120,6 +126,8 @@ CASES = {
         F(0x703, "A", "A", blended="most", cells=[((0, 91), (0, 95), True), ((92, 95), (0, 95), False)]),
         P((4, 4), affine=ON_ROWS, beta=0x80, reads="A"),
         F(0x704, "A", "B", blended="most"),
+        P((4, 4), affine=TRANSPOSED, beta=0x80, reads="B"),
+        F(0x705, "A", "A", blended="all"),
     ],
     "yaw_max": [
         P((3, 3), yaw=23.08, shift=(0, -4), beta=0x80, reads="B"),

@@ -32,7 +32,7 @@ import tau_model as tm
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # lanes and write-queue depths of the T records
-TIMED_LANES  = (8,)
+TIMED_LANES  = (8, 4)
 TIMED_DEPTHS = (6, 8)
 
 

@@ -32,10 +32,15 @@ module tau_distribution
   output logic [15:0]          fill_word,
   output logic [63:0]          fill_data,
 
-  // current beat, e6 to e7, both cells of the pair
+  // current beat, e6 to e7, the slice's channels of both cells
+  // The cell select is used only when the lanes hold one cell.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                 current_cell_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]          current_data_in,
   input  logic [7:0]           current_weight_in,
-  output logic [63:0]          current_data,
+  output logic [63:0]          current_beat,
+  output logic [32*CELLS-1:0]  current_data,
   output logic [7:0]           current_weight
 );
 
@@ -61,8 +66,22 @@ module tau_distribution
     fill_bank      <= fill_bank_in;
     fill_word      <= fill_word_in;
     fill_data      <= fill_data_in;
-    current_data   <= current_data_in;
     current_weight <= current_weight_in;
+  end
+
+  // current features
+  if (CELLS == 1) begin : g_cell
+    // The lanes take the issued cell, and the bypass line keeps both.
+    always_ff @(posedge clk_core) begin
+      current_beat <= current_data_in;
+      current_data <= current_cell_in ? current_data_in[63:32] : current_data_in[31:0];
+    end
+  end else begin : g_pair
+    always_ff @(posedge clk_core) begin
+      current_data <= current_data_in;
+    end
+
+    assign current_beat = current_data;
   end
 
 endmodule

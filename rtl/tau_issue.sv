@@ -103,7 +103,7 @@ module tau_issue
   logic                    cand_frame_last;
   logic                    cand_pass_last;
   logic [1:0]              cand_reads;
-  logic                    cand_conflict;
+  logic                    cand_split;
   logic [5:0]              cand_need;
   logic                    cand_rows_ok;
   logic [BANKS-1:0]        cand_read_x;
@@ -265,7 +265,7 @@ module tau_issue
     .cand_frame_last  (cand_frame_last),
     .cand_pass_last   (cand_pass_last),
     .cand_reads       (cand_reads),
-    .cand_conflict    (cand_conflict),
+    .cand_split       (cand_split),
     .cand_need        (cand_need),
     .cand_rows_ok     (cand_rows_ok),
     .cand_read_x      (cand_read_x),
@@ -297,7 +297,7 @@ module tau_issue
     .cand_frame_last  (cand_frame_last),
     .cand_pass_last   (cand_pass_last),
     .cand_reads       (cand_reads),
-    .cand_conflict    (cand_conflict),
+    .cand_split       (cand_split),
     .cand_need        (cand_need),
     .cand_rows_ok     (cand_rows_ok),
     .cand_read_x      (cand_read_x),

@@ -20,7 +20,7 @@ module tau_issue_arbiter
   input  logic                      cand_frame_last,
   input  logic                      cand_pass_last,
   input  logic [1:0]                cand_reads,
-  input  logic                      cand_conflict,
+  input  logic                      cand_split,
   input  logic [5:0]                cand_need,
   input  logic                      cand_rows_ok,
   input  logic [BANKS-1:0]          cand_read_x,
@@ -44,9 +44,9 @@ module tau_issue_arbiter
   output logic [BANKS-1:0]          issue_read,
   output logic [BANKS-1:0]          issue_write,
   output logic [8*BANKS-1:0]        issue_addr,
-  output logic [23:0]               issue_select,
-  output logic [23:0]               issue_fraction,
-  output logic [1:0]                issue_blend,
+  output logic [3*TAPS-1:0]         issue_select,
+  output logic [12*CELLS-1:0]       issue_fraction,
+  output logic [CELLS-1:0]          issue_blend,
 
   output logic                      rec_valid,
   output logic                      rec_last,
@@ -59,28 +59,31 @@ module tau_issue_arbiter
   output logic                      rec_miss
 );
 
-  logic               frozen;
-  logic               held_blend_x;
-  logic               held_blend_y;
-  logic               fault_seen;
+  logic                 frozen;
+  logic                 held_blend_x;
+  logic                 held_blend_y;
+  logic                 fault_seen;
 
-  logic               bypass_now;
-  logic               reading;
-  logic               buffer;
-  logic               pass_match;
-  logic [5:0]         rows_filled;
-  logic               rows_ok;
-  logic               queue_full;
-  logic               go;
-  logic               split;
-  logic               blend_x;
-  logic               blend_y;
-  logic               read_x;
-  logic               read_y;
-  logic [BANKS-1:0]   read_next;
-  logic [BANKS-1:0]   write_next;
-  logic [7:0]         word_x [BANKS];
-  logic [7:0]         word_y [BANKS];
+  logic                 bypass_now;
+  logic                 reading;
+  logic                 buffer;
+  logic                 pass_match;
+  logic [5:0]           rows_filled;
+  logic                 rows_ok;
+  logic                 queue_full;
+  logic                 go;
+  logic                 split;
+  logic                 blend_x;
+  logic                 blend_y;
+  logic                 read_x;
+  logic                 read_y;
+  logic [BANKS-1:0]     read_next;
+  logic [BANKS-1:0]     write_next;
+  logic [7:0]           word_x [BANKS];
+  logic [7:0]           word_y [BANKS];
+  logic [CELLS-1:0]     blend_next;
+  logic [3*TAPS-1:0]    select_next;
+  logic [12*CELLS-1:0]  fraction_next;
 
   // ---------------------------------------------------------------------------
   // Slice supply
@@ -123,7 +126,9 @@ module tau_issue_arbiter
                 && beat_ready
                 && (frozen || credit_ok)
                 && (!reading || (cand_rows_ok && !queue_full));
-  assign split   = go && reading && cand_conflict && !frozen;
+
+  // A beat on the bypass path issues whole, because it needs no lanes.
+  assign split   = go && cand_split && !bypass_now && !frozen;
   assign advance = !cand_valid || (go && !split);
 
   // A masked cell reads nothing, so its read enable is its blend flag. The
@@ -135,6 +140,18 @@ module tau_issue_arbiter
   assign read_y  = go && !split && blend_y;
 
   assign read_next = ({BANKS{read_x}} & cand_read_x) | ({BANKS{read_y}} & cand_read_y);
+
+  // With one cell an issue the lanes take cell x, or cell x+1 while it is
+  // frozen. Only one of the two reads a cycle.
+  if (CELLS == 1) begin : g_cell
+    assign blend_next    = read_x | read_y;
+    assign select_next   = frozen ? cand_select[23:12] : cand_select[11:0];
+    assign fraction_next = frozen ? cand_fraction[23:12] : cand_fraction[11:0];
+  end else begin : g_pair
+    assign blend_next    = {read_y, read_x};
+    assign select_next   = cand_select;
+    assign fraction_next = cand_fraction;
+  end
 
   // The count does not hold the pops now on the issue bus, so a bank that
   // wrote in the last cycle needs a second entry to write again.
@@ -181,7 +198,7 @@ module tau_issue_arbiter
     end else begin
       issue_read      <= read_next;
       issue_write     <= write_next;
-      issue_blend     <= {read_y, read_x};
+      issue_blend     <= blend_next;
       rec_valid       <= go;
       rec_last        <= go && !split;
       rec_cells       <= frozen ? 2'b10 : (split ? 2'b01 : 2'b11);
@@ -210,8 +227,8 @@ module tau_issue_arbiter
     for (int b = 0; b < BANKS; b++) begin
       issue_addr[8*b +: 8] <= (cand_read_x[b] && !frozen) ? word_x[b] : word_y[b];
     end
-    issue_select   <= cand_select;
-    issue_fraction <= cand_fraction;
+    issue_select   <= select_next;
+    issue_fraction <= fraction_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -231,6 +248,8 @@ module tau_issue_arbiter
         else $error("frozen cell without a candidate");
       assert (!(queue_full && read_next != '0))
         else $error("read issued while a write queue is full");
+      assert (CELLS > 1 || !(read_x && read_y))
+        else $error("two cells on the lanes of one cell");
       assert (!(go && reading && !rows_ok))
         else $error("read of a row that is not filled");
       for (int b = 0; b < BANKS; b++) begin

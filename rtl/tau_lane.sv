@@ -15,39 +15,33 @@ module tau_lane
   output logic [7:0]          result_byte
 );
 
-  localparam int ROW_W   = 8 + FRAC_W;
-  localparam int DIFF_W  = ROW_W + 1;
-  localparam int SUM_W   = ROW_W + FRAC_W;
-  localparam int BLEND_W = 16;
+  localparam int ROW_W     = 8 + FRAC_W;
+  localparam int PRODUCT_W = ROW_W + 1;
+  localparam int SUM_W     = PRODUCT_W + FRAC_W;
+  localparam int BLEND_W   = 16;
 
-  logic [FRAC_W-1:0]         fraction_x_local;
-  logic [FRAC_W-1:0]         fraction_y_local;
-  logic signed [7:0]         current;
-  logic [7:0]                beta;
-  logic signed [7:0]         prior [4];
-  logic signed [8:0]         step_top;
-  logic signed [8:0]         step_bottom;
-  logic signed [DIFF_W-1:0]  product_top;
-  logic signed [DIFF_W-1:0]  product_bottom;
-  logic signed [8:0]         step_column;
-  logic signed [7:0]         prior_top;
-  logic signed [8:0]         column_difference;
-  logic signed [ROW_W-1:0]   row_top;
-  logic signed [DIFF_W-1:0]  row_difference;
-  logic signed [SUM_W-1:0]   rounded_sum;
-  logic signed [7:0]         interp;
-  logic signed [8:0]         history_step;
-  logic signed [BLEND_W-1:0] blend_product;
-  logic signed [7:0]         current_delayed;
-  logic signed [BLEND_W-1:0] rounded_product;
+  typedef logic [SUM_W-1:0] word_t;
+
+  // carry-save adder, three words in, sum and carry out
+  function automatic word_t csa_sum(word_t a, word_t b, word_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic word_t csa_carry(word_t a, word_t b, word_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Lane copies of the controls
   // ---------------------------------------------------------------------------
 
-  // Fractions and blend weight are registered in every lane, one stage
-  // before use, so that no register drives the multipliers of several lanes.
-  // The current byte and the blend weight load here at e8.
+  logic [FRAC_W-1:0] fraction_x_local;
+  logic [FRAC_W-1:0] fraction_y_local;
+  logic [7:0]        current;
+  logic [7:0]        beta;
+
+  // Every lane registers its own fractions, so that no register drives the
+  // products of several lanes. current and beta are the e8 port register.
   always_ff @(posedge clk_core) begin
     fraction_x_local <= fraction_x;
     fraction_y_local <= fraction_y;
@@ -56,65 +50,163 @@ module tau_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Bilinear interpolation (e6 to e8)
+  // Row products (e6)
   // ---------------------------------------------------------------------------
 
-  // The weighted sum is taken as 64*a + fy*(b - a), with a and b the two
-  // rows interpolated in x. Every step is exact, so the result equals the
-  // four-weight sum bit for bit.
+  // The sum is taken as s = 64a + fy*d, with a = 64p0 + fx(p1 - p0) and
+  // d = 64(p2 - p0) + fx(p3 - p2) - fx(p1 - p0), which equals the four-weight
+  // sum exactly. Products and sums stay in carry-save form across the
+  // registers, and every word is kept modulo its width. This is exact
+  // because each result that is finally read fits its own width.
+  logic signed [7:0]    prior [4];
+  logic signed [8:0]    step [2];
+  word_t                product_row [2][FRAC_W];
+  word_t                product_first [2][4];
+  word_t                product_second [2][2];
+  logic [PRODUCT_W-1:0] product_sum [2];
+  logic [PRODUCT_W-1:0] product_carry [2];
+  logic signed [7:0]    prior_top;
+  logic signed [8:0]    column_step;
+
   for (genvar i = 0; i < 4; i++) begin : gen_tap
     assign prior[i] = prior_byte[8*i +: 8];
   end
 
-  // row products
-  assign step_top    = 9'(prior[1]) - 9'(prior[0]);
-  assign step_bottom = 9'(prior[3]) - 9'(prior[2]);
-  assign step_column = 9'(prior[2]) - 9'(prior[0]);
+  // steps along x, top row (p1 - p0) and bottom row (p3 - p2)
+  assign step[0] = 9'(prior[1]) - 9'(prior[0]);
+  assign step[1] = 9'(prior[3]) - 9'(prior[2]);
 
-  always_ff @(posedge clk_core) begin
-    product_top       <= DIFF_W'(step_top) * DIFF_W'(signed'({1'b0, fraction_x_local}));
-    product_bottom    <= DIFF_W'(step_bottom) * DIFF_W'(signed'({1'b0, fraction_x_local}));
-    prior_top         <= prior[0];
-    column_difference <= step_column;
+  for (genvar k = 0; k < 2; k++) begin : gen_product
+
+    for (genvar i = 0; i < FRAC_W; i++) begin : gen_row
+      assign product_row[k][i] = fraction_x_local[i] ? SUM_W'(step[k]) << i : '0;
+    end
+
+    // six rows to two
+    assign product_first[k][0]  = csa_sum(product_row[k][0], product_row[k][1], product_row[k][2]);
+    assign product_first[k][1]  = csa_carry(product_row[k][0], product_row[k][1], product_row[k][2]);
+    assign product_first[k][2]  = csa_sum(product_row[k][3], product_row[k][4], product_row[k][5]);
+    assign product_first[k][3]  = csa_carry(product_row[k][3], product_row[k][4], product_row[k][5]);
+    assign product_second[k][0] = csa_sum(product_first[k][0], product_first[k][1], product_first[k][2]);
+    assign product_second[k][1] = csa_carry(product_first[k][0], product_first[k][1], product_first[k][2]);
+
+    always_ff @(posedge clk_core) begin
+      product_sum[k]   <= PRODUCT_W'(csa_sum(product_second[k][0], product_second[k][1], product_first[k][3]));
+      product_carry[k] <= PRODUCT_W'(csa_carry(product_second[k][0], product_second[k][1], product_first[k][3]));
+    end
+
   end
 
-  // rows in x
   always_ff @(posedge clk_core) begin
-    row_top        <= (ROW_W'(prior_top) <<< FRAC_W) + ROW_W'(product_top);
-    row_difference <= (DIFF_W'(column_difference) <<< FRAC_W) + product_bottom - product_top;
-  end
-
-  // column and rounding
-  assign rounded_sum = (SUM_W'(row_top) <<< FRAC_W)
-                     + SUM_W'(row_difference) * SUM_W'(signed'({1'b0, fraction_y_local}))
-                     + SUM_W'(2048);
-
-  always_ff @(posedge clk_core) begin
-    interp <= 8'(rounded_sum >>> 12);
+    prior_top   <= prior[0];
+    column_step <= 9'(prior[2]) - 9'(prior[0]);
   end
 
   // ---------------------------------------------------------------------------
-  // Blend with the current cell (e9 and e10)
+  // Rows in x (e7)
   // ---------------------------------------------------------------------------
 
-  // The blend is taken as cur + (((interp - cur)*beta + 128) >>> 8). The
-  // result lies in the INT8 range, so only the low 16 bits of the product
-  // are kept.
-  assign history_step = 9'(interp) - 9'(current);
+  // The rounding half of the interpolation, 2048, enters the top row as 32.
+  // The bottom row subtracts the top product as two inverted words plus 2.
+  logic [ROW_W-1:0]     row_top;
+  logic [PRODUCT_W-1:0] row_difference;
 
   always_ff @(posedge clk_core) begin
-    blend_product   <= BLEND_W'(history_step) * BLEND_W'(signed'({1'b0, beta}));
+    row_top        <= {prior_top, 6'd32} + product_sum[0][ROW_W-1:0] + product_carry[0][ROW_W-1:0];
+    row_difference <= {column_step, 6'd2} + product_sum[1] + product_carry[1] + ~product_sum[0] + ~product_carry[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Column product (e8)
+  // ---------------------------------------------------------------------------
+
+  word_t interp_row [FRAC_W+1];
+  word_t interp_first [4];
+  word_t interp_second [2];
+  word_t interp_third [2];
+  word_t interp_sum;
+  word_t interp_carry;
+
+  for (genvar i = 0; i < FRAC_W; i++) begin : gen_interp_row
+    assign interp_row[i] = fraction_y_local[i] ? SUM_W'(signed'(row_difference)) << i : '0;
+  end
+
+  assign interp_row[FRAC_W] = SUM_W'(signed'(row_top)) << FRAC_W;
+
+  // seven rows to two
+  assign interp_first[0]  = csa_sum(interp_row[0], interp_row[1], interp_row[2]);
+  assign interp_first[1]  = csa_carry(interp_row[0], interp_row[1], interp_row[2]);
+  assign interp_first[2]  = csa_sum(interp_row[3], interp_row[4], interp_row[5]);
+  assign interp_first[3]  = csa_carry(interp_row[3], interp_row[4], interp_row[5]);
+  assign interp_second[0] = csa_sum(interp_first[0], interp_first[1], interp_first[2]);
+  assign interp_second[1] = csa_carry(interp_first[0], interp_first[1], interp_first[2]);
+  assign interp_third[0]  = csa_sum(interp_second[0], interp_second[1], interp_first[3]);
+  assign interp_third[1]  = csa_carry(interp_second[0], interp_second[1], interp_first[3]);
+
+  always_ff @(posedge clk_core) begin
+    interp_sum   <= csa_sum(interp_third[0], interp_third[1], interp_row[FRAC_W]);
+    interp_carry <= csa_carry(interp_third[0], interp_third[1], interp_row[FRAC_W]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // History step (e9)
+  // ---------------------------------------------------------------------------
+
+  // interp - cur is read from the top bits of s + 2048 - 4096*cur, so the
+  // rounding shift and the subtraction share one adder. A masked sample gets
+  // a blend weight of zero, which leaves cur exactly.
+  logic signed [8:0] history_step;
+  logic [7:0]        blend_beta;
+  logic [7:0]        current_delayed;
+
+  always_ff @(posedge clk_core) begin
+    history_step    <= 9'((interp_sum + interp_carry - {current[7], current, 12'd0}) >> 12);
+    blend_beta      <= blended ? beta : 8'd0;
     current_delayed <= current;
   end
 
-  assign rounded_product = blend_product + BLEND_W'(128);
+  // ---------------------------------------------------------------------------
+  // Blend product (e10)
+  // ---------------------------------------------------------------------------
+
+  // The blend is taken as (256*cur + (interp - cur)*beta + 128) >>> 8, with
+  // 128 in the low byte of the current row. The result lies in the INT8
+  // range, so 16 bits of the sum are enough.
+  word_t blend_row [9];
+  word_t blend_first [6];
+  word_t blend_second [4];
+  word_t blend_third [2];
+  logic [BLEND_W-1:0] blend_sum;
+  logic [BLEND_W-1:0] blend_carry;
+
+  for (genvar j = 0; j < 8; j++) begin : gen_blend_row
+    assign blend_row[j] = blend_beta[j] ? SUM_W'(history_step) << j : '0;
+  end
+
+  assign blend_row[8] = SUM_W'({current_delayed, 8'd128});
+
+  // nine rows to two
+  for (genvar g = 0; g < 3; g++) begin : gen_blend_first
+    assign blend_first[2*g]   = csa_sum(blend_row[3*g], blend_row[3*g+1], blend_row[3*g+2]);
+    assign blend_first[2*g+1] = csa_carry(blend_row[3*g], blend_row[3*g+1], blend_row[3*g+2]);
+  end
+
+  assign blend_second[0] = csa_sum(blend_first[0], blend_first[1], blend_first[2]);
+  assign blend_second[1] = csa_carry(blend_first[0], blend_first[1], blend_first[2]);
+  assign blend_second[2] = csa_sum(blend_first[3], blend_first[4], blend_first[5]);
+  assign blend_second[3] = csa_carry(blend_first[3], blend_first[4], blend_first[5]);
+  assign blend_third[0]  = csa_sum(blend_second[0], blend_second[1], blend_second[2]);
+  assign blend_third[1]  = csa_carry(blend_second[0], blend_second[1], blend_second[2]);
 
   always_ff @(posedge clk_core) begin
-    if (blended) begin
-      result_byte <= current_delayed + 8'(rounded_product >>> 8);
-    end else begin
-      result_byte <= current_delayed;
-    end
+    blend_sum   <= BLEND_W'(csa_sum(blend_third[0], blend_third[1], blend_second[3]));
+    blend_carry <= BLEND_W'(csa_carry(blend_third[0], blend_third[1], blend_second[3]));
   end
+
+  // ---------------------------------------------------------------------------
+  // Blend sum (into the e11 output register)
+  // ---------------------------------------------------------------------------
+
+  assign result_byte = 8'((blend_sum + blend_carry) >> 8);
 
 endmodule

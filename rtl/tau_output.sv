@@ -22,6 +22,7 @@ module tau_output
 
   // taps for the distribution registers
   output logic [7:0]              current_weight,
+  output logic                    current_cell,
 
   // current beat from the distribution registers, e7
   input  logic [255:0]            current_beat,
@@ -98,6 +99,7 @@ module tau_output
   end
 
   assign current_weight = stage_beta[6];
+  assign current_cell   = stage_cells[6][1];
 
   always_comb begin
     aligned_in_flight = rec_valid & ~rec_bypass;

@@ -5,7 +5,7 @@
 package tau_pkg;
 
   // sizing
-  localparam int LANES      = 8;
+  localparam int LANES      = 4;
   localparam int CELLS      = LANES / 4;
   localparam int TAPS       = 4 * CELLS;
   localparam int BANKS      = 8;

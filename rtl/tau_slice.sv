@@ -209,9 +209,10 @@ module tau_slice
   logic [12*CELLS-1:0] fraction_e4;
   logic [6*CELLS-1:0]  fraction_y_e5;
   logic [6*CELLS-1:0]  fraction_y_e6;
-  logic [CELLS-1:0]    blend_stage [4:9];
+  logic [CELLS-1:0]    blend_stage [4:8];
 
-  // fx is used at e6 and fy at e8, each from a register in the lane
+  // fx is used at e6, fy at e8 and the blend flag at e9, the fractions
+  // from a register in the lane
   always_ff @(posedge clk_core) begin
     fraction_e4 <= issue_fraction_e3;
     for (int c = 0; c < CELLS; c++) begin
@@ -222,13 +223,13 @@ module tau_slice
 
   always_ff @(posedge clk_core) begin
     blend_stage[4] <= issue_blend_e3;
-    for (int e = 5; e <= 9; e++) begin
+    for (int e = 5; e <= 8; e++) begin
       blend_stage[e] <= blend_stage[e-1];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Lanes (e5 to e10)
+  // Lanes (e5 to e11)
   // ---------------------------------------------------------------------------
 
   logic [32*CELLS-1:0] lane_result;
@@ -251,7 +252,7 @@ module tau_slice
       .fraction_y   (fraction_y_e6[6*CELL +: 6]),
       .current_byte (current_data[8*l +: 8]),
       .blend_weight (current_weight),
-      .blended      (blend_stage[9][CELL]),
+      .blended      (blend_stage[8][CELL]),
       .result_byte  (lane_result[8*l +: 8])
     );
 

@@ -39,7 +39,7 @@ module tau_tap_gen
   output logic                     cand_frame_last,
   output logic                     cand_pass_last,
   output logic [1:0]               cand_reads,
-  output logic                     cand_conflict,
+  output logic                     cand_split,
   output logic [5:0]               cand_need,
   output logic                     cand_rows_ok,
   output logic [1:0]               cand_errors,
@@ -97,7 +97,7 @@ module tau_tap_gen
   logic [1:0]               cand_tails;
   logic [19:0]              rows;
   logic [1:0]               tails;
-  logic                     conflict;
+  logic                     split;
 
   // ---------------------------------------------------------------------------
   // Floor, fraction and map edges
@@ -197,12 +197,18 @@ module tau_tap_gen
     end
   end
 
-  always_comb begin
-    conflict = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (read_map[0][b] && read_map[1][b]
-          && ((row_word[0][b/4] != row_word[1][b/4]) || (col_word[0][b%4] != col_word[1][b%4]))) begin
-        conflict = 1'b1;
+  // A pair takes two issues when two words meet in one bank, and always
+  // when the lanes hold one cell.
+  if (CELLS == 1) begin : g_cell
+    assign split = 1'b1;
+  end else begin : g_pair
+    always_comb begin
+      split = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (read_map[0][b] && read_map[1][b]
+            && ((row_word[0][b/4] != row_word[1][b/4]) || (col_word[0][b%4] != col_word[1][b%4]))) begin
+          split = 1'b1;
+        end
       end
     end
   end
@@ -290,7 +296,7 @@ module tau_tap_gen
       cand_frame_last  <= tap_frame_last;
       cand_pass_last   <= tap_pass_last;
       cand_reads       <= reads;
-      cand_conflict    <= conflict;
+      cand_split       <= split;
       cand_need        <= need;
       cand_read_x      <= read_map[0];
       cand_read_y      <= read_map[1];

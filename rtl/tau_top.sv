@@ -283,6 +283,7 @@ module tau_top
   // ---------------------------------------------------------------------------
 
   logic [7:0]             current_weight;
+  logic                   current_cell;
   logic [255:0]           current_beat;
   logic [4*32*CELLS-1:0]  result;
 
@@ -300,6 +301,7 @@ module tau_top
     .rec_miss          (rec_miss),
     .rec_beta          (issue_beta),
     .current_weight    (current_weight),
+    .current_cell      (current_cell),
     .current_beat      (current_beat),
     .result            (result),
     .clamp_open        (slices_on),
@@ -329,7 +331,8 @@ module tau_top
   logic [5:0]            dist0_fill_bank;
   logic [15:0]           dist0_fill_word;
   logic [63:0]           dist0_fill_data;
-  logic [63:0]           dist0_current_data;
+  logic [63:0]           dist0_current_beat;
+  logic [32*CELLS-1:0]   dist0_current_data;
   logic [7:0]            dist0_current_weight;
   logic [32*CELLS-1:0]   slice0_result;
   logic [3:0]            slice0_scan_out;
@@ -357,14 +360,16 @@ module tau_top
     .fill_bank         (dist0_fill_bank),
     .fill_word         (dist0_fill_word),
     .fill_data         (dist0_fill_data),
+    .current_cell_in   (current_cell),
     .current_data_in   ({queue_current[159:128], queue_current[31:0]}),
     .current_weight_in (current_weight),
+    .current_beat      (dist0_current_beat),
     .current_data      (dist0_current_data),
     .current_weight    (dist0_current_weight)
   );
 
-  assign current_beat[31:0]    = dist0_current_data[31:0];
-  assign current_beat[159:128] = dist0_current_data[63:32];
+  assign current_beat[31:0]    = dist0_current_beat[31:0];
+  assign current_beat[159:128] = dist0_current_beat[63:32];
 
   tau_slice u_slice0 (
     .clk_core       (slice_clock),
@@ -412,7 +417,8 @@ module tau_top
   logic [5:0]            dist1_fill_bank;
   logic [15:0]           dist1_fill_word;
   logic [63:0]           dist1_fill_data;
-  logic [63:0]           dist1_current_data;
+  logic [63:0]           dist1_current_beat;
+  logic [32*CELLS-1:0]   dist1_current_data;
   logic [7:0]            dist1_current_weight;
   logic [32*CELLS-1:0]   slice1_result;
   logic [3:0]            slice1_scan_out;
@@ -440,14 +446,16 @@ module tau_top
     .fill_bank         (dist1_fill_bank),
     .fill_word         (dist1_fill_word),
     .fill_data         (dist1_fill_data),
+    .current_cell_in   (current_cell),
     .current_data_in   ({queue_current[191:160], queue_current[63:32]}),
     .current_weight_in (current_weight),
+    .current_beat      (dist1_current_beat),
     .current_data      (dist1_current_data),
     .current_weight    (dist1_current_weight)
   );
 
-  assign current_beat[63:32]   = dist1_current_data[31:0];
-  assign current_beat[191:160] = dist1_current_data[63:32];
+  assign current_beat[63:32]   = dist1_current_beat[31:0];
+  assign current_beat[191:160] = dist1_current_beat[63:32];
 
   tau_slice u_slice1 (
     .clk_core       (slice_clock),
@@ -495,7 +503,8 @@ module tau_top
   logic [5:0]            dist2_fill_bank;
   logic [15:0]           dist2_fill_word;
   logic [63:0]           dist2_fill_data;
-  logic [63:0]           dist2_current_data;
+  logic [63:0]           dist2_current_beat;
+  logic [32*CELLS-1:0]   dist2_current_data;
   logic [7:0]            dist2_current_weight;
   logic [32*CELLS-1:0]   slice2_result;
   logic [3:0]            slice2_scan_out;
@@ -523,14 +532,16 @@ module tau_top
     .fill_bank         (dist2_fill_bank),
     .fill_word         (dist2_fill_word),
     .fill_data         (dist2_fill_data),
+    .current_cell_in   (current_cell),
     .current_data_in   ({queue_current[223:192], queue_current[95:64]}),
     .current_weight_in (current_weight),
+    .current_beat      (dist2_current_beat),
     .current_data      (dist2_current_data),
     .current_weight    (dist2_current_weight)
   );
 
-  assign current_beat[95:64]   = dist2_current_data[31:0];
-  assign current_beat[223:192] = dist2_current_data[63:32];
+  assign current_beat[95:64]   = dist2_current_beat[31:0];
+  assign current_beat[223:192] = dist2_current_beat[63:32];
 
   tau_slice u_slice2 (
     .clk_core       (slice_clock),
@@ -578,7 +589,8 @@ module tau_top
   logic [5:0]            dist3_fill_bank;
   logic [15:0]           dist3_fill_word;
   logic [63:0]           dist3_fill_data;
-  logic [63:0]           dist3_current_data;
+  logic [63:0]           dist3_current_beat;
+  logic [32*CELLS-1:0]   dist3_current_data;
   logic [7:0]            dist3_current_weight;
   logic [32*CELLS-1:0]   slice3_result;
   logic [3:0]            slice3_scan_out;
@@ -606,14 +618,16 @@ module tau_top
     .fill_bank         (dist3_fill_bank),
     .fill_word         (dist3_fill_word),
     .fill_data         (dist3_fill_data),
+    .current_cell_in   (current_cell),
     .current_data_in   ({queue_current[255:224], queue_current[127:96]}),
     .current_weight_in (current_weight),
+    .current_beat      (dist3_current_beat),
     .current_data      (dist3_current_data),
     .current_weight    (dist3_current_weight)
   );
 
-  assign current_beat[127:96]  = dist3_current_data[31:0];
-  assign current_beat[255:224] = dist3_current_data[63:32];
+  assign current_beat[127:96]  = dist3_current_beat[31:0];
+  assign current_beat[255:224] = dist3_current_beat[63:32];
 
   tau_slice u_slice3 (
     .clk_core       (slice_clock),
