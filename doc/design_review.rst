@@ -8,7 +8,8 @@ errors and mode changes, and budgets. Their fourteen findings are R1 to R14. A
 second review of the plan added four cases, S1 to S4. Each row gives the failing
 case, its severity, what the design does now, and the run or check that covers
 it. Bench runs are named by ``+test=NAME``. Checks of later work that do not
-exist yet are marked "not built yet".
+exist yet are marked "not built yet", and a part of a case that no run covers
+yet is named in its row.
 
 -------------
 1  Findings
@@ -41,16 +42,17 @@ The findings and their fixes are listed below.
      - The bank read is stage 4. The clamp moved in front of the return
        register and the bypass multiplexer in front of the port register, which
        keeps 13 stages.
-     - latency assertion in the RTL, on every beat of every run, split pairs
-       in ``+test=yaw``, first pair after a reset in ``+test=reset``
+     - latency assertion in the RTL (``tau_output``) on every beat of every
+       bench run, including beats issued as two cells (every aligned beat at
+       ``LANES`` = 4) and the first beats after the resets of ``+test=reset``
    * - R3
      - The return register sat ahead of the clamp, so about 260 always-on flops
        sampled slice nets while the slices were off.
      - high
      - AND clamps sit on the slice output pins, and the return register takes
        the clamped value.
-     - ``scripts/check_floorplan`` (a clamp gate is the only load of each slice
-       output pin), four-state power-cycle simulation (not built yet)
+     - ``scripts/check_floorplan.tcl`` (each slice output pin loads one clamp
+       gate only), four-state power-cycle simulation (not built yet)
    * - R4
      - After a one-frame bypass (about 17 us) power-good could still be high
        when the request rose again. The slices were then reset and unclamped,
@@ -60,7 +62,9 @@ The findings and their fixes are listed below.
        power-good low, it resets the slices only on a rise seen after the
        request rose, and after ``rst_n`` the request is low and the clamps are
        closed.
-     - ``+test=power``, ``+test=reset``, four-state power-cycle simulation
+     - ``+test=power`` (power-good lagging by more than a frame, the request
+       never raised on a stale power-good), ``+test=reset`` (an aligning packet
+       in the first cycle after ``rst_n``), four-state power-cycle simulation
        (not built yet)
    * - R5
      - A change of grid from 96 to 192 read cells of the old map as if they
@@ -74,37 +78,41 @@ The findings and their fixes are listed below.
      - high
      - Only a nonzero-weight tap off the map masks a sample. Zero-weight taps
        are moved onto the map.
-     - ``+test=identity``
+     - ``+test=identity`` (blend flags of the last row and column)
    * - R7
      - Reads outstanding at ``rst_n`` came back as answers to new bursts, and an
        error response was blended as data.
      - medium
      - ``rst_n`` also resets the interconnect side of the AXI port. A row whose
        fill returned an error is masked and sets ``status_error``.
-     - ``+test=reset``, ``+test=axi_error``
+     - ``+test=reset`` (``rst_n`` with 16 bursts outstanding), ``+test=axi_error``
    * - R8
      - Fill writes starved, because a run of pairs reads both column parities
        and every fill beat needs one of each. A cycle model gave 1.21 cells a
        cycle at 5 degrees with two-entry queues, and less at 0 degrees.
      - medium
-     - A write queue of 8 entries for each bank in the slice, counts in the top,
+     - A write queue of 6 entries for each bank in the slice, counts in the top,
        up to eight writes a cycle, and issue held for a cycle when a queue is
-       full. The throughput model tracks every bank.
-     - throughput model, ``+test=workload``, ``+test=zero_deg``
+       full. The throughput model tracks every bank and chose the depth.
+     - throughput model (``model/tau_cycle.py``), ``+test=workload`` and
+       ``+test=zero_deg`` with the bench's frame-duration check, frame 0x705
+       of ``+test=identity`` (full write queues at 4 lanes)
    * - R9
      - ``LANES`` of 6 or 7 could not reach the scaled goal, because a pipeline
        that never stalls issues whole cells and peaks at 1.0 cell a cycle.
      - medium
-     - ``LANES`` is 4 or 8. Latency counts from each cell's issue.
-     - ``+test=workload`` at 8 lanes, throughput model at both values,
-       synthesis of the slice at 4 lanes
+     - ``LANES`` is 4 or 8, and 4 after the first synthesis. Latency counts
+       from the issue of a beat's last cell.
+     - ``+test=workload`` at 4 lanes and at 8, throughput model at both
+       values, first synthesis of the slice at both (run record "First
+       synthesis and the choice of LANES")
    * - R10
      - The queue SRAMs stand 33.6 um tall with pins and stripes in M4, so they
        did not fit a 30 um band.
      - medium
      - A band of about 42 um and a die of about 520 x 140 um.
      - top flow through global placement (an illegal macro fails),
-       ``scripts/check_floorplan`` (macro orientation)
+       ``scripts/check_floorplan.tcl`` (macro orientation)
    * - R11
      - Two VDD_SW bumps a slice at 15 to 20 mA each gave 2.3% to 4% of drop,
        above the top's share of 2.0%.
@@ -119,13 +127,14 @@ The findings and their fixes are listed below.
      - medium
      - Slice of about 120 x 86 um at a planned 54%. The outline joins the limits
        from measured area at RTL freeze.
-     - ``scripts/check_floorplan`` (utilization), ``signoff`` placement
+     - ``scripts/check_floorplan.tcl`` (utilization), ``signoff`` placement
    * - R13
      - ``pwr_sw_req`` came from a scan flop and toggled during shift, which
        could drop VDD_SW under test.
      - medium
      - ``test_mode`` forces ``pwr_sw_req`` high.
-     - scan shift simulation (not built yet)
+     - bench port rule in every run (``test_mode`` held in ``+test=power``),
+       scan shift simulation (not built yet)
    * - R14
      - No logic between pin and flop is possible on ``m_axis_tready`` and
        ``m_axi_arready``, because the port register must hold while ready is
@@ -144,7 +153,9 @@ The findings and their fixes are listed below.
        request falls. The sequencer waits for power-good low and then runs a
        full power-up, in which the slices are reset and the top's fill state and
        write-queue counts are cleared.
-     - ``+test=fault``
+     - ``+test=fault`` (the rest of the frame on the bypass path, the request
+       dropped, a full power-up with traffic flowing). A fault in RESET or
+       DRAIN has no run yet.
    * - S2
      - Packets held during a long power-up broke framing (a 48 x 48 frame
        counted as 96 x 96) or gave later frames old poses and bases. Stalling
@@ -154,7 +165,10 @@ The findings and their fixes are listed below.
      - Packets are never held. Each packet's settings apply to its own frame in
        input order, only the sequencer's wish follows the newest bypass flag,
        and a bypass flag cancels a power-up that waits for power-good.
-     - ``+test=power``
+     - ``+test=power`` (a bypass frame and an aligning packet during a
+       power-down), ``+test=fault`` (a frame flowing through a power-up). A
+       bypass flag that cancels a power-up and a new grid during a power-up
+       have no run yet.
    * - S3
      - After ``rst_n`` alone with 16 bursts outstanding, the old read data were
        taken as the first new fills and later blended without error. A memory

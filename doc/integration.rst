@@ -51,8 +51,10 @@ asynchronous input, and it is synchronized inside the block.
 
 ``rst_n`` is active low and synchronous to ``clk_core``. The SoC releases it
 synchronously and keeps ``clk_core`` running while it is low, because the
-flops of the block reset at a clock edge. While ``rst_n`` is low no port of the
-block accepts a transfer.
+flops of the block reset at a clock edge. Every ready and valid output of the
+block goes low at the first edge that samples ``rst_n`` low and stays low while
+it is low. A transfer can complete at that first edge only, and the block drops
+what it takes there. A reset of one clock cycle is enough.
 
 ``rst_n`` is also the reset of the AXI read port. The SoC must reset the
 interconnect side of that port with the same signal, so that no response is
@@ -73,8 +75,9 @@ configuration packet before the next frame.
 
 Both streams are AXI4-Stream with 256-bit data, two cells of 16 INT8 channels a
 beat, ``s_axis_tuser`` of 1 bit and ``m_axis_tuser`` of 4 bits. Each carries at
-most one beat a cycle (35.2 GB/s). The sustained case needs at least 0.7 beats a
-cycle each way. ``s_axis_tready`` falls only while the block's current-feature
+most one beat a cycle (35.2 GB/s). Bypass frames pass at up to one beat a cycle.
+With ``LANES`` = 4 aligned frames pass at one cell a cycle, half a beat
+(17.6 GB/s). ``s_axis_tready`` falls only while the block's current-feature
 queue is full or ``rst_n`` is low, and never for a power sequence.
 
 The port budgets, taken from the mean clock arrival at the block's port
@@ -95,12 +98,14 @@ The SoC stores every output frame, aligned, masked or bypassed, as the prior map
 of the next frame. Each group plane is row-major with 16 bytes a cell, and the
 next packet points its bases and pitch at it. Two buffers alternate, because the
 block reads the previous output while the next one is written. The block reads a
-stored cell back at the earliest two passes (576 issue cycles) after its last
-beat was issued, less the 29 beats that the pipeline and output queue can hold,
-which is about 0.5 us. This extreme case needs a pose that maps the first block
-of a frame onto the last block of the previous frame. With ordinary motion the
-distance is close to a frame. The SoC's write path from ``m_axis_`` to memory
-must be shorter.
+stored cell back at the earliest two passes (576 beats) after its beat was
+issued. At most 17 beats (16 credits and the port register) lie between issue
+and the port, so the beat left the block at least 559 beats before the read.
+With ``LANES`` = 4 aligned beats issue one every two cycles, which gives at
+least about 1.0 us. At 8 lanes it is about 0.5 us. This extreme case needs a
+pose that maps the first block of a frame onto the last block of the previous
+frame. With ordinary motion the distance is close to a frame. The SoC's write
+path from ``m_axis_`` to memory must be shorter.
 
 -------------------
 4  AXI read port
@@ -122,15 +127,15 @@ errors                   any response but OKAY masks one window row
 
 The port has no ID, lock, cache, protection or QoS signals. The SoC ties them
 at the interconnect to the AXI4 defaults, with ID 0. ``m_axi_rready`` may
-fall while fill data cannot yet be taken. The port is budgeted with 500 ps
-outside the block, a BUFx4 driver and 10 fF of load, because the NoC port is
-distant.
+fall while fill data cannot yet be taken, and while four completed rows wait
+for their writes into the banks. The port is budgeted with 500 ps outside the
+block, a BUFx4 driver and 10 fF of load, because the NoC port is distant.
 
-At the throughput goal on the sustained case the read data channel is busy for
-about 78% of the cycles, about 28 GB/s. The figure is derived in the
-specification (section 16.6) from the planned fill traffic. The block's bench
-assumes 100 cycles from an address to its first data beat and one beat a cycle
-after it.
+On the sustained case the read data channel is busy for about 56% of the cycles
+with ``LANES`` = 4, and for about 78% (about 28 GB/s) at the 8-lane goal. The
+figures are derived in the specification (section 16.6) from the planned fill
+traffic. The block's bench assumes 100 cycles from an address to its first data
+beat and one beat a cycle after it.
 
 ----------------------------------------
 5  Power handshake and the regulator
@@ -162,7 +167,9 @@ duties below:
 VDD_AON stays on whenever the block is used. The block reaches its aligned
 state about 11 cycles after ``pwr_sw_good`` rises. A power-down waits for the
 aligned frame in progress to leave the slices before the request falls. Frames
-keep flowing, in bypass, through each sequence.
+keep flowing, in bypass, through each sequence. After a supply fault the block
+may go on reading the faulted frame's prior map once the power is back, until
+that frame has passed, so the SoC keeps that map readable as for any frame.
 
 ------------------
 6  Bump plan

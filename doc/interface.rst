@@ -9,9 +9,10 @@ Auburn-TAU interface
 Every functional port of ``tau_top`` is synchronous to ``clk_core`` and
 registered, apart from the exceptions named in the specification (section 16.8).
 Transfers on the streams and on the AXI channels take place at an edge where
-valid and ready are both high. Reset values hold while ``rst_n`` is low and
-until the port's first transfer. Payload outputs are not reset and have meaning
-only while their valid is high.
+valid and ready are both high. An output with a reset value takes it at the
+first clock edge that samples ``rst_n`` low and keeps it at every edge while
+``rst_n`` stays low (section 6.1). Payload outputs have meaning only while their
+valid is high. ``m_axis_tdata`` is not reset.
 
 1.1  Streams
 ~~~~~~~~~~~~
@@ -30,8 +31,8 @@ Name               Dir  Width  Clock     Reset  Meaning
 ``m_axis_tdata``   out  256    clk_core  none   output beat, same layout as the input
 ``m_axis_tvalid``  out  1      clk_core  0      beat offered
 ``m_axis_tready``  in   1      clk_core  none   beat accepted, drives the load enable of the port register
-``m_axis_tlast``   out  1      clk_core  none   last beat of a frame
-``m_axis_tuser``   out  4      clk_core  none   flags of the beat (section 1.4)
+``m_axis_tlast``   out  1      clk_core  0      last beat of a frame
+``m_axis_tuser``   out  4      clk_core  0      flags of the beat (section 1.4)
 =================  ===  =====  ========  =====  ==============================================================
 
 1.2  AXI read master
@@ -44,8 +45,8 @@ them to their defaults at the interconnect.
 =================  ===  =====  ========  =====  ==============================================================
 Name               Dir  Width  Clock     Reset  Meaning
 =================  ===  =====  ========  =====  ==============================================================
-``m_axi_araddr``   out  40     clk_core  none   burst byte address, a multiple of 32
-``m_axi_arlen``    out  8      clk_core  none   beats minus one, at most 16
+``m_axi_araddr``   out  40     clk_core  0      burst byte address, a multiple of 32
+``m_axi_arlen``    out  8      clk_core  0      beats minus one, at most 16
 ``m_axi_arsize``   out  3      clk_core  5      constant 5, beats of 32 bytes
 ``m_axi_arburst``  out  2      clk_core  1      constant 1, INCR
 ``m_axi_arvalid``  out  1      clk_core  0      address offered
@@ -54,7 +55,7 @@ Name               Dir  Width  Clock     Reset  Meaning
 ``m_axi_rresp``    in   2      clk_core  none   any value but 0 (OKAY) marks the window row errored
 ``m_axi_rlast``    in   1      clk_core  none   last beat of a burst
 ``m_axi_rvalid``   in   1      clk_core  none   read beat offered
-``m_axi_rready``   out  1      clk_core  0      read beat accepted
+``m_axi_rready``   out  1      clk_core  0      read beat accepted, high only while a burst is outstanding
 =================  ===  =====  ========  =====  ==============================================================
 
 1.3  Power, status, test, clock and reset
@@ -98,12 +99,13 @@ frame bits 1 to 3 are clear on all beats.
 -----------------------
 
 All slice ports lie on the north edge and are driven by, or read by, the top.
-Widths are given for ``LANES`` = 8, where ``CELLS`` = 2 and ``TAPS`` = 8. The
-inputs are registered at e3 (``issue_``, ``fill_``) or e8 (``current_``), and
-``result_data`` leaves the e11 register. While the slice is off, in reset, or
-without a command, the top holds ``issue_read``, ``issue_write``,
-``issue_blend`` and ``fill_valid`` low, and the slice then ignores its other
-inputs.
+Widths are given for ``LANES`` = 4, where ``CELLS`` = 1 and ``TAPS`` = 4, and the
+lanes carry the cell issued in that cycle (cell x at a beat's first issue, cell
+x+1 at its second). The inputs are registered at e3 (``issue_``, ``fill_``) or
+e8 (``current_``), and ``result_data`` leaves the e11 register. While the slice
+is off, in reset, or without a command, the top holds ``issue_read``,
+``issue_write``, ``issue_blend`` and ``fill_valid`` low, and the slice then
+ignores its other inputs.
 
 ===================  ===  =====  ==========  ==========  =========================================================================
 Name                 Dir  Width  Clock       Reset       Meaning
@@ -113,24 +115,24 @@ Name                 Dir  Width  Clock       Reset       Meaning
 ``issue_read``       in   8      clk_core    0           bank b is read this cycle (bit b)
 ``issue_write``      in   8      clk_core    0           bank b writes the head of its write queue this cycle (bit b)
 ``issue_addr``       in   64     clk_core    none        read word of bank b at [8b+7:8b]
-``issue_select``     in   24     clk_core    none        bank of tap t at [3t+2:3t], for cell t/4 and tap t mod 4
-``issue_weight``     in   104    clk_core    none        weight of tap t at [13t+12:13t]
-``issue_blend``      in   2      clk_core    0           cell c is blended, else out = cur (bit c)
+``issue_select``     in   12     clk_core    none        bank of tap t at [3t+2:3t], for cell t/4 and tap t mod 4
+``issue_fraction``   in   12     clk_core    none        fractions of cell c, fx at [12c+5:12c] and fy at [12c+11:12c+6]
+``issue_blend``      in   1      clk_core    0           cell c is blended, else out = cur (bit c)
 ``fill_valid``       in   2      clk_core    0           fill cell j is pushed, j = 0 for the even prior column (bit j)
 ``fill_bank``        in   6      clk_core    none        bank of fill cell j at [3j+2:3j]
 ``fill_word``        in   16     clk_core    none        word of fill cell j at [8j+7:8j]
 ``fill_data``        in   64     clk_core    none        the slice's four channels of fill cell j at [32j+31:32j]
-``current_data``     in   64     clk_core    none        channel j of cell c (slice channel 4k+j) at [32c+8j+7:32c+8j]
+``current_data``     in   32     clk_core    none        channel j of cell c (slice channel 4k+j) at [32c+8j+7:32c+8j]
 ``current_weight``   in   8      clk_core    none        beta of the frame
-``result_data``      out  64     clk_core    none        same layout as ``current_data``, from the output register
+``result_data``      out  32     clk_core    none        same layout as ``current_data``, from the output register
 ``scan_en``          in   1      clk_shift   none        scan shift enable
 ``scan_in``          in   4      clk_shift   none        chain inputs
 ``scan_out``         out  4      clk_shift   none        chain outputs, tied to 0 in the RTL before scan insertion
 ===================  ===  =====  ==========  ==========  =========================================================================
 
-At ``LANES`` = 4 the widths of ``issue_select``, ``issue_weight``,
-``issue_blend``, ``current_data`` and ``result_data`` are 12, 52, 1, 32 and 32.
-The reset values of the inputs are those the top drives during the slice reset.
+At ``LANES`` = 8 both cells of a pair are carried at once (cell x as c = 0), and
+the widths of ``issue_select``, ``issue_fraction``, ``issue_blend``,
+``current_data`` and ``result_data`` are 24, 24, 2, 64 and 64. The reset values of the inputs are those the top drives during the slice reset.
 The top takes ``result_data`` only for the beats that it issued, and clamps it
 to zero while the clamps are closed. A cell whose blend flag is low returns its
 current features, so an unread bank never reaches it.
@@ -200,13 +202,18 @@ below, or the order is stated to be free.
 
    * - Case
      - Outcome
-   * - Both cells of a pair read the same bank and word
+   * - The two cells of one beat on the slice path
+     - At ``LANES`` = 4 they never issue together. Cell x issues first and cell
+       x+1 in the next cycle, or later while its rows are not ready or a write
+       queue is full. The beat holds one credit, its latency counts from the
+       issue of cell x+1, and cell x waits in the return register until cell
+       x+1 arrives.
+   * - Both cells of a pair read the same bank and word (``LANES`` = 8)
      - One read is made, and both taps take its word.
-   * - Both cells of a pair need different words of one bank
+   * - Both cells of a pair need different words of one bank (``LANES`` = 8)
      - Cell x issues now. Cell x+1 is held and issues alone in the next cycle,
-       or later while a write queue is full. The beat holds one credit, its
-       latency counts from the issue of cell x+1, and cell x waits one cycle in
-       the return register.
+       or later while its rows are not ready or a write queue is full. Credit,
+       latency and return register as for the two issues at ``LANES`` = 4.
    * - Two taps of one sample in one bank
      - Cannot occur. The four taps of a sample always lie in four banks.
    * - A fill write and a read for one bank in one cycle
@@ -215,7 +222,7 @@ below, or the order is stated to be free.
        and every bank with a queued write writes.
    * - A read of a word whose fill write is still queued
      - The read waits. A row is read only after all fill writes of it and of
-       the rows before it has been issued, and a write issued at an earlier edge
+       the rows before it have been issued, and a write issued at an earlier edge
        reaches the SRAM at an earlier edge, so the read returns the new word.
    * - The two cells of one fill beat
      - They lie in columns of different parity, so in different banks, and
@@ -231,8 +238,8 @@ below, or the order is stated to be free.
        so every read of the old window reaches the bank before the first write
        of the new one.
    * - Output credits at zero
-     - No new beat issues. The held second cell of a split pair still issues,
-       because its beat took its credit at the first issue. Input continues into
+     - No new beat issues. The second cell of a beat still issues, because its
+       beat took its credit at the first issue. Input continues into
        the current-feature queue until it is full, and then ``s_axis_tready``
        falls.
    * - One entry of the current-feature queue written and read in one cycle
@@ -273,6 +280,17 @@ below, or the order is stated to be free.
        response is not specified.
    * - Arrival order of read data
      - In the order of the bursts, because all bursts have the same ID.
+   * - A row completed while four completed rows wait for their bank writes
+     - The beat that completes it waits in the port register, and
+       ``m_axi_rready`` stays low until the oldest of the four rows has all its
+       writes issued (specification, section 9.3).
+   * - A supply fault with bursts outstanding
+     - The data still owed is taken and discarded, and an error response among
+       it sets ``status_error``. No burst is sent until the slices are on again.
+   * - The later passes of a faulted frame once the slices are on again
+     - They are filled and written to the banks, and nothing reads the fills,
+       because the rest of the frame issues on the bypass path (specification,
+       section 13.5).
 
 -----------------
 5  Backpressure
@@ -303,8 +321,9 @@ repeats a transfer under backpressure.
      - ``m_axi_arvalid`` and the address fields stay stable until accepted.
        Later bursts wait in order.
    * - ``m_axi_`` read data
-     - the block, while the fill beat at the head cannot yet be sent to the
-       write queues, and while ``rst_n`` is low
+     - the block, while no burst is outstanding, while the fill beat at the
+       head cannot yet be sent to the write queues, while four completed rows
+       wait for their bank writes, and while ``rst_n`` is low
      - The interconnect holds its beat. Fills resume in order.
    * - slice ports
      - nobody
@@ -317,10 +336,49 @@ repeats a transfer under backpressure.
 6  Resets
 -------------
 
-6.1  First cycle after a reset
+6.1  Ports during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is synchronous. Every ready and valid output of the top is a register
+that ``rst_n`` clears, so the outputs below take their reset values at the
+first clock edge that samples ``rst_n`` low and keep them at every later edge
+while it stays low. A transfer can therefore complete at that first edge only,
+where both sides still show their values from before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Output
+     - Value
+     - A transfer at the first edge that samples ``rst_n`` low
+   * - ``s_axis_tready``
+     - 0
+     - A beat offered with ``s_axis_tready`` high is taken and dropped with the
+       rest of the cut frame.
+   * - ``m_axis_tvalid``
+     - 0
+     - A beat offered with ``m_axis_tready`` high leaves. It belongs to the cut
+       frame.
+   * - ``m_axi_arvalid``
+     - 0
+     - An address offered with ``m_axi_arready`` high is accepted by an
+       interconnect that is reset at the same edge.
+   * - ``m_axi_rready``
+     - 0
+     - A read beat offered with ``m_axi_rvalid`` high is taken and dropped.
+   * - ``m_axis_tuser``, ``m_axis_tlast``, ``m_axi_araddr``, ``m_axi_arlen``
+     - 0
+     - No transfer of their own.
+   * - ``pwr_sw_req``, ``status_error``
+     - 0
+     - Levels. ``pwr_sw_req`` stays high while ``test_mode`` is high.
+
+6.2  First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An access in the first cycle after each reset ends has the outcome below.
+The first cycle after ``rst_n`` ends is the cycle that closes with the first
+edge that samples ``rst_n`` high. An access in that cycle has the outcome below.
 
 .. list-table::
    :header-rows: 1
@@ -331,16 +389,16 @@ An access in the first cycle after each reset ends has the outcome below.
      - Outcome
    * - ``rst_n``
      - ``s_axis_``
-     - ``s_axis_tready`` may be high or low in that cycle. A beat offered is
-       taken as any later beat. A packet beat is decoded, and a data beat is
-       dropped because there are no settings yet.
+     - ``s_axis_tready`` is still low and rises at the closing edge, so a beat
+       offered in that cycle is taken at the next edge. A packet beat is
+       decoded, and a data beat is dropped because there are no settings yet.
    * - ``rst_n``
      - ``m_axis_``
      - ``m_axis_tvalid`` is low. The state of ``m_axis_tready`` has no effect.
    * - ``rst_n``
      - ``m_axi_``
-     - ``m_axi_arvalid`` is low. No burst is sent before an aligned frame
-       with valid history starts, and no read data is owed.
+     - ``m_axi_arvalid`` and ``m_axi_rready`` are low. No burst is sent before
+       an aligned frame with valid history starts, and no read data is owed.
    * - ``rst_n``
      - ``pwr_sw_good``
      - The sequencer is in DOWN with the request low. A high power-good is
@@ -355,7 +413,7 @@ An access in the first cycle after each reset ends has the outcome below.
        their issue. A write queue takes no push or pop in the first cycle
        after the reset.
 
-6.2  Rest of a frame cut by a reset
+6.3  Rest of a frame cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` drops the beats held in the input, the queues and the pipeline. The

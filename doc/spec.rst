@@ -15,14 +15,14 @@ current cell. Features are signed INT8 with 64 channels a cell, carried as four
 groups of 16 channels.
 
 The block is built at two levels, which are hardened separately. They are listed
-below with their planned sizes.
+below with their cell counts from the first synthesis (section 16.9).
 
-=============  =========  =======  =============  ==========================================
-Level          Instances  Supply   Planned cells  Contents
-=============  =========  =======  =============  ==========================================
-``tau_top``    1          VDD_AON  16,000         stream ports, packet decoder, current-feature queue, transform, tap generator, issue arbiter, prefetch, power sequencer, distribution, clamps, output queue
-``tau_slice``  4          VDD_SW   24,000 each    bank write queues, eight bank SRAMs, 8 x 8 gather crossbar, ``LANES`` interpolation lanes, blend
-=============  =========  =======  =============  ==========================================
+=============  =========  =======  ==============  ==========================================
+Level          Instances  Supply   Cells           Contents
+=============  =========  =======  ==============  ==========================================
+``tau_top``    1          VDD_AON  about 36,000    stream ports, packet decoder, current-feature queue, transform, tap generator, issue arbiter, prefetch, power sequencer, distribution, clamps, output queue
+``tau_slice``  4          VDD_SW   about 18,500    bank write queues, eight bank SRAMs, gather crossbar from the eight banks to the taps, ``LANES`` interpolation lanes, blend
+=============  =========  =======  ==============  ==========================================
 
 The slices are the instances ``u_slice0`` to ``u_slice3``, placed west to east.
 Slice k holds channels 4k to 4k+3 of every group, so the four slices work in
@@ -32,9 +32,12 @@ holds 36 SRAMs: 32 single-port banks of 256 x 32 bits in the slices and four
 two-port 128 x 64 macros in the top. Both macros have a typical Liberty view
 only, so the figures that rest on them are estimates.
 
-``LANES`` in the package ``tau_pkg`` sets the interpolation lanes of a slice. At
-8, the planned value, a slice forms two cells a cycle. At 4 it forms one cell a
-cycle, and each cell's latency counts from its own issue. Other values are not
+``LANES`` in the package ``tau_pkg`` sets the interpolation lanes of a slice.
+It is 4, chosen after the first synthesis (section 16.9). A slice then forms one
+cell a cycle, its crossbar gathers four taps from the eight banks, and the top
+issues one cell a cycle in aligned frames (section 10). The RTL also supports
+8, the plan's value, at which a slice forms two cells a cycle from an 8 x 8
+crossbar and the top issues both cells of a pair together. Other values are not
 supported, because a pipeline that never stalls must issue whole cells.
 
 The block runs in the three modes below, each with its own constraints.
@@ -53,7 +56,9 @@ S4). Packets are never held during a power sequence (section 13.4). Settings
 follow the input stream frame by frame (section 4.3). A supply fault takes the
 bypass path and is followed by a full power-up (section 13.5). The AXI read port
 is reset with ``rst_n`` (section 14.4). Fills hand over whole windows, which is
-stricter than the plan's row rule (section 9.3).
+stricter than the plan's row rule (section 9.4). After the first synthesis the
+issue bus carries two 6-bit fractions a cell in place of the plan's four 13-bit
+weights, with the same numerics (section 5.5), and ``LANES`` is 4.
 
 -------------------------------
 2  Floorplan and clocking
@@ -95,7 +100,7 @@ bumps, which reaches the slices' M6 pins through M7 vias.
 2.3  Pins
 ~~~~~~~~~
 
-Pins are placed by interface as given below. The counts are for ``LANES`` = 8.
+Pins are placed by interface as given below. The counts are for ``LANES`` = 4.
 
 =============  =============  ===============================================  ====
 Level          Edge           Interface                                        Pins
@@ -105,12 +110,12 @@ Level          Edge           Interface                                        P
 ``tau_top``    north, middle  ``m_axi_``                                       316
 ``tau_top``    north, middle  ``pwr_``, ``status_``, scan, ``clk_core``,       47
                               ``rst_n``
-``tau_slice``  north          ``issue_``, ``fill_``, ``current_``,             445
+``tau_slice``  north          ``issue_``, ``fill_``, ``current_``,             276
                               ``result_``, scan, ``clk_core``, ``rst_n``
 =============  =============  ===============================================  ====
 
-The 445 slice pins on the 120 um north edge average one every 0.27 um. At
-``LANES`` = 4 the slice has 316 pins.
+The 276 slice pins on the 120 um north edge average one every 0.43 um. At
+``LANES`` = 8 the slice has 365 pins.
 
 2.4  Clock targets
 ~~~~~~~~~~~~~~~~~~
@@ -280,8 +285,11 @@ ix, iy                signed 12 bits                       within [-1,276, 1,275
 fx, fy                unsigned 6 bits, 1/64                0 to 63
 w0 to w3              unsigned 13 bits, 1/4096             0 to 4,096, sum exactly 4,096
 p0 to p3, cur         signed 8 bits                        -128 to 127
+a, b                  signed 14 bits, 1/64                 -8,192 to 8,128
+b - a                 signed 15 bits, 1/64                 -16,320 to 16,320
 s                     signed 21 bits                       -524,288 to 520,192
 interp                signed 8 bits                        -128 to 127
+interp - cur          signed 9 bits                        -255 to 255
 beta                  unsigned 8 bits, 1/256               0 to 255
 blend sum + 128       signed 16 bits                       -32,640 to 32,640
 out                   signed 8 bits                        -128 to 127
@@ -340,6 +348,7 @@ A masked cell leaves with out = cur exactly, and its sample issues no bank read.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each channel, with p_i the prior bytes of the taps and cur the current byte,
+the result is defined as
 
 .. code-block:: text
 
@@ -347,8 +356,27 @@ For each channel, with p_i the prior bytes of the taps and cur the current byte,
    interp = (s + 2048) >>> 12
    out    = (cur * (256 - beta) + interp * beta + 128) >>> 8
 
-Both roundings add half and shift, which rounds halves upward. A blended cell
-with beta = 0 leaves with out = cur and is still flagged as blended.
+The reference model computes this form. The issue bus carries the fractions fx
+and fy of each cell instead of the weights, and the lanes form the same
+integers separably:
+
+.. code-block:: text
+
+   a      = 64 * p0 + fx * (p1 - p0)
+   b      = 64 * p2 + fx * (p3 - p2)
+   s      = 64 * a + fy * (b - a)
+   interp = (s + 2048) >>> 12
+   out    = cur + (((interp - cur) * beta + 128) >>> 8)
+
+The two forms are bit-exact. Because a = (64 - fx)·p0 + fx·p1 and
+b = (64 - fx)·p2 + fx·p3, the sum 64·a + fy·(b - a) = (64 - fy)·a + fy·b expands
+term by term into w0·p0 + w1·p1 + w2·p2 + w3·p3. In the blend,
+cur·(256 - beta) + interp·beta = 256·cur + (interp - cur)·beta, and 256·cur is
+a multiple of 256, so it passes the rounding shift unchanged.
+
+Both roundings add half and shift, which rounds halves upward. A masked cell
+passes the lane with beta forced to 0, which leaves out = cur exactly. A blended
+cell with beta = 0 also leaves with out = cur and is still flagged as blended.
 
 5.6  Ranges
 ~~~~~~~~~~~
@@ -360,6 +388,13 @@ plus or minus 522,240, which divided by 4,096 is plus or minus 127.5, and its
 floor lies in [-128, 127]. The blend weights sum to 256, so the blend sum lies
 between -32,768 and 32,512. With 128 added it lies within plus or minus 32,640,
 and after the shift of 8 within [-128, 127] for the same reason.
+
+The separable words stay inside the widths of section 5.1. a and b are
+interpolations along x scaled by 64, so they lie between 64·(-128) and 64·127.
+b - a = (64 - fx)·(p2 - p0) + fx·(p3 - p1) is at most 64·255 in magnitude, and
+interp - cur lies between -255 and 255. The lane keeps its sums in carry-save
+form modulo their widths, which is exact because every value it finally reads
+fits its own width.
 
 -----------------------------
 6  Frame walk and passes
@@ -375,8 +410,9 @@ Pass p uses window buffer p mod 2. Because a frame has a multiple of four
 passes, the buffers alternate without a break across frame boundaries, and
 pass 0 of a frame uses the buffer of the previous frame's second-last pass.
 
-Bypass frames, and the beats of an aligned frame after a supply fault, issue one
-beat a cycle with no bank read and no fill.
+Bypass frames issue whole beats, one a cycle, with no bank read and no fill.
+The beats of an aligned frame after a supply fault also issue whole and read
+nothing (section 13.5).
 
 -------------------------------
 7  Windows and bank mapping
@@ -395,7 +431,11 @@ A tap at window-local (u, v) = (x - wx, y - wy) lies in the bank and word below.
    word = {buffer, v[4:1], u[4:2]}
 
 The four taps of one sample lie in four different banks, because u and u+1
-differ in u[1:0] and v and v+1 differ in v[0]. At small yaw the two samples of a
+differ in u[1:0] and v and v+1 differ in v[0]. At ``LANES`` = 4 the two cells
+of a pair issue in separate cycles, so each issue reads the four banks of one
+sample.
+
+At ``LANES`` = 8 both cells issue together. At small yaw the two samples of a
 pair share their middle column. Equal bank and word addresses are merged, so
 such a pair reads six banks. When the floor of y differs between the two samples,
 rows v and v+2 meet in one bank at different words, and the pair is split over
@@ -472,17 +512,37 @@ span of 32 cells rounded out to whole beats covers at most 34 cells.
 ~~~~~~~~~~~~~~~~~
 
 A fill beat holds two cells of one row, one in an even and one in an odd column.
-A run of pairs reads three of the four column classes (u mod 4) in every cycle.
-The idle class alternates between the two classes of one parity as the run
-advances, so the banks of the other parity stay busy. Fill writes therefore
-wait in a write queue for each bank in the slice, ``WQ_DEPTH`` entries
-deep (8 in ``tau_pkg``, at least 6). The top keeps the count of each queue.
-The prefetch sends a fill beat only when both target queues have room for it in
-the worst case. A fill cell sent at top edge t can be written by a command that
-is issued at edge t+1 or later. Up to eight queued writes are made in a cycle,
-one into each bank that the reads leave idle.
+At ``LANES`` = 8 a run of pairs reads three of the four column classes (u mod 4)
+in every cycle. The idle class alternates between the two classes of one parity
+as the run advances, so the banks of the other parity stay busy. At
+``LANES`` = 4 each cycle reads four banks, and a run of cells whose samples stay
+in the same columns keeps reading the same four. Fill writes therefore wait in a
+write queue for each bank in the slice, ``WQ_DEPTH`` entries deep. ``WQ_DEPTH``
+is 6, the depth that the throughput model chose (section 16.5).
 
-9.3  Hand-over
+The top keeps the count of each queue. The prefetch sends a fill beat only when
+both target queues have room for it in the worst case. A fill cell sent at top
+edge t can be written by a command that is issued at edge t+1 or later. Up to
+eight queued writes are made in a cycle, one into each bank that the reads
+leave idle.
+
+9.3  Row completion
+~~~~~~~~~~~~~~~~~~~
+
+When the last beat of a row has been sent to the write queues, the prefetch
+keeps a record of the row with the push count of every bank. The row counts as
+filled once every bank has popped that many entries, and the buffer's
+``rows_ready`` then covers it, or the whole window for the last filled row of a
+pass. Records complete in row order.
+
+The prefetch keeps at most four records. While four are held, it holds
+``m_axi_rready`` low, and a beat that would complete a fifth row waits in the
+port register, so the fills run at most four completed rows ahead of the bank
+writes. The cycle model has no such limit, and the bench's frame durations stay
+within 2% of it (section 17.1), so the limit costs little throughput in the
+cases that are run.
+
+9.4  Hand-over
 ~~~~~~~~~~~~~~
 
 The fill side hands over whole windows. Fill requests for pass p may start once
@@ -496,10 +556,11 @@ This rule is a stricter form of the plan's row rule, under which a row could be
 refilled as soon as its last read had issued. It cannot let a fill overwrite a
 row that is still to be read, because all reads of the old window issue before
 the first write of the new one. The throughput model checks that it is enough
-to hold the goal (section 16.5). Across a frame boundary the passes two before
-pass 0 and pass 1 are the last two passes of the previous frame.
+to hold the goal (section 16.5). Across a frame boundary the rule holds with
+room to spare, because the issue side takes a frame only after the last beat of
+the previous frame has issued, and the fills of a frame start after it is taken.
 
-9.4  Read errors
+9.5  Read errors
 ~~~~~~~~~~~~~~~~
 
 A response other than OKAY (``m_axi_rresp`` not 0) on any beat of a row's
@@ -512,25 +573,34 @@ The marks of a buffer are cleared when the buffer is taken for a new pass.
 -----------------------
 
 The arbiter decides one issue each cycle. Its candidate is the next pair of the
-frame walk, or the held second cell of a split pair. The candidate issues when
-all of the following hold:
+frame walk, or the held second cell of a pair. The candidate issues when all of
+the following hold:
 
 * the current-feature queue holds the candidate's beat,
 * for a beat's first issue, an output credit is free (section 12),
-* in an aligned frame, the window rows that the candidate reads are ready in the
-  buffer of the current pass, and that buffer is tagged with this pass,
-* no write queue is full.
+* if the candidate reads, the window rows that it reads are ready in the buffer
+  of the current pass, that buffer is tagged with this pass, and no write queue
+  is full.
 
-Reads of the two cells are merged where bank and word are equal. When two
-different words meet in one bank, cell x issues now and cell x+1 is held and
-issues alone in the next cycle. Each bank that is not read in a cycle and whose
-write-queue count is nonzero gets a write. When any count equals ``WQ_DEPTH``,
-the arbiter issues no read in that cycle and every bank with a queued write
-writes, so fills cannot starve. A read and a write are not sent to one bank in
-the same cycle.
+A candidate whose samples are all masked reads nothing, so it waits neither for
+fills nor for a full write queue.
 
-A candidate whose samples are all masked reads nothing, and so does not wait for
-fills.
+At ``LANES`` = 4 the lanes hold one cell. A beat on the slice path, which is
+every beat of an aligned frame up to a supply fault, issues as two single-cell
+issues: cell x, and then cell x+1 in the next cycle or later. The beat leaves
+12 edges after the issue of its second cell (section 11). Beats on the bypass
+path issue whole in one cycle. The top therefore issues one cell a cycle in
+aligned frames and one beat a cycle in bypass.
+
+At ``LANES`` = 8 both cells of a pair issue together, and their reads are merged
+where bank and word are equal. When two different words meet in one bank, cell
+x issues now and cell x+1 is held and issues alone in the next cycle or later.
+
+Each bank that is not read in a cycle gets a write when its queue holds an
+entry that no earlier write has taken. When any count equals ``WQ_DEPTH``, the
+arbiter issues no read in that cycle and every bank with a queued write writes,
+so fills cannot starve. A read and a write are not sent to one bank in the same
+cycle.
 
 ----------------------------------
 11  Pipeline and latency
@@ -546,36 +616,46 @@ e1     issue register, arbiter decision                          top
 e2     distribution register, one per slice                      top
 e3     slice input register (``issue_`` and ``fill_`` ports)     slice
 e4     bank SRAM clock edge                                      slice
-e5     crossbar, tap register                                    slice
-e6     weight products, four per lane                            slice
-e7     partial sums                                              slice
-e8     sum and rounding to interp, ``current_`` port register    slice
-e9     blend products                                            slice
-e10    blend sum, rounding, mask select                          slice
-e11    slice output register (``result_``)                       slice
+e5     crossbar tap register, fx register of each lane           slice
+e6     row products fx·(p1 - p0) and fx·(p3 - p2), p0, p2 - p0   slice
+e7     a + 32 and b - a, fy register of each lane                slice
+e8     column product 64·(a + 32) + fy·(b - a) = s + 2048,       slice
+       ``current_`` port register (cur and beta)
+e9     interp - cur, mask select (beta of a masked cell to 0)    slice
+e10    blend product 256·cur + 128 + (interp - cur)·beta         slice
+e11    final sum and shift by 8, slice output register           slice
+       (``result_``)
 e12    clamp on the slice pin, return register                   top
 e13    bypass multiplexer, output queue or port register         top
 =====  ========================================================  =====
 
+The products of e6, e8 and e10 are held in carry-save form, and the rounding
+half of the interpolation enters a as 32. At e9 the lane reads
+interp - cur from the top bits of s + 2048 - 4096·cur, so the rounding shift and
+the subtraction share one adder.
+
 A beat reaches e13 exactly 12 edges after the issue edge of its last cell, which
-is 13 cycles from issue to output with the ports and the bank read included. The
-first cell of a split pair issues one cycle earlier and waits one cycle in the
-return register. An RTL assertion checks this latency on each beat.
+is 13 cycles from issue to output with the ports and the bank read included.
+When a beat issues as two cells (every slice-path beat at ``LANES`` = 4, a split
+pair at ``LANES`` = 8), its first cell issues at least one cycle earlier and
+waits in the return register until the second arrives. An RTL assertion checks
+this latency on each beat.
 
-The current-feature queue is read in each issue cycle of a beat, so a split pair
-reads its entry twice, and the entry is freed when the last cell issues. The top
-times the current bytes and the blend weight to the slice's ``current_``
-register at e8. It also carries the current beat from its queue read to e13 in
-its own delay line for the bypass multiplexer. Every beat, aligned or not,
-therefore has the same latency, and a beat in flight can fall back to the
-current features.
+The current-feature queue is read in each issue cycle of a beat, so a beat that
+issues as two cells reads its entry twice, and the entry is freed when the last
+cell issues. The top times the current bytes and the blend weight to the slice's
+``current_`` register at e8. At ``LANES`` = 4 its distribution register passes
+the channels of the cell issued in that cycle. The top also carries the whole
+current beat from its queue read to e13 in its own delay line for the bypass
+multiplexer. Every beat, aligned or not, therefore has the same latency, and a
+beat in flight can fall back to the current features.
 
-The slice pipeline never stalls and holds no valid bit. Tap selects, weights and
-blend flags are delayed inside the slice to their stages. In a cycle without an
-issue the top drives the blend flags low, and the slice selects the current
-features whenever a blend flag is low. An unread bank, whose output is unknown
-after power-up, therefore never reaches the result of an unblended cell. The top
-takes ``result_data`` only for the beats that it issued.
+The slice pipeline never stalls and holds no valid bit. Tap selects, fractions
+and blend flags are delayed inside the slice to their stages. In a cycle without
+an issue the top drives the blend flags low, and the lane of a cell whose blend
+flag is low returns its current features. An unread bank, whose output is
+unknown after power-up, therefore never reaches the result of an unblended cell.
+The top takes ``result_data`` only for the beats that it issued.
 
 -----------------------------------
 12  Output credits and queue
@@ -584,7 +664,7 @@ takes ``result_data`` only for the beats that it issued.
 The output queue holds 16 beats (``OUTQ_DEPTH``) in front of the port register,
 behind the clamps. A beat takes a credit at its first issue. The arbiter issues
 a new beat only while the beats in flight and the queue occupancy together are
-fewer than 16. The held second cell of a split pair needs no further credit.
+fewer than 16. The second cell of a beat needs no further credit.
 The queue passes a beat straight to the port register when it is empty.
 
 Output backpressure therefore does not reach the bank read, and no beat is lost
@@ -687,9 +767,28 @@ The top then, at once:
 
 From DOWN the sequence runs in full. When power is still wanted it goes on
 through OFF to UP, and on the next rise of good to RESET, where the slices are
-reset and the top's fill state and write-queue counts are cleared. A beat that
-passed the return register during the two synchronizer cycles before the clamp
-closed may carry wrong data, but all valids and flags come from the top.
+reset. A beat that passed the return register during the two synchronizer cycles
+before the clamp closed may carry wrong data, but all valids and flags come from
+the top.
+
+While the slices are not on (every state but ON and DRAIN), the prefetch sends
+no burst, holds its write-queue counts at zero, marks both buffers filled, drops
+its row records, and takes and discards the read data still owed. An error
+response among that data still sets ``status_error``. Each pass descriptor that
+the issue side offers meanwhile is taken without a fill.
+
+The rest of the faulted frame keeps the alignment and history that the issue
+side took at its start, so its later passes still ask for fills. When the
+sequencer reaches ON again before the issue side has walked to the end of that
+frame, the prefetch fills those passes from the frame's own prior map as usual,
+and the arbiter writes the fills into the banks. Nothing reads them, because
+every beat of the frame issues on the bypass path, and the output is the same as
+without them. The reads do occupy the AXI port, and the walk may wait for them,
+because the prefetch takes the descriptor of pass p only after the fill of
+pass p-2 has completed, and the walk enters a block only after the descriptors
+of the block before it have been taken. The rest of that frame can therefore
+take longer than one beat a cycle. The next frame starts with invalid history
+and reads nothing (section 13.6).
 
 13.6  History
 ~~~~~~~~~~~~~
@@ -708,8 +807,12 @@ the next frame.
 ~~~~~~~~~~~~~~~~~
 
 ``rst_n`` is active low and synchronous to ``clk_core``. It resets the whole top.
-While it is low no port accepts a transfer, so ``s_axis_tready``,
-``m_axi_rready``, ``m_axis_tvalid`` and ``m_axi_arvalid`` are low.
+Every ready and valid output (``s_axis_tready``, ``m_axis_tvalid``,
+``m_axi_arvalid`` and ``m_axi_rready``) is a register that the reset clears. It
+goes low at the first clock edge that samples ``rst_n`` low and stays low at
+every later edge while ``rst_n`` is low. A transfer can therefore complete at
+that first edge only, where both sides still show their values from before it,
+and whatever the block takes there is dropped with the rest of the cut frame.
 After the reset the top has no settings, the sequencer is in DOWN with the
 request low, the clamps are closed, the history is invalid and
 ``status_error`` is clear. The slices receive their reset from the sequencer and
@@ -729,9 +832,10 @@ The slice reset is driven only by the sequencer. It is held for 8 cycles with
 the clock running in RESET, and asserted in OFF, UP and DOWN. It empties the
 write queues, and no push or pop reaches a queue in the cycle after it ends. The
 banks are not cleared. Their contents are unknown after power-up and are not
-read before they are filled. At the same time the top clears its fill state
-(buffer tags, rows ready, row errors) and its write-queue counts. The top itself
-is not reset, and frames keep flowing in bypass.
+read before they are filled. Meanwhile the top holds its write-queue counts at
+zero and its buffers marked filled (section 13.5). Buffer tags restart at each
+frame start and row errors at each pass start. The top itself is not reset, and
+frames keep flowing in bypass.
 
 A slice reset cannot cut an aligned frame, because RESET follows OFF and UP,
 where no frame is aligned. A supply fault cuts the aligned part of a frame
@@ -741,12 +845,13 @@ instead, and the rest of that frame passes through with each beat leaving once
 14.3  First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the first cycle after ``rst_n`` rises, ``s_axis_tready`` may be high or low.
-A beat offered then is taken like any later beat. A packet beat is decoded and a
-data beat is dropped. No read data can be owed (section 14.4), and no burst is
-sent before an aligned frame with valid history starts. The slice takes a
-command from the first edge at which its reset is released, and the top may
-issue into it in the first cycle of ON.
+The first cycle after ``rst_n`` ends is the cycle that closes with the first
+edge that samples ``rst_n`` high. ``s_axis_tready`` is still low in that cycle
+and rises at its closing edge, so a beat offered then is taken at the next edge.
+A packet beat is decoded and a data beat is dropped. No read data can be owed
+(section 14.4), and no burst is sent before an aligned frame with valid history
+starts. The slice takes a command from the first edge at which its reset is
+released, and the top may issue into it in the first cycle of ON.
 
 14.4  AXI read port
 ~~~~~~~~~~~~~~~~~~~
@@ -796,14 +901,14 @@ Store                  Size                 Reason
 window banks           8 x 256 x 32 bits    two windows of 32 x 32 cells, four channels a word
 current-feature queue  128 x 256 bits       lets the input run up to 128 beats (44% of a pass) ahead of issue
 output queue           16 x 256 bits        covers the 13-cycle credit loop with 3 to spare
-write queue            8 x 40 bits a bank   at least 6, set by the throughput model
+write queue            6 x 40 bits a bank   the depth that the throughput model chose (section 16.5)
+row records            4                    completed rows waiting for their bank writes (section 9.3)
 settings               two sets             a third frame cannot begin before the second is taken
 outstanding bursts     16                   203 beats against about 90 needed (section 16.6)
 =====================  ===================  ==================================================
 
 The output queue is 4,096 flops. A write-queue entry holds 32 bits of data and
-an 8-bit word, so the queues take 2,560 flops a slice. Both came in after the
-first size estimates, so both levels are expected above their planned counts.
+an 8-bit word, so the queues take 1,920 flops a slice.
 
 16.2  Credits
 ~~~~~~~~~~~~~
@@ -811,7 +916,9 @@ first size estimates, so both levels are expected above their planned counts.
 A credit freed by a pop at edge t allows an issue at edge t+1, whose beat reaches
 e13 at t+13. Steady output at one beat a cycle therefore needs 13 credits. With
 16, output resumes at full rate as soon as ``m_axis_tready`` returns, whatever
-the length of the stall.
+the length of the stall. A beat that issues as two cells holds its credit one
+cycle longer. At ``LANES`` = 4 aligned beats issue one every two cycles, so 7
+credits would carry them.
 
 16.3  Window fit
 ~~~~~~~~~~~~~~~~
@@ -847,8 +954,8 @@ fill beats               306.0   322.9
 bursts (rows filled)     24.0    25.5
 beats a burst            12.8    12.7
 fill cells written       612     644
-bank reads               1,644   1,633
-split pairs              0       24.8
+bank reads, 8 lanes      1,644   1,633
+split pairs, 8 lanes     0       24.8
 =======================  ======  ======
 
 A block inside the map takes 325 fill beats at 0 degrees and 340 to 349 at
@@ -859,38 +966,57 @@ clipped.
 ~~~~~~~~~~~~~~~~
 
 The goal is 1.4 cells a cycle sustained at 8 lanes, with fills running, on the
-96 x 96 case at 5 degrees. At that rate a pass takes 576 / 1.4 = 411 cycles. The
-throughput model gives |tput_5deg| cells a cycle at 5 degrees and |tput_0deg|
-at 0 degrees with ``WQ_DEPTH`` = 6, over the second (blended) frame. At 5 degrees
-issue waits for fills in |fill_wait_5deg| and is held by a full write queue in
-|queue_hold_5deg|. The smallest
-write-queue depth that holds the goal is |wq_min|. At 4 lanes the model gives 1.000 cells a cycle at
-both angles, the peak of one cell a cycle, and the goal is scaled by the lanes
-over 8. The figures come from ``python3 model/tau_cycle.py``.
+96 x 96 case at 5 degrees, and it scales with the lanes. The results below are
+for the second (blended) frame of that case and of the same case at 0 degrees.
+The model's figures come from ``python3 model/tau_cycle.py`` with
+``WQ_DEPTH`` = 6, and the bench's from its workload and zero_deg runs
+(section 17.1).
 
-The whole-window hand-over gives the fill of pass p the duration of pass p-1,
-about 411 cycles at the goal. A full fill needs about 423 (100 cycles of latency
-and 323 beats), so the issue side must start a pass on its first filled rows.
-It can, because the issue side needs about one new window row for each output
-row, which takes it about 17 cycles at the goal, while the fill delivers a row
-of about 13 beats in about 13 cycles.
+=====  =====  =====================  ==============================
+LANES  Yaw    Model, cells a cycle   Bench, cells per 1,000 cycles
+=====  =====  =====================  ==============================
+4      5 deg  1.000                  1000
+4      0 deg  0.999                  998
+8      5 deg  1.585                  1580
+8      0 deg  1.556                  1558
+=====  =====  =====================  ==============================
+
+At 4 lanes the top issues one cell a cycle, its peak, in both cases. Scaled to
+8 lanes, as the sign-off goal takes it (the workload figure times 8 over
+``LANES``), the design gives 2000 against the goal of 1400.
+
+At 8 lanes and 5 degrees the model's issue waits for fills in 58 of 23,261
+cycles and is held by a full write queue in 3,176 (13.7%). Write queues of 6
+entries are the smallest depth of at least 6 that holds the goal. Depth 4 gives
+1.508 cells a cycle and depth 8 gives 1.605.
+
+The whole-window hand-over gives the fill of pass p the duration of pass p-1.
+At the goal on 8 lanes that is about 411 cycles (576 / 1.4), and a full fill
+needs about 423 (100 cycles of latency and 323 beats), so the issue side must
+start a pass on its first filled rows. It can, because the issue side needs
+about one new window row for each output row, which takes it about 17 cycles at
+the goal, while the fill delivers a row of about 13 beats in about 13 cycles.
+At 4 lanes a pass takes 576 cycles, longer than a full fill.
 
 16.6  AXI occupancy
 ~~~~~~~~~~~~~~~~~~~
 
-At the goal rate the read data channel is busy for 322.9 / 411 = 78% of the
-cycles at 5 degrees and 74% at 0 degrees, about 28 GB/s at 1.1 GHz. The data
-channel alone bounds the rate at 576 / 322.9 = 1.78 cells a cycle at 5 degrees
-and 1.88 at 0 degrees. With 100 cycles of latency, 78% occupancy keeps about 90
-beats in flight, and 16 bursts of 12.7 beats allow 203. The model gives
-|axi_busy_5deg| at its own rate.
+At the goal rate on 8 lanes the read data channel is busy for
+322.9 / 411 = 78% of the cycles at 5 degrees and 74% at 0 degrees, about
+28 GB/s at 1.1 GHz. The data channel alone bounds the rate at
+576 / 322.9 = 1.78 cells a cycle at 5 degrees and 1.88 at 0 degrees. With 100
+cycles of latency, 78% occupancy keeps about 90 beats in flight, and 16 bursts
+of 12.7 beats allow 203. The model gives 89% busy at its own rate on 8 lanes.
+At 4 lanes, one cell a cycle, it is 322.9 / 576 = 56%, as the model also gives.
 
 16.7  Bank ports
 ~~~~~~~~~~~~~~~~
 
-Reads and fill writes together use (1,633 + 644) / (8·411) = 69% of the bank
-cycles at 5 degrees, and as much at 0 degrees. The load is uneven by column parity
-(section 9.2), which the write queues absorb.
+At 8 lanes reads and fill writes together use (1,633 + 644) / (8·411) = 69% of
+the bank cycles at 5 degrees, and as much at 0 degrees. The load is uneven by
+column parity (section 9.2), which the write queues absorb. At 4 lanes the two
+cells of a pair no longer share reads, and the model gives each bank about 46%
+reads and 13 to 15% writes at 5 degrees.
 
 16.8  Port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -914,15 +1040,39 @@ exceptions are ``pwr_sw_req`` (request flop OR ``test_mode``), the slices'
 synchronizer, ``rst_n``, which reaches the reset logic of the flops directly,
 and ``test_mode`` and ``scan_en``, which are static in the functional modes.
 
-16.9  Area
-~~~~~~~~~~
+16.9  Size and area
+~~~~~~~~~~~~~~~~~~~~
 
-The slice is 10,320 um². Its banks take 2,809 um² (27%). The planned 24,000
-instances and the 2,560 write-queue flops, at about 0.1 um² a cell after scan,
-tree and repair, add about 2,660 um², for a planned utilization of 53 to 54%.
-The top band is 21,840 um². Its four queue SRAMs take 1,124 um², and its cells
-about 2,000 um² at the planned count with the output queue, so the band is set by
-the SRAM height rather than by area.
+The cell counts below come from the run record "First synthesis and the choice
+of LANES". They are synthesis counts from the flow's statistics, macros
+excluded, before scan insertion, clock tree and repair.
+
+========================  ===============  =======  ================================================
+Level                     Synthesis cells  Planned  RTL synthesized
+========================  ===============  =======  ================================================
+``tau_slice``, LANES = 4  18,469           24,000   separable lanes, write queues of 6
+``tau_slice``, LANES = 8  30,977           24,000   the same at eight lanes
+``tau_top``, own logic    36,127           16,000   first RTL, LANES = 8, write queues of 8
+========================  ===============  =======  ================================================
+
+``LANES`` is 4 because 18,469 lies nearer the planned 24,000 than 30,977 does.
+The top's planned size of 16,000 is corrected to about 36,000, because the
+output queue (4,096 flops), the prefetch and the footprint unit of the issue
+path are larger than the plan allowed for. The top has not yet been synthesized
+at four lanes.
+
+The block then holds 4 · 18,469 + 36,127 = 110,003 cells and 36 SRAMs, against
+the estimate of about 112,000 instances in the requirements. The locked cell
+settings stay at twice the plan's estimates, 48,000 for the slice and 32,000 for
+the top. The top's count lies above its setting, within the 1.5 times the
+setting that the size check of sign-off allows.
+
+At the plan's figure of about 0.1 um² a cell after scan, tree and repair, the
+slice's cells take about 1,850 um². With the banks (2,809 um²) they fill 45% of
+the planned 120 x 86 um outline (10,320 um²), against the planned 54%. The
+outline joins the sign-off limits at RTL freeze, set from the placed area. The
+top band is 21,840 um². Its four queue SRAMs take 1,124 um² and its cells about
+3,600 um², so the band is set by the SRAM height rather than by area.
 
 16.10  Supply
 ~~~~~~~~~~~~~
@@ -945,7 +1095,9 @@ pattern.
 ~~~~~~~~~~~~~~~~~
 
 A 96 x 96 frame of 18,432 beats takes 16.8 us in bypass at one beat a cycle, and
-23.9 us at the goal rate of 1.4 cells a cycle.
+23.9 us at the goal rate of 1.4 cells a cycle on 8 lanes. At ``LANES`` = 4 an
+aligned frame takes 36,863 cycles (33.5 us) from its first output beat to its
+last, two cycles a beat, in the bench's workload run.
 
 ----------------------------
 17  Verification plan
@@ -955,60 +1107,131 @@ A 96 x 96 frame of 18,432 beats takes 16.8 us in bypass at one beat a cycle, and
 ~~~~~~~~~~~~~~~~
 
 The self-checking testbench drives ``tau_top`` from case files of the reference
-model and compares each output beat (CRC of ``tdata``, ``tuser`` and ``tlast``)
-with the model's list, in order. Its memory model answers each burst 100 cycles
-after the address, then gives one beat a cycle, and accepts 16 outstanding
-bursts. It resets with ``rst_n``. The supply model raises ``pwr_sw_good`` after
-``pwr_sw_req`` with a delay set by the run. The latency assertion of section 11
-is active in all runs. The runs are listed below, each selected by
-``+test=NAME``.
+model (tests/cases/NAME.case) and compares each output beat (CRC of ``tdata``,
+``tuser`` and ``tlast``) with the model's list (NAME.exp), in order. Its memory
+model answers each burst 100 cycles after the address, then gives one beat a
+cycle, and accepts 16 outstanding bursts. It resets with ``rst_n``. The supply
+model raises ``pwr_sw_good`` a set number of cycles after ``pwr_sw_req`` rises
+and drops it after the request falls, and it can drop it at once as a fault.
+
+The checks below hold in every run.
+
+=================  ==========================================================================
+Check              Rule
+=================  ==========================================================================
+output beats       Every beat equals the model's, in order and exactly once. ``tuser[0]``
+                   marks the first beat and ``tlast`` the last beat of each frame. A cell
+                   whose blend flag is clear carries its input bytes, and ``tuser[3]`` comes
+                   only with both blend flags clear.
+read bursts        Every accepted read address equals the model's next burst (NAME.ar) in
+                   address and length. Only a frame cut by a reset or a supply fault may
+                   leave bursts out, and every other burst must be requested.
+frame durations    Each frame lasts, from its first output beat to its last, within 2% of
+                   the cycle model's figure for the run's ``LANES`` and ``WQ_DEPTH`` (the T
+                   records of the case file).
+latency            The RTL assertion holds that each beat reaches e13 12 edges after the
+                   issue of its last cell (section 11), and so do the RTL's other
+                   assertions.
+reset              ``s_axis_tready``, ``m_axi_rready``, ``m_axis_tvalid``, ``m_axi_arvalid``,
+                   ``status_error`` and ``pwr_sw_req`` are low at every edge after one that
+                   sampled ``rst_n`` low (section 14.1).
+port rules         Valid is held and the payload stable until accepted on ``m_axis_`` and
+                   on the read address channel. ``m_axi_arsize`` is 5 and ``m_axi_arburst``
+                   1. The request never rises while ``pwr_sw_good`` is high or before an
+                   aligning packet, and it is high whenever ``test_mode`` is high.
+status             ``status_error`` is set within 16 cycles of an error response or a
+                   supply fault, cleared only by a packet, and clear after a closing packet.
+watchdog           An output beat comes at least every 20,000 cycles while beats are owed,
+                   and the run ends within the cycle budget of its case.
+=================  ==========================================================================
+
+Frame durations are not compared in a run with random gaps, for a frame cut by a
+reset or a supply fault, for a frame whose last beat is sent alone, or for a
+frame that the model leaves untimed. The last beat of an aligned frame that a
+bypass packet follows is sent alone, once every earlier beat has left the
+block, so that the drain before the power-down sees a single aligned beat in
+flight.
+
+The runs are listed below, each selected by ``+test=NAME``.
 
 ==========  ===================================================================  ==================================================================
 Run         Stimulus                                                             Checks
 ==========  ===================================================================  ==================================================================
-workload    96 x 96, 5 deg yaw and 4 cells of motion in y a frame, fills         every beat, cells per 1,000 cycles over the blended frames (goal
-            running, output always ready                                         1,400 at 8 lanes), activity for power
-zero_deg    as workload at 0 deg                                                 every beat, figure reported beside the workload's
-stalls      ``m_axis_tready`` low for 1, 3 and 20 cycles mid-frame and at        every beat once and in order, no effect of backpressure on data
-            random, gaps on ``s_axis_tvalid``, ``m_axi_arready`` and
-            ``m_axi_rvalid``, packets sent early while backpressure holds the
-            end of the previous frame in the queue
+workload    96 x 96, 5 deg yaw and 4 cells of motion in y a frame, a masked      cells per 1,000 cycles over the blended frame (1000 at 4 lanes,
+            frame and then a blended one with fills running, output always       goal 1400 at 8 lanes), measurement window for the power activity
+            ready
+zero_deg    as workload at 0 deg                                                 figure reported beside the workload's (998 at 4 lanes)
+stalls      48 x 48 frames, ``m_axis_tready`` low for 1, 3 and 20 cycles at      every beat once and in order, no effect of backpressure on data
+            beats 300, 500 and 700 of each frame and 10% at random, 10% gaps
+            on ``s_axis_tvalid``, ``m_axi_arready`` and ``m_axi_rvalid``, the
+            next frame's packet sent 20 beats into a frame while the output
+            is held for 200 cycles
 bypass      bypass frames back to back, slices off                               output equals input, flags clear, one beat a cycle
-power       power-good delays longer than one frame, one bypass frame then       first aligned and first blended frame after each power-up, frames
-            align, packets with new poses and a grid change during a             keep their own settings, a bypass flag cancels a power-up waiting
-            power-up, a bypass packet while good is awaited, frame starts        for good, no beat lost or repeated
-            swept over the first cycles of ON
-reset       ``rst_n`` mid-frame while aligning with 16 bursts outstanding,       dropped rest of the cut frame, first blended frame after the reset,
-            an align packet in the first cycle after, ``rst_n`` in bypass and    no old read data taken as fill
-            inside a packet
-fault       ``pwr_sw_good`` falls while aligning and returns 10 us later,        rest of the frame passes through, ``status_error``, request
-            also in RESET and DRAIN                                              dropped, full power-up, first aligned frame after it correct
-grids       96 x 48, 192 x 48 and 96 x 48 in consecutive frames                  history invalid after each grid change, framing of every size
-identity    identity pose, and a translation of (4, 0), on 96 x 96               blend flags on the last row and column
-yaw         yaw at the edge of the window fit, 23.08 deg where every block       split pairs, footprint misses flagged in ``m_axis_tuser[3]``
-            fits and 22.42 deg where some blocks miss
-axi_error   SLVERR on one burst                                                  errored row masked, ``status_error`` set and cleared by the next
+power       power-good lagging the request by more than a frame both ways, an    the request never raised on a stale power-good, first aligned frame
+            aligned frame whose last beat goes alone before a bypass packet,     after each power-up masked and the next one blended
+            a bypass frame during the power-down, ``test_mode`` held at the
+            start and while the rail is still falling, an aligning packet
+            while the stale power-good is waited out
+reset       ``rst_n`` for 8 cycles 40% into the input of an aligned frame with   the first beat after each reset taken one edge after it is
+            16 bursts outstanding and their data held, then a bypass packet      offered, rest of each cut frame dropped, first blended frame after
+            offered in the first cycle after it, and a one-cycle ``rst_n`` 40%   the reset correct, so no old read data was taken as fill
+            into a later aligned frame, then an aligning packet of a new grid
+            offered in the first cycle after it
+fault       ``pwr_sw_good`` falls under a high request 35% into the input of     the fall-back rule below, request dropped within 16 cycles, full
+            an aligned frame and returns 64 cycles after the request rises       power-up with at least 10 beats in and 10 out in the 4 to 24 cycles
+            again                                                                after power-good returns, later frames as the model
+grids       96 x 48, 96 x 48, 192 x 48 and 96 x 48 in consecutive frames         history invalid after each grid change, framing of every size
+identity    on 96 x 96: the identity pose, a translation of (4, 0), a pose       every cell blended with the identity pose, columns 92 to 95 masked
+            whose row segments end exactly on prior rows (frame 0x704), and a    with the translation, no footprint row lost at the segment ends,
+            transposed pose whose output rows each read the same four banks      duration with full write queues holding issue
+            (frame 0x705)
+yaw_max     72 x 72 at 23.08 deg, where every block fits                         no footprint miss at the edge of the fit
+yaw_miss    48 x 48 at 22.42 deg, where some blocks miss, then a half turn       misses flagged in ``m_axis_tuser[3]``, the half turn's beats as the
+            whose passes read the window rows in reverse, so that every pass     model's (its duration is not timed)
+            waits for its whole fill
+axi_error   SLVERR on every beat of one burst of an aligned frame                errored row masked, ``status_error`` set and cleared by the next
                                                                                  packet
 ==========  ===================================================================  ==================================================================
+
+A reset or a supply fault is placed in a frame that follows an aligned frame on
+the same grid and precedes a packet that invalidates the history, so the later
+expected beats hold whether or not the event cut the frame.
 
 The output of a frame cut by a supply fault cannot be predicted by the model
 cycle by cycle. In the fault run each beat of that frame must match either the
 model's aligned beat or the input beat with both blend flags clear. Once the
 output has switched to input beats it stays with them for the rest of the frame.
-At most three beats may match neither (section 13.5).
+At most three beats may match neither (section 13.5), and every beat that
+reaches the port more than 24 cycles after the fault must be an input beat.
 
-Which frame is the first aligned one after a power-up depends on timing. The
-frames whose start the power run sweeps over the first cycles of ON are
-nevertheless predictable, because the history is invalid after a power-up and
-they leave with the input beats either way. Each power-up in the power and
-fault runs resets the slices in mid-traffic, since bypass frames keep flowing
-through it.
+Frames that follow a power-up are sent only once ``pwr_sw_req`` and
+``pwr_sw_good`` have been high for 32 cycles, so the model knows which frame is
+the first aligned one. The power-up in the fault run resets the slices in
+mid-traffic, because the rest of the faulted frame keeps flowing through it.
 
-Only ``LANES`` = 8 runs end to end. ``LANES`` = 4 is checked by elaborating and
-synthesizing the slice.
+The bench runs at the package's ``LANES`` = 4. The RTL also passes all twelve
+runs at ``LANES`` = 8, where the workload gives 1580 and zero_deg 1558 cells per
+1,000 cycles.
 
-17.2  Later work
-~~~~~~~~~~~~~~~~
+17.2  Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``LANES`` = 4 the bench kills 27 of the 30 mutants that the sign-off mutant
+check draws from the whole design and 17 of the 20 it draws from control logic.
+The survivors are listed with their reasons in tb/pending. Coverage was measured at ``LANES`` = 8, with
+99.2% of the lines and 98.4% of the branches against 90% each, and is to be
+measured again at 4 lanes.
+
+17.3  Not yet built
+~~~~~~~~~~~~~~~~~~~
+
+No bench run covers the cases below yet:
+
+* a bypass flag that cancels a power-up waiting for power-good, and packets with
+  new poses or a new grid committed during a power-up,
+* frame starts in the first cycles of ON,
+* a supply fault in RESET or DRAIN,
+* ``rst_n`` during a bypass frame or inside a packet.
 
 The checks below run on the final netlists and layouts and are not built yet:
 
@@ -1020,10 +1243,3 @@ The checks below run on the final netlists and layouts and are not built yet:
 * a four-state simulation in which no control output is unknown after reset,
 * flat timing across the hierarchy,
 * static IR drop at both levels and the total per rail.
-
-.. |tput_5deg| replace:: 1.585
-.. |tput_0deg| replace:: 1.556
-.. |fill_wait_5deg| replace:: 58 of 23,261 cycles
-.. |queue_hold_5deg| replace:: 3,176 cycles (13.7%)
-.. |wq_min| replace:: 6 (depth 4 gives 1.508, 8 gives 1.605)
-.. |axi_busy_5deg| replace:: 89% busy
