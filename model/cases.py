@@ -61,6 +61,41 @@ ON_ROWS = (0x10000, 0, 1, 0x10000, 0x14000, -23 - 2 * 0x10000)
 # lanes too.
 TRANSPOSED = (0, 0x10000, 0, 0, 0, 0xA8000)
 
+# Five power-ups on one grid, each after a bypass frame. The testbench starts
+# each aligning frame a little later after power-good rises than the next, so
+# that one of them is taken in the first cycle of ON and one in the cycle
+# before. Every one of them is unblended, aligned or not, and a bypass packet
+# follows it.
+RISE_TIMED = [
+    record
+    for seed, stores in ((0x405, "B"), (0x407, "C"), (0x409, "A"), (0x40B, "B"), (0x40D, "C"))
+    for record in (
+        P((1, 1), **STILL, beta=0x80, reads="A", bypass=True),
+        F(seed, "N", "D", blended="none"),
+        P((1, 1), **STILL, beta=0x80, reads="D"),
+        F(seed + 1, "A", stores, timed=False, blended="none"),
+    )
+] + [
+    P((1, 1), **STILL, beta=0x80, reads="A", bypass=True),
+    F(0x40F, "N", "D", blended="none"),
+]
+
+# Three aligning frames of mode N, each right after an aligned frame on its
+# grid, so each is taken when that frame's last beat issues. The testbench
+# sends the bypass packet that follows each of them among its beats.
+SPLIT_DRAIN = [
+    record
+    for seed in (0x411, 0x414, 0x417)
+    for record in (
+        P((1, 1), **STILL, beta=0x80, reads="D"),
+        F(seed, "A", "A", blended="none"),
+        P((1, 1), **STILL, beta=0x80, reads="A"),
+        F(seed + 1, "N", "B", timed=False, blended="most"),
+        P((1, 1), **STILL, beta=0x80, reads="B", bypass=True),
+        F(seed + 2, "N", "D", blended="none"),
+    )
+]
+
 CASES = {
     "workload": [
         P((4, 4), **MOTION, beta=0xC0, reads="B"),
@@ -91,6 +126,13 @@ CASES = {
         P((2, 2), **MOTION, beta=0x80, reads="A", bypass=True),
         F(0x401, "N", "A", blended="none"),
         F(0x402, "N", "B", blended="none"),
+        P((1, 1), **STILL, beta=0x80, reads="B"),
+        U(),
+        F(0x403, "A", "C", blended="none"),
+        P((1, 1), **STILL, beta=0x80, reads="C"),
+        F(0x404, "A", "A", blended="most"),
+        *RISE_TIMED,
+        *SPLIT_DRAIN,
     ],
     "power": [
         P((2, 2), **MOTION, beta=0x80, reads="B"),

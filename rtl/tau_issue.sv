@@ -14,6 +14,8 @@ module tau_issue
   input  logic                     frame_align,
   input  logic                     frame_history,
   output logic                     frame_take,
+  output logic                     take_align,
+  output logic                     take_history,
   input  logic                     slices_on,
 
   // feature queue and credits
@@ -117,6 +119,10 @@ module tau_issue
   logic [23:0]             cand_fraction;
 
   assign fill_frame = aligned && history;
+
+  // alignment and history as sampled for the frame, valid with frame_take
+  assign take_align   = aligned;
+  assign take_history = history;
 
   // ---------------------------------------------------------------------------
   // Frame

@@ -7,6 +7,7 @@ module tau_output
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
 
   // issue record, e1
@@ -252,7 +253,7 @@ module tau_output
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       m_axis_tvalid <= 1'b0;
     end else if (port_load) begin
       m_axis_tvalid <= from_queue | arrive;
@@ -288,7 +289,7 @@ module tau_output
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       m_axis_tuser <= 4'd0;
       m_axis_tlast <= 1'b0;
     end else if (port_enable) begin

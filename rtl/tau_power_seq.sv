@@ -5,6 +5,7 @@
 module tau_power_seq (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic port_rst_n,
 
   // regulator handshake
   input  logic pwr_sw_good,
@@ -20,7 +21,6 @@ module tau_power_seq (
   output logic aligning,
   output logic slice_clock_enable,
   output logic slice_reset_n,
-  output logic power_up,
   output logic fault
 );
 
@@ -103,23 +103,29 @@ module tau_power_seq (
     if (!rst_n) begin
       state              <= STATE_DOWN;
       reset_cycles       <= 3'd0;
-      power_request      <= 1'b0;
       slices_on          <= 1'b0;
       slice_clock_enable <= 1'b0;
       slice_reset_n      <= 1'b0;
-      power_up           <= 1'b0;
       fault              <= 1'b0;
     end else begin
       state              <= state_next;
       reset_cycles       <= (state == STATE_RESET) ? reset_cycles + 3'd1 : 3'd0;
-      power_request      <= state_next == STATE_UP || state_next == STATE_RESET ||
-                            state_next == STATE_ON || state_next == STATE_DRAIN;
       slices_on          <= slices_on_next;
       slice_clock_enable <= state_next == STATE_RESET || state_next == STATE_ON ||
                             state_next == STATE_DRAIN;
       slice_reset_n      <= slices_on_next;
-      power_up           <= state == STATE_RESET && state_next == STATE_ON;
       fault              <= supply_lost;
+    end
+  end
+
+  // The request is a port, so it also falls at the first edge that samples
+  // the block reset pin low.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !port_rst_n) begin
+      power_request <= 1'b0;
+    end else begin
+      power_request <= state_next == STATE_UP || state_next == STATE_RESET ||
+                       state_next == STATE_ON || state_next == STATE_DRAIN;
     end
   end
 

@@ -7,6 +7,7 @@ module tau_prefetch
 (
   input  logic                  clk_core,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   // slices not running: fills stop and the fill state is cleared
@@ -146,18 +147,25 @@ module tau_prefetch
   logic [31:0]           span_used;
   logic [32*5-1:0]       span_lo_all;
   logic [32*5-1:0]       span_hi_all;
+  logic [4:0]            lookup_row;
+  logic                  lookup_load;
+  logic                  lookup_used;
+  logic [4:0]            lookup_lo;
+  logic [4:0]            lookup_hi;
+  logic [8:0]            lookup_first;
+  logic [8:0]            lookup_last;
+  logic [4:0]            lookup_beats;
+  logic [6:0]            lookup_u;
+  logic [31:0]           lookup_above;
+  logic                  lookup_last_row;
   logic                  row_used;
-  logic [4:0]            span_lo;
-  logic [4:0]            span_hi;
   logic [8:0]            first_column;
-  logic [8:0]            last_column;
   logic [4:0]            row_beats;
   logic [6:0]            row_u;
+  logic                  last_row;
   logic [AXI_ADDR_W-1:0] row_address;
   logic [7:0]            page_room;
   logic                  row_split;
-  logic                  last_row;
-  logic [31:0]           rows_above;
 
   logic                  ar_free;
   logic                  ar_load;
@@ -166,26 +174,43 @@ module tau_prefetch
   logic                  row_advance;
   logic                  generator_finish;
 
-  // row span rounded out to whole beats
-  assign span_used    = pass_desc.span_used;
-  assign span_lo_all  = pass_desc.span_lo;
-  assign span_hi_all  = pass_desc.span_hi;
-  assign row_used     = span_used[row];
-  assign span_lo      = span_lo_all[5*row +: 5];
-  assign span_hi      = span_hi_all[5*row +: 5];
-  assign first_column = ({1'b0, pass_desc.wx} + {4'd0, span_lo}) & ~9'd1;
-  assign last_column  = ({1'b0, pass_desc.wx} + {4'd0, span_hi}) | 9'd1;
-  assign row_beats    = 5'((last_column - first_column + 9'd1) >> 1);
-  assign row_u        = 7'(first_column - {1'b0, pass_desc.wx});
-  assign row_address  = row_base + {{(AXI_ADDR_W-13){1'b0}}, first_column, 4'd0};
+  // The span of a row is looked up one cycle ahead, when the row before it
+  // advances, so that the burst of the current row starts from registers
+  // and not from the 32-row table.
+  assign span_used       = pass_desc.span_used;
+  assign span_lo_all     = pass_desc.span_lo;
+  assign span_hi_all     = pass_desc.span_hi;
+  assign lookup_row      = start_fill ? 5'd0 : row + 5'd1;
+  assign lookup_load     = start_fill || row_advance;
+  assign lookup_used     = span_used[lookup_row];
+  assign lookup_lo       = span_lo_all[5*lookup_row +: 5];
+  assign lookup_hi       = span_hi_all[5*lookup_row +: 5];
 
-  // A burst never crosses a 4 KB boundary.
-  assign page_room    = 8'd128 - {1'b0, row_address[11:5]};
-  assign row_split    = {3'd0, row_beats} > page_room;
+  // row span rounded out to whole beats
+  assign lookup_first    = ({1'b0, pass_desc.wx} + {4'd0, lookup_lo}) & ~9'd1;
+  assign lookup_last     = ({1'b0, pass_desc.wx} + {4'd0, lookup_hi}) | 9'd1;
+  assign lookup_beats    = 5'((lookup_last - lookup_first + 9'd1) >> 1);
+  assign lookup_u        = 7'(lookup_first - {1'b0, pass_desc.wx});
 
   // last filled row of the pass
-  assign rows_above   = span_used & ~((32'd2 << row) - 32'd1);
-  assign last_row     = rows_above == 32'd0;
+  assign lookup_above    = span_used & ~((32'd2 << lookup_row) - 32'd1);
+  assign lookup_last_row = lookup_above == 32'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (lookup_load) begin
+      row_used     <= lookup_used;
+      first_column <= lookup_first;
+      row_beats    <= lookup_beats;
+      row_u        <= lookup_u;
+      last_row     <= lookup_last_row;
+    end
+  end
+
+  assign row_address = row_base + {{(AXI_ADDR_W-13){1'b0}}, first_column, 4'd0};
+
+  // A burst never crosses a 4 KB boundary.
+  assign page_room   = 8'd128 - {1'b0, row_address[11:5]};
+  assign row_split   = {3'd0, row_beats} > page_room;
 
   assign ar_free = !m_axi_arvalid && outstanding < 5'(OUTSTANDING) && !clear;
 
@@ -294,8 +319,9 @@ module tau_prefetch
     .gated_clock (split_clock)
   );
 
+  // second part from the next 4 KB page
   always_ff @(posedge split_clock) begin
-    split_address <= row_address + {{(AXI_ADDR_W-13){1'b0}}, page_room, 5'd0};
+    split_address <= {row_address[AXI_ADDR_W-1:12] + (AXI_ADDR_W-12)'(1), 7'd0, row_address[4:0]};
     split_beats   <= row_beats - page_room[4:0];
     split_u       <= row_u + {page_room[5:0], 1'b0};
   end
@@ -315,7 +341,7 @@ module tau_prefetch
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       m_axi_arvalid <= 1'b0;
     end else if (ar_load) begin
       m_axi_arvalid <= 1'b1;
@@ -328,13 +354,13 @@ module tau_prefetch
 
   tau_clock_gate u_address_gate (
     .clk_core    (clk_core),
-    .enable      (ar_load | ~rst_n),
+    .enable      (ar_load | ~rst_n | ~port_rst_n),
     .test_enable (scan_en),
     .gated_clock (address_clock)
   );
 
   always_ff @(posedge address_clock) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       m_axi_araddr <= '0;
       m_axi_arlen  <= 8'd0;
     end else begin
@@ -427,13 +453,17 @@ module tau_prefetch
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      ready_q    <= 1'b0;
+    end else if (ready_q) begin
+      head_valid <= m_axi_rvalid;
+    end else if (consume) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !port_rst_n) begin
+      ready_q <= 1'b0;
     end else begin
-      if (ready_q) begin
-        head_valid <= m_axi_rvalid;
-      end else if (consume) begin
-        head_valid <= 1'b0;
-      end
       ready_q <= ready_next;
     end
   end

@@ -7,6 +7,7 @@ module tau_stream_in
 (
   input  logic          clk_core,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
 
   // input stream
@@ -58,7 +59,6 @@ module tau_stream_in
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       entry_count   <= 2'd0;
-      ready_q       <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= ~write_pointer;
@@ -67,7 +67,14 @@ module tau_stream_in
         read_pointer <= ~read_pointer;
       end
       entry_count <= entry_count + {1'b0, accept} - {1'b0, consume};
-      ready_q     <= count_worst <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || !port_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= count_worst <= 2'd1;
     end
   end
 

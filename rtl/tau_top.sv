@@ -48,6 +48,21 @@ module tau_top
 );
 
   // ---------------------------------------------------------------------------
+  // Block reset
+  // ---------------------------------------------------------------------------
+
+  // rst_n arrives late in the cycle and resets every unit, so it is
+  // registered once at its pin and the reset tree gets a whole cycle. The
+  // output port registers that have a reset value take rst_n as well, so
+  // that they clear at the first edge that samples it low, one cycle before
+  // the units behind them.
+  logic reset_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_q <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Input stream and current-feature queue
   // ---------------------------------------------------------------------------
 
@@ -64,7 +79,8 @@ module tau_top
 
   tau_stream_in u_stream_in (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (reset_q),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
@@ -86,7 +102,7 @@ module tau_top
 
   tau_feature_queue u_feature_queue (
     .clk_core     (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (reset_q),
     .write_valid  (queue_write_valid),
     .write_data   (queue_write_data),
     .write_ready  (queue_write_ready),
@@ -102,6 +118,8 @@ module tau_top
 
   logic                 frame_align;
   logic                 frame_history;
+  logic                 take_align;
+  logic                 take_history;
   logic                 slices_on;
   logic                 credit_ok;
   logic [4*BANKS-1:0]   bank_count;
@@ -127,12 +145,14 @@ module tau_top
 
   tau_issue u_issue (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (reset_q),
     .frame_valid     (frame_valid),
     .frame_set       (frame_set),
     .frame_align     (frame_align),
     .frame_history   (frame_history),
     .frame_take      (frame_take),
+    .take_align      (take_align),
+    .take_history    (take_history),
     .slices_on       (slices_on),
     .beat_ready      (beat_ready),
     .credit_ok       (credit_ok),
@@ -172,7 +192,8 @@ module tau_top
 
   tau_prefetch u_prefetch (
     .clk_core      (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (reset_q),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .clear         (~slices_on),
     .frame_take    (frame_take),
@@ -217,7 +238,6 @@ module tau_top
   logic       aligning;
   logic       slice_clock_enable;
   logic       slice_reset_n;
-  logic       power_up;
   logic       fault;
   logic       drain_done;
   logic       aligned_in_flight;
@@ -225,7 +245,8 @@ module tau_top
 
   tau_power_seq u_power_seq (
     .clk_core           (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q),
+    .port_rst_n         (rst_n),
     .pwr_sw_good        (pwr_sw_good),
     .power_request      (power_request),
     .want_on            (want_on),
@@ -235,7 +256,6 @@ module tau_top
     .aligning           (aligning),
     .slice_clock_enable (slice_clock_enable),
     .slice_reset_n      (slice_reset_n),
-    .power_up           (power_up),
     .fault              (fault)
   );
 
@@ -244,8 +264,11 @@ module tau_top
 
   tau_top_frame u_frame (
     .clk_core            (clk_core),
-    .rst_n               (rst_n),
+    .rst_n               (reset_q),
+    .port_rst_n          (rst_n),
     .frame_take          (frame_take),
+    .take_align          (take_align),
+    .take_history        (take_history),
     .frame_width_blocks  (frame_set.width_blocks),
     .frame_height_blocks (frame_set.height_blocks),
     .frame_bypass        (frame_set.bypass),
@@ -258,7 +281,7 @@ module tau_top
     .rec_frame_last      (rec_frame_last),
     .aligned_in_flight   (aligned_in_flight),
     .aligning            (aligning),
-    .power_up            (power_up),
+    .slices_on           (slices_on),
     .fault               (fault),
     .drain_done          (drain_done),
     .axi_error           (axi_error),
@@ -276,7 +299,7 @@ module tau_top
     .gated_clock (slice_clock)
   );
 
-  assign slice_rst_n = rst_n & slice_reset_n;
+  assign slice_rst_n = reset_q & slice_reset_n;
 
   // ---------------------------------------------------------------------------
   // Output
@@ -289,7 +312,8 @@ module tau_top
 
   tau_output u_output (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (reset_q),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .rec_valid         (rec_valid),
     .rec_last          (rec_last),
@@ -339,7 +363,7 @@ module tau_top
 
   tau_distribution u_dist0 (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (reset_q),
     .issue_read_in     (issue_read),
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
@@ -394,7 +418,7 @@ module tau_top
 
   tau_clamp u_clamp0 (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice0_result),
@@ -425,7 +449,7 @@ module tau_top
 
   tau_distribution u_dist1 (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (reset_q),
     .issue_read_in     (issue_read),
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
@@ -480,7 +504,7 @@ module tau_top
 
   tau_clamp u_clamp1 (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice1_result),
@@ -511,7 +535,7 @@ module tau_top
 
   tau_distribution u_dist2 (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (reset_q),
     .issue_read_in     (issue_read),
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
@@ -566,7 +590,7 @@ module tau_top
 
   tau_clamp u_clamp2 (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice2_result),
@@ -597,7 +621,7 @@ module tau_top
 
   tau_distribution u_dist3 (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (reset_q),
     .issue_read_in     (issue_read),
     .issue_write_in    (issue_write),
     .issue_addr_in     (issue_addr),
@@ -652,7 +676,7 @@ module tau_top
 
   tau_clamp u_clamp3 (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice3_result),

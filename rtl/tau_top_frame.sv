@@ -5,9 +5,12 @@
 module tau_top_frame (
   input  logic          clk_core,
   input  logic          rst_n,
+  input  logic          port_rst_n,
 
   // frame descriptor as the issue side takes it
   input  logic          frame_take,
+  input  logic          take_align,
+  input  logic          take_history,
   input  logic [3:0]    frame_width_blocks,
   input  logic [3:0]    frame_height_blocks,
   input  logic          frame_bypass,
@@ -24,7 +27,7 @@ module tau_top_frame (
 
   // power sequencer
   input  logic          aligning,
-  input  logic          power_up,
+  input  logic          slices_on,
   input  logic          fault,
   output logic          drain_done,
 
@@ -48,19 +51,21 @@ module tau_top_frame (
   assign frame_end = rec_valid & rec_last & rec_frame_last;
 
   // An aligned frame that ends with no fault makes the history valid. The
-  // next frame may be taken in the same cycle, so the end counts at once.
+  // issue side samples the next frame a cycle after that end at the earliest.
   assign completes     = frame_end & aligned_frame & frame_clean;
   assign frame_align   = aligning & ~frame_bypass;
-  assign frame_history = (history_valid | completes) & same_grid;
-  assign drain_done    = ~aligned_frame & ~aligned_in_flight;
+  assign frame_history = history_valid & same_grid;
+  assign drain_done    = ~aligned_frame & ~aligned_in_flight & ~(frame_take & take_align);
 
   // aligned frame on the issue side
+  // The issue side samples frame_align and frame_history one cycle before
+  // frame_take, so the top keeps the values it latched, not a fresh sample.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       aligned_frame <= 1'b0;
       frame_clean   <= 1'b0;
     end else if (frame_take) begin
-      aligned_frame <= frame_align;
+      aligned_frame <= take_align;
       frame_clean   <= ~fault;
     end else begin
       if (frame_end) begin
@@ -73,19 +78,22 @@ module tau_top_frame (
   end
 
   // history
+  // History is dropped in every cycle that the slices are off, a fault
+  // included, so a frame taken in the first cycle of ON never sees the history
+  // of an earlier power-up.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       history_valid <= 1'b0;
       last_grid     <= 8'd0;
     end else begin
-      if (power_up || fault) begin
+      if (!slices_on) begin
         history_valid <= 1'b0;
-      end else if (frame_take && frame_align) begin
-        history_valid <= frame_history;
+      end else if (frame_take && take_align) begin
+        history_valid <= take_history;
       end else if (completes) begin
         history_valid <= 1'b1;
       end
-      if (frame_take && frame_align) begin
+      if (frame_take && take_align) begin
         last_grid <= grid;
       end
     end
@@ -99,7 +107,7 @@ module tau_top_frame (
 
   // sticky error, cleared by a configuration packet
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       status_error <= 1'b0;
     end else if (axi_error || fault) begin
       status_error <= 1'b1;

@@ -26,6 +26,10 @@ module tau_tb;
   localparam int     FAULT_UNSURE     = 3;
   localparam longint HOLD_CYCLES      = 200;
   localparam int     HOIST_BEAT       = 20;
+  localparam int     RISE_OFFSET      = 7;
+  localparam int     RISE_SPREAD      = 2;
+  localparam int     RISE_CYCLES_TIMED = 400;
+  localparam int     SPLIT_BEAT       = 125;
   localparam int     TEST_MODE_CYCLES = 64;
   localparam longint STALL_LIMIT      = 20000;
   localparam int     MAX_ERRORS       = 20;
@@ -185,6 +189,11 @@ module tau_tb;
   int            hoist_frame        = -1;
   bit            pulse_before [];
   bit            last_alone [];
+  bit            rise_timing        = 0;
+  int            rise_delay [];
+  int            split_beat [];
+  int            split_record [];
+  bit            split_packet [];
 
   // progress
   int            in_exp             = 0;
@@ -572,6 +581,57 @@ module tau_tb;
       end
       if (hoist_source < 0) fail("stalls case needs the records F P F(N) P F in a row");
     end
+    // An aligning frame that comes between two bypass packets and that the
+    // model masks starts a fixed number of cycles after power-good rises. The
+    // delays fall by one a frame, so that in one of them the block takes the
+    // frame in the last cycle before its slices come on and in another in the
+    // first cycle after. The frame passes unblended in every case, and the
+    // packet after it leaves the later frames unchanged.
+    rise_delay = new[frames.size()];
+    foreach (rise_delay[j]) rise_delay[j] = -1;
+    if (rise_timing) begin
+      int delay;
+      delay = RISE_OFFSET + RISE_SPREAD;
+      for (int r = 1; r + 1 < record_kind.size(); r++) begin
+        int index;
+        index = record_frame[r];
+        if (record_kind[r] == "F" && frames[index].mode == "A" && !frames[index].bypass && index > 0
+            && frames[index-1].bypass && record_kind[r+1] == "P" && field(r + 1, 9) != 0) begin
+          rise_delay[index] = delay;
+          delay = delay - 1;
+        end
+      end
+      if (delay >= RISE_OFFSET - RISE_SPREAD) begin
+        fail($sformatf("bypass case needs %0d aligning frames between bypass frames and bypass packets",
+                       2 * RISE_SPREAD + 1));
+      end
+    end
+
+    // A bypass packet that follows an aligning frame of mode N goes in among
+    // that frame's beats, one beat later each time, so that one of them
+    // commits in the cycle in which the block takes the frame while the frame
+    // before it still issues. The frame must stay aligned, and the power-down
+    // must wait for its end.
+    split_beat   = new[frames.size()];
+    split_record = new[frames.size()];
+    split_packet = new[record_kind.size()];
+    foreach (split_beat[j]) split_beat[j] = -1;
+    if (rise_timing) begin
+      int beat;
+      beat = SPLIT_BEAT;
+      for (int r = 1; r + 1 < record_kind.size(); r++) begin
+        int index;
+        index = record_frame[r];
+        if (record_kind[r] == "F" && frames[index].mode == "N" && !frames[index].bypass && index > 0
+            && !frames[index-1].bypass && record_kind[r+1] == "P" && field(r + 1, 9) != 0) begin
+          split_beat[index]   = beat;
+          split_record[index] = r + 1;
+          split_packet[r+1]   = 1;
+          beat = beat + 1;
+        end
+      end
+    end
+
     // The last beat of an aligned frame that a bypass packet follows goes in
     // alone, once every earlier beat has left, so that the drain before the
     // power-down sees a single aligned beat in the pipeline.
@@ -725,6 +785,11 @@ module tau_tb;
         $display("packet of case line %0d taken after %0d beats of frame %0d, output %0s at beat %0d of frame %0d",
                  record_line[hoist_source], n, index, cycle < hold_until ? "held" : "running",
                  out_index - frames[out_frame].exp_start, out_frame);
+      end
+      if (split_beat[index] == n) begin
+        send_packet(split_record[index]);
+        $display("bypass packet of case line %0d sent after %0d beats of frame %0d", record_line[split_record[index]],
+                 n, index);
       end
       foreach (event_frame[e]) begin
         if (event_frame[e] == index && event_beat[e] == n) begin
@@ -1136,6 +1201,10 @@ module tau_tb;
         fixed_stalls = 1;
       end
       "power":  slow_supply     = 1;
+      "bypass": begin
+        rise_timing = 1;
+        rise_cycles = RISE_CYCLES_TIMED;
+      end
       "reset":  reset_cuts      = 1;
       "fault":  supply_fault_on = 1;
       default: ;
@@ -1197,7 +1266,7 @@ module tau_tb;
     for (int r = 0; r < record_kind.size(); r++) begin
       case (record_kind[r])
         "P": begin
-          if (r == hoist_source) continue;
+          if (r == hoist_source || split_packet[r]) continue;
           if (pulse_before[r]) begin
             wait_outputs(in_exp);
             if (!pwr_sw_req) pulse_test_mode();
@@ -1212,7 +1281,14 @@ module tau_tb;
         "F": begin
           int index;
           index = record_frame[r];
-          if (frames[index].mode == "A") begin
+          if (frames[index].mode == "A" && rise_delay[index] >= 0) begin
+            wait_outputs(frames[index].exp_start);
+            if (pwr_sw_good) fail($sformatf("power-good already high before frame %0d", index));
+            while (!pwr_sw_good) @(posedge clk_core);
+            repeat (rise_delay[index]) @(posedge clk_core);
+            no_gap_next = 1;
+            $display("frame %0d sent %0d cycles after power-good rose", index, rise_delay[index]);
+          end else if (frames[index].mode == "A") begin
             wait_outputs(frames[index].exp_start);
             wait_power();
           end
