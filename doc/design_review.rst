@@ -110,7 +110,8 @@ The findings and their fixes are listed below.
      - The queue SRAMs stand 33.6 um tall with pins and stripes in M4, so they
        did not fit a 30 um band.
      - medium
-     - A band of about 42 um and a die of about 520 x 140 um.
+     - A band of about 42 um and a die of about 520 x 140 um. The first
+       floorplan has a die of 520.668 x 133.92 um with a band of 45.4 um.
      - top flow through global placement (an illegal macro fails),
        ``scripts/check_floorplan.tcl`` (macro orientation)
    * - R11
@@ -125,8 +126,9 @@ The findings and their fixes are listed below.
      - The outline was sized from synthesis area, and the growth of 8 to 24%
        through scan, tree and repair put the routed slice at 56 to 60%.
      - medium
-     - Slice of about 120 x 86 um at a planned 54%. The outline joins the limits
-       from measured area at RTL freeze.
+     - Slice of about 120 x 86 um at a planned 54%, 120.096 x 86.4 um in the
+       first floorplan. The outline joins the limits from measured area at RTL
+       freeze.
      - ``scripts/check_floorplan.tcl`` (utilization), ``signoff`` placement
    * - R13
      - ``pwr_sw_req`` came from a scan flop and toggled during shift, which
@@ -188,3 +190,54 @@ The findings and their fixes are listed below.
        to the issue side in a second register set. The input stalls when both
        sets are occupied, which legal frames cannot reach.
      - ``+test=stalls`` (packets sent early under backpressure)
+
+--------------------------------------
+2  Later architecture changes
+--------------------------------------
+
+The later architecture changes (fractions on the issue bus with separable
+lanes, four lanes with one cell an issue, and write queues of six entries) were
+reviewed in the same way. Its three findings, C1 to C3, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - History survived a power-down. A frame taken in the first cycle of ON
+       after a bypass period was blended with the prior map of an earlier
+       power-up.
+     - high
+     - History is cleared in every cycle in which the slices are not on.
+     - ``+test=bypass`` (aligning frames sent 5 to 9 cycles after power-good
+       rises, of which the 7-cycle one is taken in the first cycle of ON),
+       which failed on the earlier RTL
+   * - C2
+     - The issue side and the rest of the top sampled the alignment of a frame
+       a cycle apart. A bypass packet that committed in the cycle of the take
+       ended the drain inside an aligned frame, and a take in the last cycle
+       of RESET could leave the history of the top marked valid.
+     - medium
+     - The top takes the alignment and history of each frame from the latch
+       of the issue side, valid with the take.
+     - ``+test=bypass`` (bypass packets sent after 125, 126 and 127 beats of
+       an aligned frame), which failed on the earlier RTL. The take in the
+       last cycle of RESET is shown only by a directed probe, and no bench run
+       covers it.
+   * - C3
+     - At four lanes the first cell of a beat reaches the output 13 cycles
+       after its own issue plus the wait for the second cell. That wait is at
+       least one cycle, and longer while a full write queue holds the second
+       cell. The plan's bound of 13 cycles counted from each cell's own issue
+       is therefore not met for the first cell.
+     - low
+     - None in hardware, because with one cell a cycle the first cell must
+       wait. The bound holds counted from the last issue of each beat, and the
+       output credits cover the wait. The deviation stays open.
+     - latency assertion in the RTL (``tau_output``), counted from the last
+       issue of each beat, on every beat of every bench run

@@ -54,7 +54,9 @@ synchronously and keeps ``clk_core`` running while it is low, because the
 flops of the block reset at a clock edge. Every ready and valid output of the
 block goes low at the first edge that samples ``rst_n`` low and stays low while
 it is low. A transfer can complete at that first edge only, and the block drops
-what it takes there. A reset of one clock cycle is enough.
+what it takes there. ``rst_n`` is registered once inside the block, so
+``s_axis_tready`` rises only at the second edge that samples it high. A reset of
+one clock cycle is enough.
 
 ``rst_n`` is also the reset of the AXI read port. The SoC must reset the
 interconnect side of that port with the same signal, so that no response is

@@ -339,11 +339,14 @@ repeats a transfer under backpressure.
 6.1  Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is synchronous. Every ready and valid output of the top is a register
-that ``rst_n`` clears, so the outputs below take their reset values at the
-first clock edge that samples ``rst_n`` low and keep them at every later edge
-while it stays low. A transfer can therefore complete at that first edge only,
-where both sides still show their values from before it.
+``rst_n`` is synchronous. It is registered once at its pin, so the units of the
+top are reset at the edge after each edge that samples it low and leave reset
+at the second edge that samples it high. The outputs below are registers that
+also take ``rst_n`` itself. They take their reset values at the first edge that
+samples ``rst_n`` low and keep them until their unit leaves reset. A transfer
+can therefore complete at that first edge only, where both sides still show
+their values from before it. The slices are reset from the edge after the first
+edge that samples ``rst_n`` low.
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +392,10 @@ edge that samples ``rst_n`` high. An access in that cycle has the outcome below.
      - Outcome
    * - ``rst_n``
      - ``s_axis_``
-     - ``s_axis_tready`` is still low and rises at the closing edge, so a beat
-       offered in that cycle is taken at the next edge. A packet beat is
-       decoded, and a data beat is dropped because there are no settings yet.
+     - ``s_axis_tready`` is low in that cycle and the next, and rises at the
+       second edge that samples ``rst_n`` high. A beat offered in the first
+       cycle is therefore taken two edges later. A packet beat is decoded, and
+       a data beat is dropped because there are no settings yet.
    * - ``rst_n``
      - ``m_axis_``
      - ``m_axis_tvalid`` is low. The state of ``m_axis_tready`` has no effect.

@@ -67,8 +67,8 @@ weights, with the same numerics (section 5.5), and ``LANES`` is 4.
 2.1  Slice
 ~~~~~~~~~~
 
-The slice outline is about 120 x 86 um (1.4:1), planned at 54% utilization
-counting the macros. The eight banks (8.36 x 42.0 um each, pins on one long edge
+The first floorplan gives the slice an outline of 120.096 x 86.4 um (1.4:1),
+planned at 54% utilization counting the macros. The eight banks (8.36 x 42.0 um each, pins on one long edge
 in M4) stand in a row along the south edge. They are mirrored in pairs, so that
 the pin edges of each pair face a shared channel of about 8 um that takes the
 hold buffers of the bank pins. The crossbar and lanes sit in the band above the
@@ -79,12 +79,12 @@ with M5 and M6 straps, and the M6 straps are the slice's power pins.
 2.2  Top
 ~~~~~~~~
 
-The top die is about 520 x 140 um. The four slices are placed in a row along
-the south edge, 10 um apart (at most 12 um), at a pitch of 130 um. The top logic
-fills a band of about 42 um along the north edge. The band height is set by the
-queue SRAMs, which stand upright (33.6 um tall, pins and stripes in M4) with
-their rows and halo. The remaining 12 um of the die height holds the channel
-between the slice row and the band and the die margins.
+The first floorplan gives the top a die of 520.668 x 133.92 um, with a core
+margin of 1.08 um. The four slices are placed in a row along the south edge of
+the core, 10 um apart (at most 12 um), at a pitch of 130.1 um. The top logic
+fills the remaining 45.4 um of the core height as a band along the north edge.
+The band height is set by the queue SRAMs, which stand upright (33.6 um tall,
+pins and stripes in M4) with their rows and halo.
 
 The four queue SRAMs stand side by side in the middle of the band, together with
 the transform, tap generator, issue arbiter and prefetch. The stream input sits
@@ -638,8 +638,10 @@ A beat reaches e13 exactly 12 edges after the issue edge of its last cell, which
 is 13 cycles from issue to output with the ports and the bank read included.
 When a beat issues as two cells (every slice-path beat at ``LANES`` = 4, a split
 pair at ``LANES`` = 8), its first cell issues at least one cycle earlier and
-waits in the return register until the second arrives. An RTL assertion checks
-this latency on each beat.
+waits in the return register until the second arrives. The plan's bound of 13
+cycles from each cell's own issue is therefore not met for the first cell, an
+open deviation (design review, case C3). An RTL assertion checks the latency
+from the last issue on each beat.
 
 The current-feature queue is read in each issue cycle of a beat, so a beat that
 issues as two cells reads its entry twice, and the entry is freed when the last
@@ -741,7 +743,12 @@ request again. A power-up takes about 11 cycles from the rise of
 Power is wanted when the newest committed packet has its bypass flag clear, and
 is not wanted before the first packet. A frame is aligned when, as the issue
 side takes it, the sequencer is ON and the frame's settings say align. Frames
-taken in any other state pass through as in bypass. A bypass flag always
+taken in any other state pass through as in bypass. The issue side latches the
+frame's alignment and history valid as it takes the frame, and the rest of the
+top takes both from that latch in the same cycle (``take_align`` and
+``take_history`` of ``tau_issue``, valid with ``frame_take``). The two sides
+therefore never disagree about a frame, even when a bypass packet commits in
+the cycle of the take. A bypass flag always
 completes a power-down, even when a later packet clears it before DRAIN ends.
 
 13.4  Packets during a sequence
@@ -794,10 +801,11 @@ and reads nothing (section 13.6).
 ~~~~~~~~~~~~~
 
 History becomes valid when an aligned frame has issued its last beat with no
-fault. It becomes invalid at ``rst_n``, at each power-up, at a change of grid
-size and at a supply fault. The first aligned frame after a power-up is
-therefore masked whole, and its output, stored by the SoC, is the prior map of
-the next frame.
+fault. It is cleared at ``rst_n``, at a change of grid size and in every cycle
+in which the slices are not on, that is in DOWN, OFF, UP and RESET and after a
+supply fault. A frame taken in the first cycle of ON therefore sees invalid
+history. The first aligned frame after a power-up is masked whole, and its
+output, stored by the SoC, is the prior map of the next frame.
 
 -------------
 14  Resets
@@ -806,18 +814,26 @@ the next frame.
 14.1  Block reset
 ~~~~~~~~~~~~~~~~~
 
-``rst_n`` is active low and synchronous to ``clk_core``. It resets the whole top.
-Every ready and valid output (``s_axis_tready``, ``m_axis_tvalid``,
-``m_axi_arvalid`` and ``m_axi_rready``) is a register that the reset clears. It
-goes low at the first clock edge that samples ``rst_n`` low and stays low at
-every later edge while ``rst_n`` is low. A transfer can therefore complete at
-that first edge only, where both sides still show their values from before it,
-and whatever the block takes there is dropped with the rest of the cut frame.
+``rst_n`` is active low and synchronous to ``clk_core``. It is registered once
+at its pin, and that register resets the units of the top. A unit is therefore
+reset at the edge after each edge that samples ``rst_n`` low, and leaves reset
+at the second edge that samples it high.
+
+The output registers that have a reset value take ``rst_n`` itself as well.
+These are ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
+``m_axis_tlast``, ``m_axi_arvalid``, ``m_axi_araddr``, ``m_axi_arlen``,
+``m_axi_rready``, ``pwr_sw_req`` and ``status_error``. They clear at the first
+edge that samples ``rst_n`` low and stay clear until their unit leaves reset. A
+transfer can therefore complete at that first edge only, where both sides still
+show their values from before it, and whatever the block takes there is dropped
+with the rest of the cut frame.
+
 After the reset the top has no settings, the sequencer is in DOWN with the
 request low, the clamps are closed, the history is invalid and
-``status_error`` is clear. The slices receive their reset from the sequencer and
-their clock is gated off. A reset while the slices are on therefore costs a full
-power cycle of VDD_SW before the next aligned frame.
+``status_error`` is clear. The slices are reset from the edge after the first
+edge that samples ``rst_n`` low, and their clock is then gated off. A reset
+while the slices are on therefore costs a full power cycle of VDD_SW before the
+next aligned frame.
 
 The rest of a frame that ``rst_n`` cut is dropped. Beats in the queue, in the
 pipeline and in the output queue are lost, and the output stops without
@@ -846,8 +862,9 @@ instead, and the rest of that frame passes through with each beat leaving once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first cycle after ``rst_n`` ends is the cycle that closes with the first
-edge that samples ``rst_n`` high. ``s_axis_tready`` is still low in that cycle
-and rises at its closing edge, so a beat offered then is taken at the next edge.
+edge that samples ``rst_n`` high. ``s_axis_tready`` is low in that cycle and
+the next, and rises at the second edge that samples ``rst_n`` high. A beat
+offered in the first cycle after the reset is therefore taken two edges later.
 A packet beat is decoded and a data beat is dropped. No read data can be owed
 (section 14.4), and no burst is sent before an aligned frame with valid history
 starts. The slice takes a command from the first edge at which its reset is
@@ -1166,13 +1183,17 @@ stalls      48 x 48 frames, ``m_axis_tready`` low for 1, 3 and 20 cycles at     
             on ``s_axis_tvalid``, ``m_axi_arready`` and ``m_axi_rvalid``, the
             next frame's packet sent 20 beats into a frame while the output
             is held for 200 cycles
-bypass      bypass frames back to back, slices off                               output equals input, flags clear, one beat a cycle
+bypass      bypass frames back to back, slices off, then five aligning frames    output equals input, flags clear, one beat a cycle, each swept
+            between bypass frames, sent 9 down to 5 cycles after power-good      frame unblended and the frames after it as the model, each frame
+            rises (the 7-cycle one is taken in the first cycle of ON), and       that a bypass packet enters aligned to its end, and the
+            bypass packets sent after 125, 126 and 127 beats of an aligned       power-down after its last beat
+            frame (one commits in the cycle in which that frame is taken)
 power       power-good lagging the request by more than a frame both ways, an    the request never raised on a stale power-good, first aligned frame
             aligned frame whose last beat goes alone before a bypass packet,     after each power-up masked and the next one blended
             a bypass frame during the power-down, ``test_mode`` held at the
             start and while the rail is still falling, an aligning packet
             while the stale power-good is waited out
-reset       ``rst_n`` for 8 cycles 40% into the input of an aligned frame with   the first beat after each reset taken one edge after it is
+reset       ``rst_n`` for 8 cycles 40% into the input of an aligned frame with   the first beat after each reset taken two edges after it is
             16 bursts outstanding and their data held, then a bypass packet      offered, rest of each cut frame dropped, first blended frame after
             offered in the first cycle after it, and a one-cycle ``rst_n`` 40%   the reset correct, so no old read data was taken as fill
             into a later aligned frame, then an aligning packet of a new grid
@@ -1216,11 +1237,37 @@ runs at ``LANES`` = 8, where the workload gives 1580 and zero_deg 1558 cells per
 17.2  Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At ``LANES`` = 4 the bench kills 27 of the 30 mutants that the sign-off mutant
-check draws from the whole design and 17 of the 20 it draws from control logic.
-The survivors are listed with their reasons in tb/pending. Coverage was measured at ``LANES`` = 8, with
-99.2% of the lines and 98.4% of the branches against 90% each, and is to be
-measured again at 4 lanes.
+On the current RTL at ``LANES`` = 4 the bench kills 26 of the 30 mutants that
+the sign-off mutant check draws from the whole design and 16 of the 20 it draws
+from control logic, both above the limits. The survivors of the two draws and
+the reasons they survive are listed below.
+
+=======================================  ====================================================
+Survivor                                 Reason
+=======================================  ====================================================
+clamp ``test_mode`` stuck at 1           No effect in two-state simulation. The four-state
+                                         power-cycle simulation of the netlists would catch
+                                         it and is not built yet.
+test enable of the slice clock gate      As above.
+stuck at 0
+a bit of the write-queue room constant   The ready prediction of the read port stalls first,
+in the prefetch                          so at four lanes the room check alone never decides.
+a bit of a lane's blend sum              Equivalent. An exhaustive check over every step and
+                                         blend weight shows it, outside sign-off.
+``~stage_bypass`` in                     Unreachable at four lanes unless a full write queue
+``aligned_in_flight``                    delays the last second cell of a frame by two cycles
+                                         at a frame end, where no fills run.
+reset of ``slices_on`` in the sequencer  Differs only at the first reset edge, where every
+                                         reader of it is still in reset.
+``frame_clean`` on a supply fault        Needs a fault in exactly the take cycle of a frame
+                                         with power back before that frame ends. No test
+                                         yet, open.
+bit 4 of ``beats_left`` in the stream    Equivalent for every frame length, because a frame
+input                                    always has an even number of beats.
+=======================================  ====================================================
+
+Coverage was measured at ``LANES`` = 8, with 99.2% of the lines and 98.4% of
+the branches against 90% each, and is to be measured again at 4 lanes.
 
 17.3  Not yet built
 ~~~~~~~~~~~~~~~~~~~
@@ -1229,7 +1276,8 @@ No bench run covers the cases below yet:
 
 * a bypass flag that cancels a power-up waiting for power-good, and packets with
   new poses or a new grid committed during a power-up,
-* frame starts in the first cycles of ON,
+* a supply fault in exactly the cycle in which a frame is taken, with power
+  back before that frame ends,
 * a supply fault in RESET or DRAIN,
 * ``rst_n`` during a bypass frame or inside a packet.
 
