@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# config.mk : ORFS settings of the tau_top level
+# -----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+VIEWS_DIR   := $(PROJECT_DIR)/build/flow/views
+QUEUE_RAM    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SLICE_ONLY   = tau_slice tau_write_queue tau_bank_ram tau_crossbar tau_lane
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = tau_top
+export DESIGN_NICKNAME = tau_top
+export TAU_PROJECT_DIR = $(PROJECT_DIR)
+
+# -----------------------------------------------------------------------------
+# Libraries, corners and the slice view
+# -----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(QUEUE_RAM) $(VIEWS_DIR)/tau_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(QUEUE_RAM) $(VIEWS_DIR)/tau_slice_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEWS_DIR)/tau_slice.lef
+export ADDITIONAL_LIBS = $(QUEUE_RAM) $(VIEWS_DIR)/tau_slice_slow.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The slice is read from its view, so only its port list comes from the RTL.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/tau_pkg.sv \
+                       $(filter-out $(addprefix $(PROJECT_DIR)/rtl/, tau_pkg.sv $(addsuffix .sv, $(SLICE_ONLY))), \
+                         $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(FLOW_DIR)/scripts/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Each slice keeps its own distribution registers and clamps, which flat
+# synthesis would otherwise merge into one copy.
+export SYNTH_KEEP_MODULES = tau_distribution tau_clamp
+
+export TAU_CLOCK_GATE           = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
+export TAU_CLOCK_GATE_MIN_FLOPS = 8
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Four slices with 10 um channels and a band of about 45 um above them.
+export DIE_AREA  = 0 0 520.668 133.92
+export CORE_AREA = 1.08 1.08 519.588 132.84
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/tau_top_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/tau_top_band.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/tau_top_pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/tau_top_pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Routability-driven placement took 700 s in rounds that never reached
+# its target, against 330 s without. Congestion is judged at global route.
+export PLACE_DENSITY          = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/post_detail_place.tcl
+export TAU_SCAN_CHAINS        = 4
+export TAU_ASYNC_INPUTS       = pwr_sw_good
+export TAU_EDGE_BAND          = 5
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
