@@ -136,3 +136,22 @@ report-slice: $(SLICE)/3_place.odb
 report-top: $(TOP)/3_place.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  CORNERS=slow TAU_SDC=$(CURDIR)/constraints/tau_top_align.sdc
+
+# -----------------------------------------------------------------------------
+# Layout pictures for runs/
+# -----------------------------------------------------------------------------
+
+.PHONY: images
+
+images: runs/img/tau_slice_place.png runs/img/tau_top_place.png
+
+build/flow/%_place.def: build/flow/%/results/asap7/%/base/3_place.odb
+	echo "read_db $<; write_def $@" | $(OPENROAD)
+
+runs/img/tau_slice_place.png: build/flow/tau_slice_place.def flow/scripts/layout_image.py
+	mkdir -p $(@D)
+	python3 flow/scripts/layout_image.py $< $@
+
+runs/img/tau_top_place.png: build/flow/tau_top_place.def $(VIEWS)/tau_slice.lef flow/scripts/layout_image.py
+	mkdir -p $(@D)
+	python3 flow/scripts/layout_image.py $< $@ $(VIEWS)/tau_slice.lef

@@ -73,13 +73,16 @@
  "model": "model/tau_model.py",
  "macros": [
   "fakeram7_256x32",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "tau_slice"
  ],
  "platform": "asap7",
  "flow": {
   "config": "flow/tau_top/config.mk",
   "sdc": [
-   "constraints/tau_top_align.sdc"
+   "constraints/tau_top_align.sdc",
+   "constraints/tau_top_bypass.sdc",
+   "constraints/tau_top_shift.sdc"
   ]
  },
  "goal": {

@@ -68,7 +68,8 @@
  "flow": {
   "config": "flow/tau_slice/config.mk",
   "sdc": [
-   "constraints/tau_slice_align.sdc"
+   "constraints/tau_slice_align.sdc",
+   "constraints/tau_slice_shift.sdc"
   ]
  },
  "goal": null,
