@@ -42,7 +42,8 @@ slice: slice-place slice-views
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
-slice-views: $(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice_slow.lib $(VIEWS)/tau_slice_fast.lib
+slice-views: $(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice_slow.lib $(VIEWS)/tau_slice_fast.lib \
+             $(VIEWS)/tau_slice_typical.lib
 
 $(SLICE)/1_synth.odb: $(SLICE_RTL) $(SLICE_SDC) flow/tau_slice/config.mk flow/scripts/synth.tcl
 	$(SLICE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
@@ -63,6 +64,10 @@ $(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice_slow.lib &: $(SLICE)/3_place.odb flow/
 $(VIEWS)/tau_slice_fast.lib: $(SLICE)/3_place.odb flow/scripts/abstract.tcl
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast TAU_VIEWS=$(CURDIR)/$(VIEWS)
+
+$(VIEWS)/tau_slice_typical.lib: $(SLICE)/3_place.odb flow/scripts/abstract.tcl
+	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical TAU_VIEWS=$(CURDIR)/$(VIEWS)
 
 # -----------------------------------------------------------------------------
 # Top

@@ -34,7 +34,7 @@ sdc  = ["constraints/tau_top_shift.sdc"]
 name = "tau_slice"
 lef  = "build/flow/views/tau_slice.lef"
 gds  = "build/flow/tau_slice/results/asap7/tau_slice/base/6_final.gds"
-lib  = { slow = "build/flow/views/tau_slice_slow.lib", fast = "build/flow/views/tau_slice_fast.lib" }
+lib  = { slow = "build/flow/views/tau_slice_slow.lib", typical = "build/flow/views/tau_slice_typical.lib", fast = "build/flow/views/tau_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

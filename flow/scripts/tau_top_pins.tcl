@@ -30,5 +30,22 @@ set_io_pin_constraint -region right:$band_bottom-$height -pin_names [ports m_axi
 set_io_pin_constraint -region top:[expr {$middle - 150}]-[expr {$middle - 35}] \
   -pin_names [ports m_axi_*]
 set_io_pin_constraint -region top:[expr {$middle + 35}]-[expr {$middle + 110}] \
-  -pin_names [concat [ports pwr_*] [ports status_*] [ports scan_*] [ports test_mode] \
-                     [ports clk_core] [ports rst_n]]
+  -pin_names [concat [ports pwr_*] [ports status_*] [ports scan_en] [ports test_mode] \
+                     [ports clk_core] [ports rst_n] [ports {scan_in\[[0-3]\]}] \
+                     [ports {scan_out\[[0-3]\]}]]
+
+# Each slice's scan bits stand over that slice, so that its chain ends cross
+# only the band. The slices are not placed yet, so their row is worked out as
+# the floorplan script places it: centered, with 10 um channels.
+set core         [$block getCoreArea]
+set slice_width  [expr {[$slice getWidth] / double($dbu)}]
+set row_width    [expr {4 * $slice_width + 3 * 10.0}]
+set row_left     [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu - $row_width / 2}]
+for {set index 0} {$index < 4} {incr index} {
+  set left [expr {$row_left + $index * ($slice_width + 10.0)}]
+  set bits {}
+  for {set bit [expr {4 * $index + 4}]} {$bit < 4 * $index + 8} {incr bit} {
+    lappend bits "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set_io_pin_constraint -region top:$left-[expr {$left + $slice_width}] -pin_names $bits
+}

@@ -20,6 +20,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_RAM)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_RAM)
+# The typical view is written for sign-off's typical corner only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_RAM)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(BANK_RAM)
 
