@@ -1,0 +1,21 @@
+# Runs
+
+Every run that decided something is in the table below, with its record where
+one was written. Slack is the worst setup slack at the slow corner after
+detailed placement, with ideal clocks, scan flops, clock gates, 5% OCV and
+27 ps of setup uncertainty, as the flow's SDC gives it. Routing has not been
+run, so overflow and DRC counts are not available yet.
+
+| run | commit | level | stage | WNS (ps) | TNS (ps) | hold | overflow | DRC | area (um2), utilization | record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| synth-8 | 0f5e98d | slice | synthesis, 8 lanes | not timed | not timed | not timed | not run | not run | 43,217 cells | [first_synthesis.rst](first_synthesis.rst) |
+| synth-8 | 0f5e98d | top | synthesis | not timed | not timed | not timed | not run | not run | 36,127 cells | [first_synthesis.rst](first_synthesis.rst) |
+| synth-4 | 6e034f2 | slice | synthesis, 4 lanes, separable lanes | not timed | not timed | not timed | not run | not run | 18,469 cells | [first_synthesis.rst](first_synthesis.rst) |
+| slice-p1 | b411561, repeated by CI at fd78a18 | slice | detailed placement | -2.86 | -22.18 | 0 violations (ideal clocks) | not run | not run | 5,477, 55% | [placement.rst](placement.rst) |
+| top-p1 | b411561 | top | detailed placement | -597.9 | -1,744,519 | not reported | not run | not run | 49,681, 74% with the slices | [placement.rst](placement.rst) |
+| top-p2 | d40dd2b | top | detailed placement | -627.3 (flow SDC), -118.8 (align) | -1,931,907 (flow SDC), -524 (align) | not reported | not run | not run | 49,691, 74% with the slices | [placement.rst](placement.rst) |
+| top-p3 | RTL d40dd2b, flow 326c431 | top | detailed placement | -339.6 (flow SDC), -121.2 (align), -29.7 (register paths) | -1,735,749 (flow SDC), -447 (align) | not reported | not run | not run | 49,698, 73% with the slices | [placement.rst](placement.rst) |
+
+The picture of each level is made by `make images`
+(`flow/scripts/layout_image.py` on the placed DEF): `img/tau_slice_place.png`
+from slice-p1 and `img/tau_top_place.png` from top-p3.
