@@ -114,7 +114,7 @@ early: early-slice early-top
 early-slice: $(SLICE)/3_place.odb
 	signoff run signoff/tau_slice.toml --early $< --out build/flow/early_slice
 
-early-top: $(TOP)/3_place.odb
+early-top: $(TOP)/3_place.odb $(VIEWS)/tau_slice_typical.lib
 	signoff run signoff/tau_top.toml --early $< --out build/flow/early_top
 
 # The flow check of continuous integration: both levels placed, then their

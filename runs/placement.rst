@@ -92,3 +92,27 @@ from the prefetch to the east slice's distribution register (-29.7 ps) is the
 worst register path. The top is therefore within 45 ps of closing on its
 register paths and 121 ps short on the slice scan outputs. Clock trees,
 routing and hold at the fast corner were not run.
+
+Runs slice-p2 and top-p4
+------------------------
+
+The flow's own build (``make slice top`` on the files of commit 326c431, with
+the typical slice view) was timed with the align mode's SDC. It placed each
+slice's scan pins over that slice, so the scan outputs meet with 55 ps or more
+there; the cause of their position in top-p3 is not yet understood.
+
+=====================================  ============  ============
+figure                                 slice-p2      top-p4
+=====================================  ============  ============
+worst setup slack, align SDC           +69.6 ps      -46.1 ps
+total negative slack                   0             -145.2 ps
+cells after placement (no taps)        16,794        36,997
+SLVT share of cells                    8.6%          6.1%
+=====================================  ============  ============
+
+The top's worst paths run from ``m_axis_tready`` through logic into
+``u_output.credits_used`` (-46.1 to -21.0 ps), against the rule that a ready
+input drives only its port register's enable; this needs an RTL change. Then
+come the fill bus to ``u_dist3`` (-15.2 ps) and two prefetch registers (-6.1
+and -2.8 ps). Top congestion was not measured (routability-driven placement was
+off), and the slice views carry no clock insertion delay.

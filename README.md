@@ -29,8 +29,8 @@ The figures below name the run that made them. Runs are listed in
 | interpolation lanes | 4 to 8 | 4 | first synthesis, 0f5e98d and 6e034f2 |
 | slice size | about 24,000 instances | 20,294 placed (16,794 cells, 3,492 taps, 8 SRAMs) | slice-p1, b411561 |
 | top size | about 16,000 instances (planned; corrected to about 36,000) | 34,895 cells at synthesis | top-p3, d40dd2b |
-| slice setup slack, slow corner, placed | within about 45 ps of closing | -2.86 ps (TNS -22.18 ps) | slice-p1, b411561 (repeated at fd78a18) |
-| top setup slack, slow corner, placed | within about 45 ps of closing | -29.7 ps on register paths, -121.2 ps on the slices' scan outputs (align mode) | top-p3, RTL d40dd2b, flow 326c431 |
+| slice setup slack, slow corner, placed | within about 45 ps of closing | +69.6 ps with the align SDC (slice-p2); -2.86 ps with the flow SDC (slice-p1) | slice-p2, 326c431; slice-p1, b411561 |
+| top setup slack, slow corner, placed | within about 45 ps of closing | -46.1 ps, TNS -145.2 ps (align SDC): m_axis_tready into the credit counter | top-p4, RTL d40dd2b, flow 326c431 |
 | slice outline | about 1.4:1 at 54% | 120.1 x 86.4 um (1.39:1), 55% | slice-p1, b411561 |
 | top outline | slices in a row, channels at most 12 um | 520.7 x 133.9 um, 10 um channels | top-p3, 326c431 |
 | issue to output | at most 13 cycles | 13 stages from each beat's last issue (RTL assertion); the first cell waits longer at 4 lanes | bench, d40dd2b |
@@ -56,9 +56,9 @@ Open:
   plan's per-cell bound of 13 cycles holds only from each beat's last issue
   (design review, case C3).
 - Eight mutants survive; their reasons are in section 17 of the specification.
-- The top misses 45 ps on the slices' scan outputs (-121.2 ps): the pin
-  constraint that puts each slice's scan bits over that slice did not take
-  effect (runs/placement.rst).
+- The top misses 45 ps by 1 ps (-46.1 ps, top-p4): m_axis_tready reaches the
+  output credit counter through logic, which the port rule forbids; an RTL fix
+  is needed (runs/placement.rst).
 - The Makefile decides by file dates, so a checkout laid anew rebuilds every
   stage.
 

@@ -15,6 +15,8 @@ run, so overflow and DRC counts are not available yet.
 | top-p1 | b411561 | top | detailed placement | -597.9 | -1,744,519 | not reported | not run | not run | 49,681, 74% with the slices | [placement.rst](placement.rst) |
 | top-p2 | d40dd2b | top | detailed placement | -627.3 (flow SDC), -118.8 (align) | -1,931,907 (flow SDC), -524 (align) | not reported | not run | not run | 49,691, 74% with the slices | [placement.rst](placement.rst) |
 | top-p3 | RTL d40dd2b, flow 326c431 | top | detailed placement | -339.6 (flow SDC), -121.2 (align), -29.7 (register paths) | -1,735,749 (flow SDC), -447 (align) | not reported | not run | not run | 49,698, 73% with the slices | [placement.rst](placement.rst) |
+| slice-p2 | RTL d40dd2b, flow 326c431 | slice | detailed placement | +69.6 (align SDC) | 0 (align SDC) | not reported | not run | not run | 55.1% with banks and taps | [placement.rst](placement.rst) |
+| top-p4 | RTL d40dd2b, flow 326c431 | top | detailed placement | -46.1 (align SDC) | -145.2 (align SDC) | not reported | not run | not run | 72.6% with the slice views | [placement.rst](placement.rst) |
 
 The picture of each level is made by `make images`
 (`flow/scripts/layout_image.py` on the placed DEF): `img/tau_slice_place.png`
