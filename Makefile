@@ -39,11 +39,13 @@ all: slice top check early
 # of its inputs changes, never because a checkout gave them a new date.
 STAMPS = build/stamps
 
+# Each make writes its own temporary file, since two makes run side by side
+# once truncated each other's and left a stamp with a new date.
 define stamp_rule
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(3)"; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { echo "$(3)"; sha256sum $(2); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE

@@ -56,8 +56,25 @@ scheme = "synchroniser"
 from   = ["pwr_sw_good"]
 reason = "power-good of the off-chip VDD_SW switch, asynchronous to clk_core"
 
+# Scan data reaches the slices' scan inputs, whose timing views carry no
+# scan_en, so the search meets them in the functional modes too.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+reason = "scan data from the tester, which holds it while clk_core runs in align and bypass. Inside each slice it reaches only scan multiplexers, which scan_en = 0 closes"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 stage  = "layout"
 reason = "scan flops, the top's chains and clock-gate test enables are inserted at floorplan and after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arsize", "m_axi_arburst", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "every read is an INCR burst of 32-byte beats and at most 32 beats, so size, burst type and the top length bits are fixed"
