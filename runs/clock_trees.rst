@@ -121,3 +121,36 @@ In the same session the top's registers read 396.5 to 483.5 ps (median
 about 412 to 488 ps. The change has not been through routing or the flat
 check yet, and the clock arrivals depend on the wire estimate: the flow's
 default clock resistance read the top's registers about 65 ps later.
+
+Top-r3 tree
+-----------
+
+Run top-r3 (commit 3651d78, twelve threads) is top-r2's placement with the
+hand-built slice trunk. Its tree step inserted 906 hold buffers against 6,200
+hold endpoints, where top-r2 needed 6,084, and ended with the flow's worst
+setup slack at 0. The own insertion check (``scripts/clock_insertion.tcl``)
+was run on the tree database with placement parasitics and the routed
+slice-r2. The slices now see the edge within 5 ps of each other, and the
+insertion limit is met, but the skew is not:
+
+================  ======  ========  ========  ========
+sinks (slow)      count   min ps    max ps    spread ps
+================  ======  ========  ========  ========
+top flops         12,766  425.1     556.7     131.6
+top SRAMs         4       477.3     497.6     20.3
+u_slice0 flops    3,122   513.0     577.7     64.7
+u_slice3 flops    3,122   507.8     572.5     64.7
+all               25,290  425.1     582.4     157.3
+================  ======  ========  ========  ========
+
+At the fast corner the figures were 415.3 ps and 123.7 ps. Grouping the top's
+registers by the clock gate that drives them (a diagnosis script outside the
+flow, same database) shows where the spread comes from. The 4,603 ungated
+registers span 477 to 557 ps. Eight gated branches end before 478 ps, among
+them the prefetch data gate (259 registers, 445 to 472 ps), the stream input's
+second beat and next-entry gates (457 to 478 ps) and the entry gates, whose
+258 registers each span 63 ps (425 to 491 and 447 to 510 ps). With the slices
+at 508 to 578 ps, every top register would have to see the edge between
+about 478 and 578 ps. The next tree therefore delays the early gates' clock
+inputs by their measured shortfall and rebuilds the entry gates' branches,
+and the result stands in ``signoff/pending`` until then.

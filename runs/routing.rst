@@ -103,6 +103,39 @@ fanout.
 
 .. image:: img/tau_slice_route.png
 
+Run slice-r3 (commit bd8fb8f, on the branch slice-r3, three threads) takes
+both changes. The lanes' product_sum and product_carry arrays are packed,
+which changes no function (bench 15 of 15). The clock hook pads every tree
+buffer of the slice by 12 sites before the repair reads the tree
+(TAU_CLOCK_PADDING), since the tree builder had put the delay chains to the
+banks abutted at the west ends of the bank channels' rails. Those rail ends
+are fed from one side, because the M5 straps fall about 0.1 um short of the
+channel edges. The full sign-off run of slice-r3 passed 25 checks and failed
+one:
+
+======================================  ==============  ==============
+figure (sign-off)                       slice-r2        slice-r3
+======================================  ==============  ==============
+worst setup slack, all modes, SS        +66.9 ps        +103.6 ps
+worst hold slack, all modes, FF         +4.0 ps         +0.3 ps
+power at the workload                   47.1 mW         47.1 mW
+static drop, VDD                        0.52%           0.422%
+static drop, VSS                        0.47%           passes
+rtl                                     fail            6 of 6
+======================================  ==============  ==============
+
+The worst point has moved to the next one-sided rail end::
+
+    fail drop/VDD: 0.422 % (at most 0.4), 2.95 mV at place1605 (42.714, 20.25)
+
+Moving the M5 straps onto the channel edges needs a rebuild from the
+floorplan. The hold slack of +0.3 ps leaves none of the 4 to 6 ps that flat
+timing can take from a block. The slice's pins moved between the runs, since the
+pin script only holds them to the north edge and the pin placer follows the
+placement, so slice-r3's views do not fit
+the top of top-r3, which is built on slice-r2. The top has to be rebuilt from
+its floorplan on slice-r3 before that change can join the main line.
+
 Top
 ---
 
@@ -163,3 +196,106 @@ The second iteration had brought the count to 6,848 at 90% of its pass, 70
 minutes in, when this record was written. The top therefore has no GDS yet, and the top's sign-off run, its hand-off views and the own
 checks of the routed top have not been run. The slice's GDS and views are
 complete (slice-r2).
+
+Run top-r3 (commit 3651d78) repeats top-r2 from its placement with the
+hand-built slice trunk, on twelve threads. The tree step needed 906 hold
+buffers where top-r2 needed 6,084 (``clock_trees.rst``). Global routing
+converged after 13 extra iterations with no overflow and nearly the same
+demand as top-r2:
+
+======  ==========  ==========  =========
+layer   resource    demand      usage
+======  ==========  ==========  =========
+M2      802,300     224,184     27.9%
+M3      1,066,979   210,766     19.8%
+M4      823,186     279,883     34.0%
+M5      798,504     59,399      7.4%
+M6      533,554     165,597     31.0%
+M7      520,741     5,386       1.0%
+======  ==========  ==========  =========
+
+Its repair after global routing left one setup endpoint at -21.6 ps, the
+enable of the prefetch's address clock gate, and then found 1,557 hold
+endpoints, for which it inserted 1,124 buffers in 32 minutes. The stage ended
+at -42.4 ps of setup slack with the flow's SDC (``FLW-0009``).
+
+Detailed routing of top-r3 took 3 hours 14 minutes on twelve threads and
+ended with no violation after seven iterations:
+
+=========  ===========  ==========
+iteration  violations   minutes
+=========  ===========  ==========
+0          22,310       52
+1          3,436        59
+2          2,456        43
+3          68           24
+4, 5       10           5
+6          0            12
+=========  ===========  ==========
+
+The last ten were end-of-line and spacing conflicts between signal wires
+and the M3 and M4 parts of the power grid's via stacks, three of them at the
+channel edges (x = 120.2, 255.2 and 390.2 um, y = 95.8 um). Fill, the
+final report and the GDS merge with the slice's GDS took five minutes more.
+
+The first full sign-off run of the top (``signoff run signoff/tau_top.toml
+--record``, on slice-r2's views) gave these results:
+
+=============  ========  ==========================================================
+check          result    figure or first failure
+=============  ========  ==========================================================
+placement      pass      4 of 4
+grid           pass      9 of 9
+routing        pass      6 of 6
+lvs            pass      7 of 7
+equiv          pass      6 of 6, netlist against synthesis with scan_en = 0
+bench          pass      15 of 15
+gatesim        pass      24 of 24
+coverage       pass      3 of 3
+mutants        pass      2 of 2
+power          pass      3 of 3
+corners        pass      14 of 14
+sdc            pass      29 of 29
+slack          fail      setup -31.9 ps (7 endpoints), hold -9.3 ps (28 endpoints)
+electrical     fail      slew 0.442 ns against 0.32 ns, 176 pins at SS
+clocks         fail      port skew 50.4 ps against 45.45 ps, clock slew 77.8 ps at TT
+ir             fail      5.77% VDD_AON, 4.40% VDD_SW, 3.77% VSS against 2%
+rtl            fail      5,313 of 12,687 registers reported as different
+structure      fail      8 constant AXI read outputs not listed
+crossings      fail      16 scan inputs of the slices not listed
+=============  ========  ==========================================================
+
+The worst setup path runs from the stream input's read pointer into the
+queue SRAM's write data::
+
+    fail setup/align/SS: -0.031902 ns (at least 0), u_stream_in.read_pointer$_SDFFE_PN0P_/QN to u_feature_queue.u_queue_ram0.u_macro/wdata_in[22]; 7 of 26857 endpoints miss
+
+The worst hold paths enter at s_axis_tdata and end on the stream input's
+first entry registers (u_stream_in.g_entry[0].data), at the fast corner. The structure and crossings failures were
+configuration. The eight outputs (m_axi_arsize, m_axi_arburst and
+m_axi_arlen bits 5 to 7) are constant by design, and the slices' scan inputs
+are reached by scan data only. Both are listed in ``signoff/tau_top.toml``
+from commit bb9eba3, and a run of those two checks then passed (7 of 7 and
+6 of 6). The rtl failure begins at the footprint's work_high and work_low
+arrays, which synthesis takes as memories and renumbers, as in the slice's
+lanes. The other failures stand in ``signoff/pending``.
+
+The own checks on the routed top-r3 with slice-r2 read:
+
+==================  ========  ==============================================
+check               result    figure
+==================  ========  ==============================================
+flat timing         fail      setup -58.2 ps (align, SS), hold -8.8 ps (bypass, FF)
+insertion and skew  fail      insertion 522.3 ps (met), skew 127.4 ps at SS
+SLVT share          pass      9.8% of the block
+routed floorplan    pass      48 items (slice), 50 items (top)
+scan shift          pass      20 chains, 0 bits wrong, pwr_sw_req high
+power cycle         pass      1,217 s of simulation
+==================  ========  ==============================================
+
+Flat timing's worst setup path is one that the slice's view does not show.
+It starts at u_power_seq.slices_on, crosses five repeaters and two gates of
+the top, and ends in the reset logic of u_slice3's write queues::
+
+    u_slice3/gen_queue[7].u_queue.read_pointer[1]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_R) 1255.98 1314.14  -58.16 (VIOLATED)
+

@@ -23,7 +23,7 @@ lefs = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_256x32.lef",
     "fakeregfile_128x64.lef",
-)] + sys.argv[3:]
+)] + [os.path.abspath(name) for name in sys.argv[3:]]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs

@@ -15,12 +15,18 @@ switched supply. The design holds 36 SRAMs. The specification is
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS at 909 ps with no
-DRC violation, and its full `signoff` run is open on two items, listed in
-[signoff/pending](signoff/pending) with the own checks' misses. The top is
-placed and globally routed without overflow on a 520.668 x 140.4 um die, and
-its detailed routing has not finished, so the top has no GDS and no sign-off
-run yet. The RTL is frozen at commit 7e7c02b.
+The design is not signed off. Both levels are routed to GDS at 909 ps with no
+DRC violation from the router. The slice's full `signoff` run (slice-r2) is
+open on two items. The top's first full run (top-r3, on slice-r2's views)
+passes timing-independent checks such as LVS, gatesim from every start,
+equivalence and routing, and misses setup by 31.9 ps and hold by 9.3 ps on
+a few endpoints, the slew and clock limits, and its 2% share of the static
+drop by up to 3.8 points. Every miss is listed in
+[signoff/pending](signoff/pending) with the own checks' misses. The RTL is
+frozen at commit 7e7c02b. The first change after the freeze, packed lane
+arrays for the `rtl` check, is on the branch slice-r3 with padded slice clock
+buffers and its own full sign-off run, and joins the main line when the top
+is rebuilt on it.
 
 The figures below name the run that made them. Runs are listed in
 [runs/README.md](runs/README.md).
@@ -38,9 +44,11 @@ The figures below name the run that made them. Runs are listed in
 | slice setup and hold, routed, every mode and corner | met | +66.9 ps setup (SS), +4.0 ps hold (FF) | sign-off of slice-r2, 7e7c02b |
 | slice static drop | at most 0.4% of the supply (slice share) | 0.52% VDD, 0.47% VSS: missed | sign-off of slice-r2, 7e7c02b |
 | slice power at the workload | reported | 47.1 mW, of which the banks 39.1 mW | sign-off of slice-r2, 7e7c02b |
-| flat insertion delay | at most 595 ps | up to 599.7 ps at SS on a trial top after its tree: missed | own check (scripts of 8ef4dab) on top-r2's tree database |
-| flat skew | at most 100 ps | 174.6 ps at SS, 144.7 ps at FF on the same trial: missed | own check (scripts of 8ef4dab) |
-| SLVT share | at most 28% of cells | 10.6% slice, 9.1% top, 10.0% of the block | own check, slice-r2 and top-r2's tree database |
+| top setup and hold, routed, every mode and corner | met | -31.9 ps setup (SS, 7 endpoints), -9.3 ps hold (FF, 28 endpoints): missed | sign-off of top-r3, 3651d78 |
+| top static drop | at most 2% of the supply (top share) | 5.77% VDD_AON, 4.40% VDD_SW, 3.77% VSS: missed | sign-off of top-r3, 3651d78 |
+| flat insertion delay | at most 595 ps | 522.3 ps at SS, 358.0 ps at FF | own check on routed top-r3 and slice-r2 |
+| flat skew | at most 100 ps | 127.4 ps at SS, 100.3 ps at FF: missed | own check on routed top-r3 and slice-r2 |
+| SLVT share | at most 28% of cells | 10.6% slice, 8.6% top, 9.8% of the block | own check on routed top-r3 and slice-r2 |
 | issue to output | at most 13 cycles | 13 stages from each beat's last issue (RTL assertion); the first cell waits longer at 4 lanes | bench, b58acbc |
 | RTL coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 100%, 100% | CI at 4024a28 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | CI at 4024a28 |
@@ -53,41 +61,45 @@ Closed:
   whole RTL at full size with LANES = 4, and the top-level testbench with
   twelve runs, coverage and mutants at both levels in CI.
 - The constraints of the align, bypass and shift modes, and the flow of both
-  levels to GDS, run to GDS on the slice and through global routing on the
-  top: scan insertion and stitching by location, designed
+  levels to GDS: scan insertion and stitching by location, designed
   floorplans, the slice's SLVT clock tree, the top's clock in two sessions
-  (`runs/clock_trees.rst`), the power grids with the top's bump map, and the
-  hand-off views written one corner a session.
+  with the slice trunk built by hand (`runs/clock_trees.rst`), the power
+  grids with the top's bump map, and the hand-off views written one corner a
+  session.
 - The slice's full sign-off run (slice-r2): 25 checks pass, including timing
   in every mode and corner, DRC, LVS, gatesim from every start, equivalence,
   crossings, power, coverage and mutants.
-- The project's own checks: scan shift, four-state reset and power-cycle
-  simulations, flat timing, insertion and skew, SLVT share, total IR and the
-  routed floorplan check, each seen to fail on a bad input, run from
-  `make own-checks` and `make signoff`.
+- The top's first full sign-off run (top-r3) in every mode and corner, with
+  its misses listed below.
+- The project's own checks, each seen to fail on a bad input and run from
+  `make own-checks` and `make signoff`. On the routed top-r3 with slice-r2,
+  scan shift through all 20 chains, the power-cycle simulation, the SLVT
+  share, flat insertion delay and the routed floorplan check pass, and so
+  does the four-state reset simulation of the RTL.
 - RTL freeze at commit 7e7c02b. Later RTL changes need a reason from a
   report, a review or a failing test.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- The slice's static drop is 0.52% against its 0.4% share, at a leaf buffer
-  and three delay buffers of the clock tree that stand side by side on one
-  rail (average 0.02%). Spreading them needs a slice rebuild.
-- The `rtl` check pairs flops by name, and synthesis renumbers the bits of the
-  lanes' carry-save register arrays, which it takes as memories. A diagnosis
-  run outside the flow proved the lane registers equal to the RTL when paired
-  by their real bits. Packed arrays, the first change after the freeze, keep
-  the names.
-- Flat insertion and skew: the slice trunk's tree reaches the outer slices
-  85 ps after the inner ones, which puts insertion at up to 599.7 ps against
-  595 ps and skew at 174.6 ps against 100 ps (trial on top-r2's tree
-  database). The slice trunk is now built by hand as a balanced tree
-  (commit a4e2255, pins within 2.8 ps on the same database), which has not
-  been through routing yet.
-- The top's detailed routing (22,374 violations after its first iteration of
-  55 minutes, 6,848 at 90% of the second), its GDS, views, full sign-off run in every mode and corner, and
-  the own checks on the routed top. The flat figures above come from the top's
-  database after its tree, with placement parasitics.
+- Top timing on the routed database: setup -31.9 ps on 7 endpoints into the
+  feature queue's SRAM, hold -9.3 ps on 28 stream input registers, and slew
+  over 0.32 ns on 176 pins at the slow corner. No repair has run after
+  detailed routing, and the ECO stage that would do it is not written yet.
+- The top's clock: flat skew 127.4 ps against 100 ps, port skew and clock
+  slew at the stream input's second entry gate. The early gated branches of
+  the top are the cause (`runs/clock_trees.rst`).
+- Flat timing finds a path that the slice's view hides: setup -58.2 ps from
+  the power sequencer's slice enable into the reset logic of u_slice3.
+- Static drop at the top: 5.77% on VDD_AON at a queue SRAM, 4.40% on VDD_SW
+  and 3.77% on VSS at the slices, against the top's 2% share. The cause has
+  not been diagnosed.
+- The slice's static drop (slice-r2) is 0.52% against its 0.4% share. In
+  slice-r3, padded clock buffers take it to 0.422% on VDD, with the worst
+  point at a rail end that the M5 straps feed from one side only.
+- The `rtl` check of slice-r2 pairs flops by name, and synthesis renumbered
+  the bits of the lanes' carry-save arrays. With packed arrays (slice-r3)
+  the check passes. Slice-r3's hold slack is +0.3 ps, and its pins moved, so
+  the top must be rebuilt on it.
 - The first cell of a beat at four lanes waits for its second cell, so the
   plan's per-cell bound of 13 cycles holds only from each beat's last issue
   (design review, case C3).

@@ -23,8 +23,10 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | top-c1 to c3 | 7e7c02b to 88efad8 | top | clock tree trials on top-p5 | -202.0 and -20.4 (flow SDC, after repair) | not recorded | 6,796 and 2,032 hold buffers | not run | not run | not recorded | [clock_trees.rst](clock_trees.rst) |
 | top-r1 | 01367db | top | global route, stopped | -35.7 placed (align SDC) | -336.2 placed | 5,153 hold buffers | about 1,000 cells over by one track after 20 iterations | not run | 72.8% with the slice views | [routing.rst](routing.rst) |
 | top-r2 | 9e6e302 | top | detailed route, second iteration | +15.5 placed (align SDC); -27.96 after global route (flow SDC) | 0 placed | 6,084 hold buffers | 0 | 22,374 after the first iteration, 6,848 at 90% of the second | 69.3% with the slice views | [routing.rst](routing.rst) |
+| top-r3 | 3651d78 | top | GDS, full sign-off | -31.9 (sign-off, SS, align and bypass) | -86.8 (7 endpoints) | -9.3 ps (sign-off, FF, 28 endpoints); 906 hold buffers after the tree, 1,124 at global route | 0 | 0 after 7 iterations of detailed routing | 520.668 x 140.4 die | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
+| slice-r3 | bd8fb8f (branch slice-r3) | slice | GDS, full sign-off | +103.6 (sign-off) | 0 | +0.3 ps (sign-off) | 0 | 0 | 10,376 die | [routing.rst](routing.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py`):
 `img/tau_slice_place.png` from slice-p1, `img/tau_slice_route.png` from
-slice-r2 and `img/tau_top_place.png` from top-r2, whose slices are drawn as
-blocks.
+slice-r2, `img/tau_top_place.png` from top-r2 and `img/tau_top_route.png`
+from top-r3, whose slices are drawn as blocks.
