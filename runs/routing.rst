@@ -256,6 +256,7 @@ mutants        pass      2 of 2
 power          pass      3 of 3
 corners        pass      14 of 14
 sdc            pass      29 of 29
+drc            pass      3 of 3, on 159 of the die's 795 windows
 slack          fail      setup -31.9 ps (7 endpoints), hold -9.3 ps (28 endpoints)
 electrical     fail      slew 0.442 ns against 0.32 ns, 176 pins at SS
 clocks         fail      port skew 50.4 ps against 45.45 ps, clock slew 77.8 ps at TT
@@ -278,7 +279,9 @@ are reached by scan data only. Both are listed in ``signoff/tau_top.toml``
 from commit bb9eba3, and a run of those two checks then passed (7 of 7 and
 6 of 6). The rtl failure begins at the footprint's work_high and work_low
 arrays, which synthesis takes as memories and renumbers, as in the slice's
-lanes. The other failures stand in ``signoff/pending``.
+lanes. The other failures stand in ``signoff/pending``. The run's verdict was
+SIGNOFF FAIL, with levels open because the slice's own run is open, and its
+figures are in ``runs/signoff.csv`` (power at the workload 247.7 mW).
 
 The own checks on the routed top-r3 with slice-r2 read:
 
@@ -291,6 +294,7 @@ SLVT share          pass      9.8% of the block
 routed floorplan    pass      48 items (slice), 50 items (top)
 scan shift          pass      20 chains, 0 bits wrong, pwr_sw_req high
 power cycle         pass      1,217 s of simulation
+total static drop   fail      5.77% VDD_AON, 4.93% VDD_SW, 4.24% VSS against 2.4%
 ==================  ========  ==============================================
 
 Flat timing's worst setup path is one that the slice's view does not show.

@@ -18,10 +18,10 @@ switched supply. The design holds 36 SRAMs. The specification is
 The design is not signed off. Both levels are routed to GDS at 909 ps with no
 DRC violation from the router. The slice's full `signoff` run (slice-r2) is
 open on two items. The top's first full run (top-r3, on slice-r2's views)
-passes timing-independent checks such as LVS, gatesim from every start,
-equivalence and routing, and misses setup by 31.9 ps and hold by 9.3 ps on
-a few endpoints, the slew and clock limits, and its 2% share of the static
-drop by up to 3.8 points. Every miss is listed in
+passes DRC, LVS, gatesim from every start, equivalence, routing and power,
+and misses setup by 31.9 ps and hold by 9.3 ps on a few endpoints, the slew
+and clock limits, the `rtl` check, and its 2% share of the static drop by up
+to 3.8 points. Every miss is listed in
 [signoff/pending](signoff/pending) with the own checks' misses. The RTL is
 frozen at commit 7e7c02b. The first change after the freeze, packed lane
 arrays for the `rtl` check, is on the branch slice-r3 with padded slice clock
@@ -46,6 +46,8 @@ The figures below name the run that made them. Runs are listed in
 | slice power at the workload | reported | 47.1 mW, of which the banks 39.1 mW | sign-off of slice-r2, 7e7c02b |
 | top setup and hold, routed, every mode and corner | met | -31.9 ps setup (SS, 7 endpoints), -9.3 ps hold (FF, 28 endpoints): missed | sign-off of top-r3, 3651d78 |
 | top static drop | at most 2% of the supply (top share) | 5.77% VDD_AON, 4.40% VDD_SW, 3.77% VSS: missed | sign-off of top-r3, 3651d78 |
+| total static drop, top and slice | at most 2.4% at the workload's power | 5.77% VDD_AON, 4.93% VDD_SW, 4.24% VSS: missed | own check on the sign-off reports of top-r3 and slice-r2 |
+| block power at the workload | reported | 247.7 mW, with each slice at 47.15 mW | sign-off of top-r3, 3651d78 |
 | flat insertion delay | at most 595 ps | 522.3 ps at SS, 358.0 ps at FF | own check on routed top-r3 and slice-r2 |
 | flat skew | at most 100 ps | 127.4 ps at SS, 100.3 ps at FF: missed | own check on routed top-r3 and slice-r2 |
 | SLVT share | at most 28% of cells | 10.6% slice, 8.6% top, 9.8% of the block | own check on routed top-r3 and slice-r2 |
@@ -91,8 +93,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - Flat timing finds a path that the slice's view hides: setup -58.2 ps from
   the power sequencer's slice enable into the reset logic of u_slice3.
 - Static drop at the top: 5.77% on VDD_AON at a queue SRAM, 4.40% on VDD_SW
-  and 3.77% on VSS at the slices, against the top's 2% share. The cause has
+  and 3.77% on VSS at the slices, against the top's 2% share, and 5.77%,
+  4.93% and 4.24% for top and slice together against 2.4%. The cause has
   not been diagnosed.
+- The top's `rtl` check reports 5,313 of 12,687 registers as different. The
+  first are the footprint's work arrays, which synthesis renumbers as it did
+  the slice's lane arrays. Equivalence with the synthesized netlist, gatesim
+  and the bench pass, but that the rest is naming only has not been shown.
 - The slice's static drop (slice-r2) is 0.52% against its 0.4% share. In
   slice-r3, padded clock buffers take it to 0.422% on VDD, with the worst
   point at a rail end that the M5 straps feed from one side only.
