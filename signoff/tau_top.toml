@@ -56,8 +56,8 @@ scheme = "synchroniser"
 from   = ["pwr_sw_good"]
 reason = "power-good of the off-chip VDD_SW switch, asynchronous to clk_core"
 
-# Scan data reaches the slices' scan inputs, whose timing views carry no
-# scan_en, so the search meets them in the functional modes too.
+# The slices' timing views time scan_in whatever scan_en is, so the search
+# meets the scan data into the slices in the functional modes too.
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
