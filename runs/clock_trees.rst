@@ -146,11 +146,15 @@ all               25,290  425.1     582.4     157.3
 At the fast corner the figures were 415.3 ps and 123.7 ps. Grouping the top's
 registers by the clock gate that drives them (a diagnosis script outside the
 flow, same database) shows where the spread comes from. The 4,603 ungated
-registers span 477 to 557 ps. Eight gated branches end before 478 ps, among
-them the prefetch data gate (259 registers, 445 to 472 ps), the stream input's
-second beat and next-entry gates (457 to 478 ps) and the entry gates, whose
-258 registers each span 63 ps (425 to 491 and 447 to 510 ps). With the slices
+registers span 477 to 557 ps. About a dozen gated branches end by 478 ps,
+among them the prefetch data gate (259 registers, 445 to 472 ps) and the
+stream input's second beat and next-entry gates (457 to 478 ps), and the
+stream input's two entry gates, with 258 registers each, span 66 and 63 ps
+(425 to 491 and 447 to 510 ps). With the slices
 at 508 to 578 ps, every top register would have to see the edge between
 about 478 and 578 ps. The next tree therefore delays the early gates' clock
 inputs by their measured shortfall and rebuilds the entry gates' branches,
-and the result stands in ``signoff/pending`` until then.
+and the result stands in ``signoff/pending`` until then. After routing
+(own check on top-r3's final database with slice-r2) the top's registers read
+394.9 to 492.3 ps and the slices' 436.4 to 517.6 ps at the slow corner, a
+skew of 127.4 ps, with the insertion limit still met at 522.3 ps.
