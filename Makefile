@@ -56,8 +56,9 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 # The ECO repairs slew, setup and hold of a routed level against its
-# extracted parasitics and routes the change. It writes 6_1_fill.odb, which
-# the finish stage reads in place of its own copy of 5_route.odb. It runs
+# extracted parasitics and routes the change. It writes 6_1_eco.odb, a name
+# that no stock stage makes, and the finish copies it to 6_1_fill.odb, which
+# the stock report reads in place of its own copy of 5_route.odb. It runs
 # on 6 threads, because the top's full detailed routing on 8 peaked at
 # 26 GB.
 ECO_THREADS = 6
@@ -67,7 +68,7 @@ AFTER_ECO   = do-6_final.sdc do-6_report elapsed
 $(eval $(call stamp_rule,eco,flow/scripts/eco.tcl flow/scripts/eco_parasitics.tcl))
 
 define eco_rule
-$(1)/6_1_fill.odb: $(1)/5_route.odb $(STAMPS)/eco
+$(1)/6_1_eco.odb: $(1)/5_route.odb $(STAMPS)/eco
 	$(2) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_parasitics
 	$(2) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
@@ -103,7 +104,7 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
 slice-cts: $(SLICE)/4_cts.odb
 slice-route: $(SLICE)/5_route.odb
-slice-eco: $(SLICE)/6_1_fill.odb
+slice-eco: $(SLICE)/6_1_eco.odb
 slice-final: $(SLICE)/6_final.gds
 slice-views: $(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice_slow.lib $(VIEWS)/tau_slice_fast.lib \
              $(VIEWS)/tau_slice_typical.lib
@@ -125,7 +126,9 @@ $(SLICE)/5_route.odb: $(SLICE)/4_cts.odb
 
 # The slice's ECO round runs with SLICE_ECO=1.
 ifeq ($(SLICE_ECO),1)
-$(SLICE)/6_final.gds: $(SLICE)/6_1_fill.odb
+$(SLICE)/6_final.gds: $(SLICE)/6_1_eco.odb
+	cp $(SLICE)/6_1_eco.odb $(SLICE)/6_1_fill.odb
+	cp $(SLICE)/6_1_eco.sdc $(SLICE)/6_1_fill.sdc
 	$(SLICE_FLOW) $(AFTER_ECO) do-gds
 else
 $(SLICE)/6_final.gds: $(SLICE)/5_route.odb
@@ -188,7 +191,7 @@ top-global-place: $(TOP)/3_3_place_gp.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/6_1_fill.odb
+top-eco: $(TOP)/6_1_eco.odb
 top-final: $(TOP)/6_final.gds
 
 $(TOP)/1_synth.odb: $(STAMPS)/top-synth | $(VIEWS)/tau_slice_slow.lib
@@ -212,7 +215,9 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(STAMPS)/top-cts
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(STAMPS)/top-route
 	$(TOP_FLOW) do-route
 
-$(TOP)/6_final.gds: $(TOP)/6_1_fill.odb $(STAMPS)/top-final
+$(TOP)/6_final.gds: $(TOP)/6_1_eco.odb $(STAMPS)/top-final
+	cp $(TOP)/6_1_eco.odb $(TOP)/6_1_fill.odb
+	cp $(TOP)/6_1_eco.sdc $(TOP)/6_1_fill.sdc
 	$(TOP_FLOW) $(AFTER_ECO) do-gds
 
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds ;

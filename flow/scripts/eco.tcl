@@ -133,5 +133,5 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+log_cmd write_db $::env(RESULTS_DIR)/6_1_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_eco.sdc
