@@ -364,10 +364,30 @@ with a 255 ps slew::
      1    5.7   56.4  242.6 1454.2 ^ hold17669/Y (BUFx2_ASAP7_75t_R)
                             -135.4   slack (VIOLATED)
 
-Hold buffers on the AXI read data, whose input budget is 500 ps, cost setup
-that the ports do not have. This is the next fix: the hold of these inputs
-against the later clock of the rebalanced tree, rather than buffers far from
-the port. Detailed routing of top-r4 started on this database on twelve
+The repair's own log shows the order of events. Its setup pass ended at
+-17.7 ps on 7 endpoints. Its hold pass then found 882 endpoints, the worst
+-61.7 ps at u_prefetch.head_data[214], and buffered the AXI read data at the
+north edge. The detailed placement and incremental route after it gave the
+port buffers longer wires, and no slew repair runs after the hold pass.
+
+The hold need comes from the clock. The port budgets count from a register
+at the mean arrival (u_issue.u_footprint.pass_desc[32]). With global-route
+parasitics, the head_data registers' clock reaches them 84 ps after that
+register in the hold check at FF, and 13 ps before it in the setup check at
+SS. Their branch runs through four delay stages that the balancing added and
+through three long wires (clkbuf_0_clk_core 43 ps, clkbuf_leaf_10_clk_core
+59 ps and the data clock's leaf 53 ps at FF), whose delay hardly shrinks at
+the fast corner, while the reference register's branch is mostly cells.
+
+A trial on a copy of this database (a script that repeats the repair after
+the hold pass) took the worst setup from -135.4 to -70.7 ps with a slew
+repair (33 slew violations to 0) and to -55.5 ps with a setup repair that
+keeps the hold buffers (46 endpoints), with hold at +10.0 ps. The worst
+path left is rst_n into the prefetch's address gate enable. Its incremental
+global route then stopped with GRT-0183 (heap underflow in 3D maze routing)
+on net541, from the port buffer input542 to the hold buffer hold17697 in the
+top row at x = 223 um, so the trial did not give a database. The same
+repairs run in the ECO stage on the routed top. Detailed routing of top-r4 started on this database on twelve
 threads. Its first pass took 32 min 45 s and left 16,121 violations, against
 52 min and 22,310 in top-r3, with 99,580 um of wire on M2 against 115,341 um:
 
