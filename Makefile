@@ -390,7 +390,20 @@ report-top: $(TOP)/3_place.odb
 .PHONY: images
 
 images: runs/img/tau_slice_place.png runs/img/tau_top_place.png \
-        runs/img/tau_slice_route.png runs/img/tau_top_route.png
+        runs/img/tau_slice_route.png runs/img/tau_top_route.png \
+        runs/img/tau_slice_release.png runs/img/tau_top_release.png
+
+# The README's pictures: slices, SRAMs, the band's cells and the bumps. The
+# slice's is drawn at the top's height, to stand beside it.
+runs/img/tau_top_release.png: $(TOP)/6_final.gds $(VIEWS)/tau_slice.lef flow/tau_top/tau_top_bumps.csv \
+                              scripts/release_picture.py
+	mkdir -p $(@D)
+	python3 scripts/release_picture.py $(TOP)/6_final.def $@ --bumps flow/tau_top/tau_top_bumps.csv \
+	  --lef $(VIEWS)/tau_slice.lef
+
+runs/img/tau_slice_release.png: $(SLICE)/6_final.gds scripts/release_picture.py
+	mkdir -p $(@D)
+	python3 scripts/release_picture.py $(SLICE)/6_final.def $@ --height 374
 
 runs/img/tau_slice_route.png: $(SLICE)/6_final.gds flow/scripts/layout_image.py
 	mkdir -p $(@D)
