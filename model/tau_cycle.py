@@ -74,7 +74,10 @@ class PassWork:
             words = {bank: word for bank, word, _, _ in left or ()}
             conflict = any(bank in words and words[bank] != word for bank, word, _, _ in right or ())
             if lanes == 4 or conflict:
-                self.slots.append((left_slot, right_slot))
+                # The first issue waits for the rows of both cells, as the
+                # arbiter's row need covers the whole pair.
+                need = max(left_slot[1], right_slot[1])
+                self.slots.append(((left_slot[0], need, left_slot[2]), right_slot))
             else:
                 self.slots.append(((left_slot[0] | right_slot[0], max(left_slot[1], right_slot[1]),
                                     tuple(set(left_slot[2] + right_slot[2]))),))
@@ -305,7 +308,11 @@ class CycleModel:
         if first and self.credits >= OUTQ_DEPTH:
             self.counters["credit_wait"] += 1
             return 0
-        if mask and (not state.taken or row >= state.rows_ready):
+        # A first cell that reads no bank still waits for the second cell's
+        # rows, so the wait keys on the row and not on the slot's banks.
+        if row >= 0 and (not state.taken or row >= state.rows_ready):
+            if not first:
+                raise tm.CaseError("second cell of a beat held for fills")
             self.counters["fill_wait"] += 1
             return 0
 
