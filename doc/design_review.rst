@@ -293,9 +293,29 @@ model are listed below.
        split beat, where the RTL waits for the rows of both cells. At
        ``LANES`` = 8 and six-entry queues the model then holds a second cell
        for fills 12 times in 41,738 cycles of the workload, which the RTL
-       never does. At ``LANES`` = 4 it does not occur.
+       never does. At ``LANES`` = 4 it occurs in every case but workload and
+       zero_deg (10 to 401 times a case), where cell x reads no bank.
      - low
-     - Open. Giving the first slot the larger row and the second none made
-       the model report a read of a word before its own pass wrote it in the
-       workload case, which is still to be understood.
+     - The first slot of a split beat carries the higher row of the two
+       cells, and the model waits on a slot's row whether or not the slot
+       reads. The earlier attempt waited only in slots that read, so a
+       first cell that read nothing let its second cell read a row not yet
+       written. The bench's case files were written again from the model
+       (frame durations moved by 1 to 5 cycles in 9 of 12 cases).
+     - the model's own check, which stops a run when a second cell would
+       wait for fills, and its read-before-write check
+   * - D4
+     - The cycle model holds every first issue while a write queue is full,
+       also for a beat that reads no bank, which the RTL and section 10 do
+       not hold.
+     - low
+     - Open.
+     - none yet
+   * - D5
+     - The cycle model sees a row's fill in the cycle that it completes,
+       while the RTL registers the row check (``cand_rows_ok``) and sees it
+       one cycle later.
+     - low
+     - Open. The bench allows 2% between a frame's duration in the RTL and
+       in the model.
      - none yet

@@ -1021,8 +1021,8 @@ At 4 lanes the top issues one cell a cycle, its peak, in both cases. Scaled to
 8 lanes, as the sign-off goal takes it (the workload figure times 8 over
 ``LANES``), the design gives 2000 against the goal of 1400.
 
-At 8 lanes and 5 degrees the model's issue waits for fills in 58 of 23,246
-cycles and is held by a full write queue in 3,162 (13.6%). Write queues of 6
+At 8 lanes and 5 degrees the model's issue waits for fills in 61 of 23,247
+cycles and is held by a full write queue in 3,160 (13.6%). Write queues of 6
 entries are the smallest depth of at least 6 that holds the goal. Depth 4 gives
 1.510 cells a cycle and depth 8 gives 1.605.
 
