@@ -45,6 +45,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 report_eco "before repair"
 
+# Nets that the repair leaves alone
+# The incremental global route has stopped with GRT-0183 (heap underflow) on
+# a changed port net in the crowded top row. TAU_ECO_DONT_TOUCH names such
+# nets, so that a second round routes around them.
+if {[info exists ::env(TAU_ECO_DONT_TOUCH)]} {
+  foreach name $::env(TAU_ECO_DONT_TOUCH) {
+    set_dont_touch [get_nets $name]
+    puts "ECO leaves net $name alone"
+  }
+}
+
 # Fillers out, incremental routing on
 log_cmd remove_fillers
 source $::env(FASTROUTE_TCL)
