@@ -5,13 +5,9 @@
 set -uo pipefail
 
 # settings as NAME=value arguments or from the environment
-for argument in "$@"; do
-  case "$argument" in
-    *=*) export "${argument?}" ;;
-    *)   echo "usage: four_state.sh [RTL_DIR=dir] [OUT=dir]"
-         exit 2 ;;
-  esac
-done
+# shellcheck source=scripts/args.sh
+source "$(dirname "$0")/../../scripts/args.sh" || exit 1
+settings "four_state.sh [RTL_DIR=dir] [OUT=dir]" "$@"
 
 cd "$(dirname "$0")/../.."
 RTL_DIR=${RTL_DIR:-rtl}

@@ -5,13 +5,9 @@
 set -uo pipefail
 
 # settings as NAME=value arguments or from the environment
-for argument in "$@"; do
-  case "$argument" in
-    *=*) export "${argument?}" ;;
-    *)   echo "usage: scan_shift.sh LEVEL=tau_slice|tau_top ODB=file [SLICE_ODB=file] [NETLIST=file] [OUT=dir]"
-         exit 2 ;;
-  esac
-done
+# shellcheck source=scripts/args.sh
+source "$(dirname "$0")/../../scripts/args.sh" || exit 1
+settings "scan_shift.sh LEVEL=tau_slice|tau_top ODB=file [SLICE_ODB=file] [NETLIST=file] [OUT=dir]" "$@"
 
 cd "$(dirname "$0")/../.."
 LEVEL=${LEVEL:-}

@@ -5,13 +5,9 @@
 set -uo pipefail
 
 # settings as NAME=value arguments or from the environment
-for argument in "$@"; do
-  case "$argument" in
-    *=*) export "${argument?}" ;;
-    *)   echo "usage: latency.sh [OUT=dir] [JOBS=n]"
-         exit 2 ;;
-  esac
-done
+# shellcheck source=scripts/args.sh
+source "$(dirname "$0")/../../scripts/args.sh" || exit 1
+settings "latency.sh [OUT=dir] [JOBS=n]" "$@"
 
 cd "$(dirname "$0")/../.."
 OUT=${OUT:-build/latency}
