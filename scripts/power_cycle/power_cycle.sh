@@ -9,14 +9,9 @@ set -uo pipefail
 {
 
 # settings as NAME=value arguments or from the environment
-for argument in "$@"; do
-  case "$argument" in
-    *=*) export "${argument?}" ;;
-    *)   echo "usage: power_cycle.sh [TOP=file.v|file.odb|rtl] [SLICE=file.v|file.odb] [OUT=dir]" \
-              "[PLUSARGS='+rise_cycles=N ...']"
-         exit 2 ;;
-  esac
-done
+# shellcheck source=scripts/args.sh
+source "$(dirname "$0")/../../scripts/args.sh" || exit 1
+settings "power_cycle.sh [TOP=file.v|file.odb|rtl] [SLICE=file.v|file.odb] [OUT=dir] [PLUSARGS='+rise_cycles=N ...']" "$@"
 
 cd "$(dirname "$0")/../.."
 SLICE=${SLICE:-build/flow/tau_slice/results/asap7/tau_slice/base/6_final.v}
