@@ -142,8 +142,10 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   unknown while the slices run, because each slice's chain 1 ends on a lane
   register that follows unfilled bank words. The simulation allows it, since
   scan_out is read only while shifting.
-- The cycle model checks only the first cell's row before a split beat's
-  first issue at eight lanes, where the RTL checks both (design review D3).
+- The cycle model holds a first issue on a full write queue also for a beat
+  that reads no bank, and sees a row's fill one cycle before the RTL's
+  registered row check does (design review D4 and D5). Its split-beat row
+  check now waits for both cells' rows, as the RTL does (D3, closed).
 - Flat timing does not time the slices' registers in the shift mode, since
   the slice clock gate's arc is disabled with scan_en held at 1.
 
