@@ -182,7 +182,7 @@ $(eval $(call stamp_rule,top-cts,flow/tau_top/backend.mk flow/scripts/pre_cts.tc
   flow/scripts/tau_top_clock_trunks.tcl flow/scripts/tau_top_slice_tree.tcl flow/scripts/tau_top_clock_balance.tcl \
   flow/scripts/post_cts.tcl))
 $(eval $(call stamp_rule,top-route,flow/scripts/tau_top_pre_grt.tcl))
-$(eval $(call stamp_rule,top-final,$(SLICE)/6_final.gds))
+$(eval $(call stamp_rule,top-final,$(SLICE)/6_final.gds flow/scripts/tau_top_final.tcl))
 
 top: top-final
 top-synth: $(TOP)/1_synth.odb
@@ -215,10 +215,11 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(STAMPS)/top-cts
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(STAMPS)/top-route
 	$(TOP_FLOW) do-route
 
+# The finish renames nets that carry an instance's name (tau_top_final.tcl).
 $(TOP)/6_final.gds: $(TOP)/6_1_eco.odb $(STAMPS)/top-final
 	cp $(TOP)/6_1_eco.odb $(TOP)/6_1_fill.odb
 	cp $(TOP)/6_1_eco.sdc $(TOP)/6_1_fill.sdc
-	$(TOP_FLOW) $(AFTER_ECO) do-gds
+	$(TOP_FLOW) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/tau_top_final.tcl $(AFTER_ECO) do-gds
 
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds ;
 

@@ -400,5 +400,31 @@ threads. Its first pass took 32 min 45 s and left 16,121 violations, against
    eolKeepOut           0      0   3238      0    329      0    666      0     67      0     42      0      9
 
 The machine carried less other work during this pass than during top-r3's,
-so part of the shorter time is load. The later passes had not ended when
-this record was written.
+so part of the shorter time is load. Detailed routing was then run again on
+the same global route on twelve threads, with continuous integration beside
+it during the second pass. The first pass repeated exactly (16,121). The
+passes went as follows.
+
+=========  ===========  ==========  ===========  ==========
+pass       top-r3       minutes     top-r4       minutes
+=========  ===========  ==========  ===========  ==========
+0          22,310       52          16,121       34
+1          3,436        59          2,073        51
+2          2,456        43          1,339        28
+3          68           24          75           14
+4, 5       10           5           29           7
+6          0            12          9            10
+7 to 64    none                     3 to 21      about 1 each
+total      194                      205 (3 h 25 min)
+=========  ===========  ==========  ===========  ==========
+
+From the sixth pass on, the router's reports held nine violations, all of
+the kind Rect Only and all on the slice trunk's nets (slice_clock_east at
+its M5 ends over the slices' clock pins at x = 440.6 and 444.9 um,
+slice_clock_east_half on M4 at x = 383.6 um). Routing ended after its 64
+passes with 3, all Rect Only on slice_clock_east at (442.75, 95.0) um on
+M5, and 542,514 um of wire (98,662 um on M2). These nets
+carry the trunk's wiring rule of twice the width and spacing, and where a
+wide wire ends on a narrow pin the metal is no longer one rectangle. The
+router cannot mend that by rerouting; the rule needs narrow ends at the pins
+or a layer range that keeps it off the pins' layers.
