@@ -363,6 +363,8 @@ signoff: handoff $(SPEC_VIEWS)
 	status=0; \
 	signoff run signoff/tau_slice.toml || status=1; \
 	signoff run signoff/tau_slice_sram_power.toml --only power,ir || status=1; \
+	python3 scripts/slice_power.py build/signoff/tau_slice_sram_power/report.json \
+	  build/signoff/slice_power.toml || status=1; \
 	signoff run signoff/tau_top.toml || status=1; \
 	signoff run signoff/tau_top_sram_power.toml --only power,ir || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

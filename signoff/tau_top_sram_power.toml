@@ -6,10 +6,13 @@
 # negative power.macro_mw, which the signoff command refuses ("must be a
 # macro of the layout, with a power above zero"). Here the queue SRAMs take a
 # view whose clock energy gives 2.6 mW at 909 ps (scripts/sram_power_view.py),
-# each slice counts with the power of its own stand-in run at the specified
-# bank power (the slice's full run has no power figure, since its power
-# check is refused), and the power and ir checks run with the top's limit.
-include = "flow/tau_top/tau_top_bumps.toml"
+# each slice draws the power of its own stand-in run at the specified bank
+# power, and the power and ir checks run with the top's limit. The slice's
+# view carries no power and its full run has none (its power check is
+# refused), so the figure comes in through power.macro_mw in a file that
+# scripts/slice_power.py writes from the slice's stand-in report (make
+# signoff). Without it the slices drew nothing here.
+include = ["flow/tau_top/tau_top_bumps.toml", "build/signoff/slice_power.toml"]
 name    = "tau_top_sram_power"
 kind    = "block"
 kit     = "asap7"
@@ -21,7 +24,6 @@ patience = 2
 base  = "build/flow/tau_top/results/asap7/tau_top/base"
 slice = "build/flow/tau_slice/results/asap7/tau_slice/base"
 views = "build/flow/views"
-slice_report = "build/signoff/tau_slice_sram_power/report.json"
 
 [files]
 synth = "$base/1_2_yosys.v"
@@ -71,7 +73,6 @@ sdc  = ["constraints/tau_top_shift.sdc"]
 name = "tau_slice"
 lef  = "$views/tau_slice.lef"
 gds  = "$slice/6_final.gds"
-report = "$slice_report"
 lib  = { slow = "$views/tau_slice_slow.lib", typical = "$views/tau_slice_typical.lib", fast = "$views/tau_slice_fast.lib" }
 
 [[macro]]
