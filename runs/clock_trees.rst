@@ -226,3 +226,41 @@ clock pins still came 18.8 ps apart (15.6 ps without the rule), since the
 east leaf's segment to u_slice2 took 12 ps longer than the one to u_slice3
 and left a slew of 92 ps at that pin. The rebuilt branches' clock slew read
 12 ps at the typical corner.
+
+Routed top-r4
+-------------
+
+The routed top-r4 with the routed slice-r4, timed flat (``make
+check-insertion``, run flat-r4), gives the arrivals below at the slow
+corner.
+
+==============  ======  ===========  ===========  ==========
+sinks           count   earliest     latest       span
+==============  ======  ===========  ===========  ==========
+all             24,673  416.9 ps     533.6 ps     116.7 ps
+top registers   12,497  445.5 ps     533.6 ps     88.2 ps
+queue SRAMs     4       436.5 ps     501.3 ps     64.9 ps
+u_slice0        3,035   417.9 ps     486.4 ps     68.5 ps
+u_slice1        3,035   416.9 ps     485.4 ps     68.5 ps
+u_slice2        3,035   426.9 ps     495.5 ps     68.5 ps
+u_slice3        3,035   418.9 ps     487.4 ps     68.5 ps
+==============  ======  ===========  ===========  ==========
+
+Flat insertion is 533.6 ps at SS and 365.6 ps at FF (at most 595 ps), and
+flat skew 116.7 ps at SS and 86.2 ps at FF (at most 100 ps), against 127.4
+and 100.3 ps on top-r3. The slices' earliest registers now lie within
+10.0 ps of each other, against 16 ps. The latest register is
+u_prefetch.head_data[70], behind the prefetch data gate.
+
+The same branch sets three misses of top-r4's sign-off. Sign-off's port
+skew reads 58.4 ps at SS against 45.45 ps, with u_prefetch.head_data[70] at
+497.2 ps against a mean of 438.9 ps over the 1,106 port registers. The AXI
+read data inputs need hold buffers, because at FF those registers see the
+edge 84 ps after the register that the port budgets count from
+(``routing.rst``), and those buffers and their detoured nets cost the setup
+of the same inputs. The balancing added four delay stages in front of the
+prefetch data gate, since its earliest register stood below the free
+registers' floor at the tree's estimate; routed, its branch's long wires
+(43, 59 and 53 ps at FF on three nets) came on top of those stages. The next
+tree gives that gate fewer stages, with the port registers' mean as the
+bound for gates that capture ports.

@@ -428,3 +428,39 @@ carry the trunk's wiring rule of twice the width and spacing, and where a
 wide wire ends on a narrow pin the metal is no longer one rectangle. The
 router cannot mend that by rerouting; the rule needs narrow ends at the pins
 or a layer range that keeps it off the pins' layers.
+
+The finish wrote the netlist, and the sign-off run stopped at once in its
+gatesim, power and ir checks: Yosys refused the netlist because a clock
+stage of ``tau_top_clock_balance.tcl`` and its output net share one name
+(``clkdelay__47982__0``), which Verilog does not allow. 196 such nets (46
+delay stages, 150 rebuilt gate branches) are renamed by the finish's new
+hook ``flow/scripts/tau_top_final.tcl`` before the netlist is written, and
+the run was started again on that netlist. Names carry no layout, so the
+database is otherwise the routed one.
+
+ECO trial on top-r4
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage's repairs were run on the routed top-r4 with its extracted
+parasitics (``flow/scripts/eco.tcl`` up to its repairs, writing no
+database, on four threads), to see what the stage would do before its
+incremental routing is spent on it. Figures are the ECO's own timer with the
+flow's SDC.
+
+==========================  ===============  ===============
+figure                      before repair    after repair
+==========================  ===============  ===============
+worst setup, SS             -111.8 ps        -42.7 ps
+setup TNS                   -1,888.5 ps      -58.2 ps
+setup endpoints failing     55               3
+worst hold, FF              -35.6 ps         +3.0 ps
+hold endpoints failing      121              0
+slew violations             34               1
+==========================  ===============  ===============
+
+The repair resized 11 cells and inserted 22 buffers for slew, resized 99
+cells for setup (68 of them to a faster threshold voltage) and inserted 397
+hold buffers. The full stage, with its incremental detailed routing, was
+not run in this session: the routing of top-r4 alone took 3 h 25 min, and
+top-r3's incremental route in the ECO spent 27 min in pin access and 95 min
+in its first pass on a loaded machine.
