@@ -134,3 +134,30 @@ new grid, Liberty SRAM power and 47.15 mW slices       2.29      3.40      3.78
 Three VDD_SW bumps a slice gave 1.23% on VDD_SW but 2.03% on VSS, and M5 at
 2.7 um across the whole band doubled its via stacks, so neither was taken.
 The new grid is judged by sign-off on the rebuilt top (top-r4).
+
+Top-r4
+------
+
+The stand-in run ``signoff/tau_top_sram_power.toml`` judged the new grid on
+the routed top-r4, with the queue SRAMs at 2.6 mW and each slice at the
+22.2 mW of its own stand-in run (slice-r4). A first run read 34.89 mW and 0%
+on VDD_SW, because the slices drew nothing: their views carry no power, and
+the slice's full run, whose power check is refused, has no figure. The
+slices' power now comes in through ``power.macro_mw`` from a file that
+``scripts/slice_power.py`` writes from the slice's stand-in report.
+
+==============  ========  ========  ========
+top-r4          VDD_AON   VDD_SW    VSS
+==============  ========  ========  ========
+top, %          1.391     1.601     1.967
+slice, %        none      0.202     0.183
+total, %        1.391     1.804     2.149
+==============  ========  ========  ========
+
+The top's worst points are clkbuf_5_25_0_clk_core_regs at (316.98, 88.83)
+um on VDD_AON, u_slice2's supply pins at (325.39, 43.56) um on VDD_SW and
+delaybuf_6_clk_core at (270.27, 138.78) um on VSS, near the north edge by
+the queue SRAMs. The block draws 123.8 mW at the workload, 99.5 mW of it in
+the slices and the queue SRAMs. Both levels meet their shares (2.0% and
+0.4%) and the total meets 2.4% (``make check-ir``). VSS at the top uses
+1.967 of its 2.0 points, so the split between the levels is not changed.

@@ -25,12 +25,19 @@ listed in [signoff/pending](signoff/pending)). In their place the same checks
 run with SRAM views at the specification's power, and the slice's drop is
 0.202% against its 0.4% share.
 
-The top is being rebuilt on slice-r4 (top-r4) with packed RTL arrays for the
-`rtl` check, a rebalanced clock tree, a new power grid and bump map, and
-routing settings that move demand off M2. The last routed top, top-r3 on
-slice-r2, missed setup by 31.9 ps and hold by 9.3 ps on a few endpoints, the
-slew and clock limits, its share of the static drop and flat skew. Every miss
-is listed in [signoff/pending](signoff/pending) with its figure and run.
+The top (top-r4, on slice-r4's views, finished at commit 35784dd) is routed
+to GDS with three Rect Only violations left by the router on the slice
+trunk's wide clock wire, without the ECO stage, which did not fit in the
+session. Its sign-off run (TOP_RESULT) misses setup by 111.3 ps on the AXI
+read data, hold by 21.8 ps at FF, the slew limit on 19 pins and port skew
+(58.4 ps against 45.45 ps). One clock branch causes most of it: the
+prefetch data gate's registers see the edge late, so the AXI inputs need
+hold buffers that cost their setup (`runs/routing.rst`,
+`runs/clock_trees.rst`). The ECO stage's repairs, run on the routed top
+without its incremental routing, read -42.7 ps setup and +3.0 ps hold in
+their own timer. With the specified SRAM power the top's static drop is
+within its 2% share on every rail and the total within 2.4%. Every miss is
+listed in [signoff/pending](signoff/pending) with its figure and run.
 
 The figures below name the run that made them. Runs are listed in
 [runs/README.md](runs/README.md).
