@@ -55,8 +55,8 @@ The findings and their fixes are listed below.
        the clamped value.
      - ``scripts/check_floorplan.tcl`` (each slice output pin loads one clamp
        gate only), four-state power-cycle simulation
-       (``scripts/power_cycle/power_cycle.sh``, run on routed top-r3 with
-       slice-r2)
+       (``scripts/power_cycle/power_cycle.sh``, run on routed top-r4 with
+       slice-r4, brown-out included)
    * - R4
      - After a one-frame bypass (about 17 us) power-good could still be high
        when the request rose again. The slices were then reset and unclamped,
@@ -69,8 +69,8 @@ The findings and their fixes are listed below.
      - ``+test=power`` (power-good lagging by more than a frame, the request
        never raised on a stale power-good), ``+test=reset`` (an aligning packet
        in the first cycle after ``rst_n``), four-state power-cycle simulation
-       (``scripts/power_cycle/power_cycle.sh``, run on routed top-r3 with
-       slice-r2)
+       (``scripts/power_cycle/power_cycle.sh``, run on routed top-r4 with
+       slice-r4, brown-out included)
    * - R5
      - A change of grid from 96 to 192 read cells of the old map as if they
        matched, and three quarters of the frame blended wrong cells.
@@ -127,7 +127,11 @@ The findings and their fixes are listed below.
      - A bump map for each slice copy, straps under each bump sized for its
        current, and a split moved from a measured run with the total kept at
        2.4%.
-     - ``signoff`` ir at both levels and the total per rail (not built yet)
+     - ``signoff`` ir at both levels with the specified SRAM power (stand-in
+       configurations, since the command refuses the limits' negative SRAM
+       offsets) and the total per rail (``scripts/ir_total.py``), run on
+       top-r4 and slice-r4: 1.967% at the top and 2.149% in total on VSS,
+       the worst rail
    * - R12
      - The outline was sized from synthesis area, and the growth of 8 to 24%
        through scan, tree and repair put the routed slice at 56 to 60%.
@@ -142,7 +146,8 @@ The findings and their fixes are listed below.
      - medium
      - ``test_mode`` forces ``pwr_sw_req`` high.
      - bench port rule in every run (``test_mode`` held in ``+test=power``),
-       scan shift simulation (not built yet)
+       scan shift simulation (``scripts/scan_shift/scan_shift.sh``, run on
+       routed top-r4 with slice-r4, ``pwr_sw_req`` high throughout)
    * - R14
      - No logic between pin and flop is possible on ``m_axis_tready`` and
        ``m_axi_arready``, because the port register must hold while ready is
