@@ -27,17 +27,21 @@ run with SRAM views at the specification's power, and the slice's drop is
 
 The top (top-r4, on slice-r4's views, finished at commit 35784dd) is routed
 to GDS with three Rect Only violations left by the router on the slice
-trunk's wide clock wire, without the ECO stage, which did not fit in the
-session. Its sign-off run (TOP_RESULT) misses setup by 111.3 ps on the AXI
-read data, hold by 21.8 ps at FF, the slew limit on 19 pins and port skew
-(58.4 ps against 45.45 ps). One clock branch causes most of it: the
-prefetch data gate's registers see the edge late, so the AXI inputs need
-hold buffers that cost their setup (`runs/routing.rst`,
-`runs/clock_trees.rst`). The ECO stage's repairs, run on the routed top
-without its incremental routing, read -42.7 ps setup and +3.0 ps hold in
-their own timer. With the specified SRAM power the top's static drop is
-within its 2% share on every rail and the total within 2.4%. Every miss is
-listed in [signoff/pending](signoff/pending) with its figure and run.
+trunk's wide clock wire. The ECO stage after routing has not run on it. Its
+sign-off run (`--record`) ended with the machine it ran on, before its drc
+and mutants checks had finished, so it wrote no report, and
+`runs/signoff.csv` still holds top-r3's figures. The checks that had ended
+in that run (its log is lost with the machine) missed setup by 111.3 ps on
+the AXI read data, hold by 21.8 ps at FF, the slew limit on 19 pins and port
+skew (58.4 ps against 45.45 ps), and passed the rest, the `rtl` check among
+them. One clock branch causes most of the timing misses: the prefetch data
+gate's registers see the edge late, so the AXI inputs need hold buffers
+that cost their setup (`runs/routing.rst`, `runs/clock_trees.rst`). The ECO
+stage's repairs, run on the routed top without its incremental routing,
+read -42.7 ps setup and +3.0 ps hold in their own timer. With the specified
+SRAM power the top's static drop is within its 2% share on every rail and
+the total within 2.4%. Every miss is listed in
+[signoff/pending](signoff/pending) with its figure and run.
 
 The figures below name the run that made them. Runs are listed in
 [runs/README.md](runs/README.md).
@@ -55,13 +59,13 @@ The figures below name the run that made them. Runs are listed in
 | slice setup and hold, routed, every mode and corner | met | +53.3 ps setup (SS), +3.4 ps hold (FF) | sign-off of slice-r4, 68a8dc2 |
 | slice static drop | at most 0.4% of the supply (slice share) | 0.202% VDD, 0.183% VSS (0.524% and 0.469% in slice-r2) | power and ir at the specified SRAM power (`signoff/tau_slice_sram_power.toml`) on slice-r4, 68a8dc2 |
 | slice power at the workload | reported | 22.2 mW, of which the banks 14.4 mW | same run |
-| top setup and hold, routed, every mode and corner | met | -31.9 ps setup (SS, 7 endpoints), -9.3 ps hold (FF, 28 endpoints): missed | sign-off of top-r3, 3651d78 |
-| top static drop | at most 2% of the supply (top share) | 5.77% VDD_AON, 4.40% VDD_SW, 3.77% VSS at the old SRAM offsets: missed; 2.27%, 4.40%, 3.75% with the queue SRAMs at 2.6 mW and the slices still at 47.15 mW | sign-off of top-r3, 3651d78; `signoff/tau_top_sram_power.toml` on top-r3 |
-| total static drop, top and slice | at most 2.4% at the workload's power | 5.77% VDD_AON, 4.93% VDD_SW, 4.24% VSS: missed | own check on the sign-off reports of top-r3 and slice-r2 |
-| block power at the workload | reported | 247.7 mW at the old SRAM offsets, with each slice at 47.15 mW; 223.5 mW with the queue SRAMs at 2.6 mW | sign-off of top-r3, 3651d78; `signoff/tau_top_sram_power.toml` on top-r3 |
-| flat insertion delay | at most 595 ps | 522.3 ps at SS, 358.0 ps at FF | own check on routed top-r3 and slice-r2 |
-| flat skew | at most 100 ps | 127.4 ps at SS, 100.3 ps at FF: missed | own check on routed top-r3 and slice-r2 |
-| SLVT share | at most 28% of cells | 10.6% slice, 8.6% top, 9.8% of the block | own check on routed top-r3 and slice-r2 |
+| top setup and hold, routed, every mode and corner | met | -111.3 ps setup (SS, 54 endpoints, AXI read data), -21.8 ps hold (FF, 42 endpoints): missed; the ECO stage's repairs read -42.7 ps and +3.0 ps in their own timer | sign-off of top-r4 without the ECO stage, 35784dd (run not completed, see Status) |
+| top static drop | at most 2% of the supply (top share) | 1.391% VDD_AON, 1.601% VDD_SW, 1.967% VSS (5.77%, 4.40%, 3.77% in top-r3) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r4, 35784dd |
+| total static drop, top and slice | at most 2.4% at the workload's power | 1.391% VDD_AON, 1.804% VDD_SW, 2.149% VSS | own check (`make check-ir`) on the stand-in reports of top-r4 and slice-r4 |
+| block power at the workload | reported | 123.8 mW, of which the four slices 88.9 mW | `signoff/tau_top_sram_power.toml` on top-r4, 35784dd |
+| flat insertion delay | at most 595 ps | 533.6 ps at SS, 365.6 ps at FF | own check on routed top-r4 and slice-r4 |
+| flat skew | at most 100 ps | 116.7 ps at SS: missed; 86.2 ps at FF (127.4 and 100.3 ps in top-r3) | own check on routed top-r4 and slice-r4 |
+| SLVT share | at most 28% of cells | 9.3% slice, 8.8% top, 9.1% of the block | own check on routed top-r4 and slice-r4 |
 | issue to output | at most 13 cycles | 13 cycles for every first cell, 12 for every second cell (per-cell probe, every bench run) | `tb/latency/latency.sh`, a5133cb |
 | RTL coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 100%, 100% | CI at 4024a28 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | CI at 4024a28 |
@@ -94,7 +98,8 @@ Closed:
   descriptors written earlier.
 - Packed arrays in the RTL of both levels, so that synthesis keeps register
   names. On a trial synthesis of the top, the `rtl` check proved all 12,827
-  registers, 336 outputs and 1,552 slice inputs equal to the RTL.
+  registers, 336 outputs and 1,552 slice inputs equal to the RTL, and the
+  `rtl` check of top-r4's sign-off run passed (6 of 6).
 - The slice's static drop: M5 straps inside both ends of every row between
   the banks and spaced tree buffers, 0.202% against 0.524% in slice-r2
   (`runs/static_drop.rst`).
@@ -102,10 +107,21 @@ Closed:
   from `make handoff`. The supply network and power states are in separate
   IEEE 1801 files that no installed tool has read.
 - The project's own checks, each seen to fail on a bad input and run from
-  `make own-checks` and `make signoff`. On the routed top-r3 with slice-r2,
-  scan shift through all 20 chains, the power-cycle simulation, the SLVT
-  share, flat insertion delay and the routed floorplan check passed, and so
-  does the four-state reset simulation of the RTL.
+  `make own-checks` and `make signoff`. On the routed top-r4 with slice-r4,
+  scan shift through all 20 chains, the power-cycle simulation of both final
+  netlists (brown-out included), the SLVT share, flat insertion delay, the
+  total static drop and the routed floorplan check passed, and so does the
+  four-state reset simulation of the RTL. Each of them also failed at once
+  on top-r4's first final netlist, whose clock stages shared names with
+  their nets; the finish now renames such nets (`runs/routing.rst`).
+- The top's static drop at the specified power, with the new grid and bump
+  map: 1.391%, 1.601% and 1.967% on VDD_AON, VDD_SW and VSS within the 2%
+  share, and 2.149% in total on VSS within 2.4% (`runs/static_drop.rst`).
+- Hand-off views of both levels from slice-r4 and top-r4: GDS, LEF, Liberty
+  at SS, TT and FF (one corner a session), netlist, SPEF, the SDC of each
+  mode, UPF read by OpenROAD, and the bump map, written by the commands of
+  the hand-off rules run one by one (`make handoff` would first run the ECO
+  stage, which top-r4 did not have).
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
@@ -114,28 +130,24 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   stand-in configurations `signoff/tau_slice_sram_power.toml` and
   `signoff/tau_top_sram_power.toml` run the command's own power and ir checks
   with SRAM views whose clock energy gives the specification's figures
-  (`scripts/sram_power_view.py`), and `make signoff` runs them.
-- The top is not yet rebuilt on slice-r4. Its misses on top-r3 stand: setup
-  -31.9 ps on 7 endpoints into the feature queue's SRAM, hold -9.3 ps on 28
-  stream input registers, slew over 0.32 ns on 176 pins at the slow corner,
-  port skew and clock slew at the stream input's second entry gate, flat
-  skew 127.4 ps against 100 ps, and flat timing -58.2 ps on the slice reset.
-  The ECO stage after detailed routing (`flow/scripts/eco.tcl`), run on
-  top-r3, repaired all three timing classes in its own timer, but its
-  incremental detailed routing did not finish within the session, so no
-  sign-off run has judged it.
-- Static drop at the top with the queue SRAMs at the specification's power
-  and the slices at the old figure: 2.27% on VDD_AON, 4.40% on VDD_SW and
-  3.75% on VSS on top-r3. A trial of the new grid and bump map on top-r3's
-  database read 1.39%, 1.61% and 1.46% at the specified power; the rebuilt
-  top has not yet been judged.
-- The top's detailed routing took 3 h 14 min in top-r3, from 22,310
-  violations after its first pass, half of them on M2. Top-r4 routes with
-  per-layer global-route adjustments and a placement density of 0.45, and
-  its first pass left 16,121 violations in 33 minutes on twelve threads.
-  Its repair after global routing ended at -135.4 ps (flow SDC) on the AXI
-  read data, through hold buffers placed away from the ports' input
-  buffers (`runs/routing.rst`).
+  (`scripts/sram_power_view.py`), and `make signoff` runs them. The
+  refusal was seen again with the same version on slice-r4 and top-r4.
+- Top-r4's timing without the ECO stage: setup -111.3 ps on 54 endpoints
+  (AXI read data into the prefetch's head registers), hold -21.8 ps at FF
+  on 42 endpoints, slew over 0.32 ns on 19 pins at SS, port skew 58.4 ps
+  against 45.45 ps, flat skew 116.7 ps against 100 ps and flat timing
+  -109.4 ps. Most of it comes from one clock branch: the balancing put four
+  delay stages in front of the prefetch data gate, whose routed branch then
+  reaches its registers late, so the AXI inputs need hold buffers that cost
+  their setup (`runs/clock_trees.rst`). The ECO stage's repairs on the
+  routed top read -42.7 ps setup and +3.0 ps hold in their own timer; the
+  stage with its incremental routing has not run on top-r4, and `make`
+  runs it before the finish, so a clean build's top differs from top-r4.
+- Top-r4's detailed routing took 3 h 25 min on twelve threads and left 3
+  Rect Only violations where the slice trunk's wire of double width ends
+  on a slice's clock pin. The flow's global routing and placement settings
+  took the first pass from 22,310 to 16,121 violations, but not the whole
+  route's time (`runs/routing.rst`).
 - Three top mutants and three top control mutants survive; their reasons are
   in section 17 of the specification.
 - Synthesis merges the lanes' own copies of the fractions and blend weight,
@@ -143,12 +155,14 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - A brown-out of VDD_SW while aligning reaches the output before the clamps
   close: the power-cycle simulation with the top as RTL saw one beat of
   m_axis_tdata unknown within 24 cycles of the fall, which the simulation
-  allows (specification, section 13.5). The case has not run on the final
-  netlists.
-- In the power-cycle simulation the top's scan_out bits 5, 9, 13 and 17 are
-  unknown while the slices run, because each slice's chain 1 ends on a lane
-  register that follows unfilled bank words. The simulation allows it, since
-  scan_out is read only while shifting.
+  allows (specification, section 13.5). The final netlists of top-r4 and
+  slice-r4 show the same single beat.
+- In the power-cycle simulation of the RTL top, scan_out bits 5, 9, 13 and
+  17 were unknown while the slices ran, because each slice's chain 1 ends
+  on a lane register that follows unfilled bank words. The simulation
+  allows it, since scan_out is read only while shifting; with the final
+  netlists of top-r4 and slice-r4 no scan output was unknown from a powered
+  slice.
 - The cycle model holds a first issue on a full write queue also for a beat
   that reads no bank, and sees a row's fill one cycle before the RTL's
   registered row check does (design review D4 and D5). Its split-beat row

@@ -30,7 +30,7 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | slice-r4 | 68a8dc2 | slice | GDS, full sign-off | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF); 2,330 hold buffers after the tree | 0 | 0 | 10,376 die, 55% at placement | [static_drop.rst](static_drop.rst), [port_budgets.rst](port_budgets.rst) |
 | clock-t1 to t3 | top-r3's placement, clock scripts of 56b37b4 | top | clock tree trials | flow WNS 0 after repair | 0 | 6,266 hold cells in the database | not run | not run | not measured | [clock_trees.rst](clock_trees.rst) |
 | eco-r3 | top-r3's routed database, flow/scripts/eco.tcl of 73edddd (10 ps hold margin) | top | ECO repair and incremental routing, stopped in the third detailed-routing iteration | -31.9 before, +10.5 after repair (ECO timer, SS) | -86.8 before, 0 after | -10.6 before, +10.0 after (ECO timer); 463 hold buffers | not run | 5,590 after the first iteration, 842 after the second | 608 cells changed | this table |
-| top-r4 | e0f63eb (first global route), 9680670 (second), finish 35784dd | top | GDS, full sign-off, without the ECO stage | -111.3 (sign-off, SS, align and bypass; -135.4 after global route, flow SDC) | -1,939 (54 endpoints) | -21.8 ps (sign-off, FF, 42 endpoints); 7,520 hold buffers after the tree | 10 gcells over by one track (first), 0 (second) | 3 Rect Only after 64 passes (3 h 25 min on 12 threads; 16,121 after the first) | 520.668 x 140.4 die, 0.45 placement density | [routing.rst](routing.rst) |
+| top-r4 | e0f63eb (first global route), 9680670 (second), finish 35784dd | top | GDS without the ECO stage; its sign-off run ended with its machine before drc and mutants finished, and wrote no report | -111.3 (sign-off, SS, align and bypass; -135.4 after global route, flow SDC) | -1,939 (54 endpoints) | -21.8 ps (sign-off, FF, 42 endpoints); 7,520 hold buffers after the tree | 10 gcells over by one track (first), 0 (second) | 3 Rect Only after 64 passes (3 h 25 min on 12 threads; 16,121 after the first) | 520.668 x 140.4 die, 0.45 placement density | [routing.rst](routing.rst) |
 | eco-r4 | top-r4's routed database, flow/scripts/eco.tcl of faf6c9c up to its repairs | top | ECO repairs only, no database written | -111.8 before, -42.7 after (ECO timer, SS, flow SDC) | -1,888.5 before, -58.2 after | -35.6 before, +3.0 after (ECO timer, FF); 397 hold buffers | not run | not run | 22 slew buffers, 99 cells resized | [routing.rst](routing.rst) |
 | flat-r4 | top-r4 with slice-r4 | both, flat | flat timing, insertion and skew (`make check-flat check-insertion`) | -109.4 (SS, bypass; m_axi_rdata into u_prefetch.head_data) | -1,838.3 | -21.8 ps (FF, align and bypass) | not run | not run | insertion 533.6 ps SS, skew 116.7 ps SS and 86.2 ps FF | [clock_trees.rst](clock_trees.rst) |
 
