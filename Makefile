@@ -172,7 +172,8 @@ TOP_RTL = $(filter-out $(SLICE_RTL), $(wildcard rtl/*.sv)) rtl/tau_pkg.sv rtl/ta
 TOP_SDC = constraints/tau_top_flow.sdc constraints/tau_top_align.sdc
 
 # Synthesis takes only the slice's ports, which follow its RTL. Its timing
-# views join at the floorplan, where timing first counts.
+# views join at the floorplan, where timing first counts; the database that
+# ends synthesis already loads the slow and fast views.
 $(eval $(call stamp_rule,top-synth,$(sort $(TOP_RTL)) $(TOP_SDC) flow/tau_top/config.mk flow/scripts/synth.tcl))
 $(eval $(call stamp_rule,top-floorplan,$(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice_slow.lib $(VIEWS)/tau_slice_fast.lib \
   flow/scripts/tau_top_floorplan.tcl flow/scripts/tau_top_band.tcl flow/scripts/tau_top_pins.tcl \
@@ -194,7 +195,7 @@ top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/6_1_eco.odb
 top-final: $(TOP)/6_final.gds
 
-$(TOP)/1_synth.odb: $(STAMPS)/top-synth | $(VIEWS)/tau_slice_slow.lib
+$(TOP)/1_synth.odb: $(STAMPS)/top-synth | $(VIEWS)/tau_slice_slow.lib $(VIEWS)/tau_slice_fast.lib
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(STAMPS)/top-floorplan

@@ -279,6 +279,60 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Port registers are those whose data pin an input port reaches through
+# logic alone. Sign-off's port skew is judged around their mean arrival,
+# the port budgets count from a register at the clock's mean arrival
+# (post_cts.tcl), and at the fast corner a branch whose delay lies in its
+# wires comes later still. In top-r4 the prefetch data gate got four stages
+# toward the floor; routed, its AXI read data registers saw the edge 58 ps
+# after the port registers' mean at SS and 84 ps after the budget's
+# reference at FF, so the inputs took hold buffers that cost their setup.
+# A gate with port registers therefore gets a stage only while its port
+# registers' latest arrival lies below their mean, so that it ends at most
+# one stage past it.
+set ::port_insts {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getMTerm] getName] ne "D"} continue
+  dict set ::port_insts [$iterm getInst] 1
+}
+proc balance_port_sinks {sinks} {
+  set ports {}
+  foreach iterm $sinks {
+    if {[dict exists $::port_insts [$iterm getInst]]} {
+      lappend ports $iterm
+    }
+  }
+  return $ports
+}
+set port_arrivals {}
+foreach inst [dict keys $::port_insts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  set arrival [balance_late_arrival [sta::find_pin [$inst getName]/CLK]]
+  if {$arrival ne ""} {
+    lappend port_arrivals $arrival
+  }
+}
+if {![llength $port_arrivals]} {
+  utl::error FLW 913 "clock balance: no port register found"
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "clock balance: %d port registers, mean arrival %.1f ps" [llength $port_arrivals] $port_mean]
+
+set port_gates {}
+foreach gate $gates {
+  lassign $gate inst sinks
+  set ports [balance_port_sinks $sinks]
+  if {[llength $ports]} {
+    dict set port_gates $inst $ports
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Delay rounds
 # -----------------------------------------------------------------------------
 
@@ -297,9 +351,16 @@ for {set round 0} {$round < $::env(TAU_CLOCK_DELAY_ROUNDS)} {incr round} {
     if {$round == 0} {
       dict set report [$inst getName] [list [llength $sinks] $low $high]
     }
-    if {$low < $floor - $::env(TAU_CLOCK_DELAY_TOLERANCE)} {
-      lappend short $inst
+    if {$low >= $floor - $::env(TAU_CLOCK_DELAY_TOLERANCE)} continue
+    if {[dict exists $port_gates $inst]} {
+      lassign [balance_range [dict get $port_gates $inst]] port_low port_high
+      if {$port_high ne "" && $port_high >= $port_mean} {
+        puts [format "clock balance: %s held at %.1f to %.1f ps, its port registers up to %.1f ps (mean %.1f ps)" \
+                [$inst getName] $low $high $port_high $port_mean]
+        continue
+      }
     }
+    lappend short $inst
   }
   if {![llength $short]} break
 

@@ -79,8 +79,15 @@ foreach layer [$tech getLayers] {
   $layer_rule setWidth   [expr {2 * [$layer getWidth]}]
   $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
+# The rule stops at the two pair buffers: where a wire of twice the width
+# ended on a slice's narrow clock pin, its metal was no longer one
+# rectangle, and in top-r4 the router left three Rect Only violations
+# there after 64 passes (runs/routing.rst). The pair buffers stand midway
+# between their two pins, about 65 um from each, and their nets keep the
+# layer's own width, at twice the resistance, which is the same on both
+# sides of each pair.
 foreach net [list [$block findNet clk_core_slices] $gated $root \
-               {*}[lmap name {west_half west east_half east} {$block findNet slice_clock_$name}]] {
+               {*}[lmap name {west_half east_half} {$block findNet slice_clock_$name}]] {
   $net setNonDefaultRule $rule
 }
 

@@ -40,8 +40,11 @@ export TAU_CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_SL
 # perimeter). Routed on top-r3, the tree builder's leaves and branch nets of
 # 70 to 130 um there gave clock slews of 78 ps at the entry gates (sign-off)
 # and 69 ps at the return gates (scripts/clock_groups.tcl) at the typical
-# corner.
-export TAU_CLOCK_REBUILD_GATES = u_stream_in.g_entry* u_output.g_return*
+# corner. The prefetch data gate's branch to the AXI read data registers
+# is rebuilt too: routed on top-r4, its leaf's wire alone took 53 ps at the
+# fast corner, which the tree's estimate had not shown, and set the port
+# skew and the AXI inputs' hold.
+export TAU_CLOCK_REBUILD_GATES = u_stream_in.g_entry* u_output.g_return* u_prefetch.u_data_gate*
 export TAU_CLOCK_REBUILD_LEAF  = 16
 export TAU_CLOCK_REBUILD_SPAN  = 30
 
