@@ -32,9 +32,12 @@ Interface                 Edge      Connects to
 ========================  ========  ==================================================
 
 Figures in this document that rest on a layout name their run. The slice's
-last sign-off run is slice-r4. The top is being rebuilt (top-r4), so the
-top's figures are those of its last recorded sign-off run, top-r3 (on the
-views of slice-r2), as kept in ``runs/signoff.csv`` and ``signoff/pending``.
+last sign-off run is slice-r4. The top's last run is top-r4, built on the
+views of slice-r4 and routed to GDS without the ECO stage. Its sign-off run
+did not complete (section 11), so the top's last recorded sign-off is still
+that of top-r3 (on the views of slice-r2). The top's figures come from
+top-r4 with slice-r4 where a run has measured them, and otherwise from
+top-r3, as each says.
 
 -------------------------
 2  Clocks and resets
@@ -49,17 +52,22 @@ limited. From the ``clk_core`` pin to every flop and SRAM clock pin of both
 levels, the insertion delay must be at most 595 ps and the skew at most
 100 ps. The SoC balances its own tree to that insertion. The limits and
 the figures of the last routed top are given below. They come from the
-project's flat insertion check on routed top-r3 with routed slice-r2.
+project's flat insertion check on routed top-r4 with routed slice-r4 (run
+flat-r4).
 
 =====================  ==========  ====================  ==================
 Item                   Limit       Slow corner (SS)      Fast corner (FF)
 =====================  ==========  ====================  ==================
-insertion delay        595 ps      522.3 ps              358.0 ps
-skew                   100 ps      127.4 ps, missed      100.3 ps, missed
+insertion delay        595 ps      533.6 ps              365.6 ps
+skew                   100 ps      116.7 ps, missed      86.2 ps
 =====================  ==========  ====================  ==================
 
-The skew miss comes from early gated branches of the top's tree, and the
-rebuilt top changes those branches. Its figures are pending.
+The skew miss comes from one gated branch of the top's tree. The balancing
+put four delay stages in front of the prefetch data gate, and its routed
+branch reaches its registers late. The latest of them
+(``u_prefetch.head_data[70]``) sets the insertion delay, and the earliest
+register of the block, in ``u_slice1``, sees the edge at 416.9 ps. The next
+tree gives that gate fewer stages, and no routed run has it yet.
 
 The top's clock port feeds two trunks. One passes the slice clock gate and a
 balanced tree of five buffers to the four slice clock pins. The other carries
@@ -171,11 +179,11 @@ beat and one beat a cycle after it.
 ------------------
 
 Every port is budgeted from the mean clock arrival at the block's port
-registers, not from the ``clk_core`` pin. In top-r3 that mean was 419.7 ps
-after the pin at the slow corner. The budgets assume adjacent neighbors on the
-streams and a distant NoC port on AXI. The delays outside the block in each
-mode are given below, with a minimum of 0 ps on every port, and with the
-driver or load that the constraints assume.
+registers, not from the ``clk_core`` pin. In top-r4 with slice-r4 that mean
+was 438.9 ps after the pin at the slow corner. The budgets assume adjacent
+neighbors on the streams and a distant NoC port on AXI. The delays outside
+the block in each mode are given below, with a minimum of 0 ps on every
+port, and with the driver or load that the constraints assume.
 
 ====================================================  ==================  ===========  ==============
 Ports                                                 align, bypass       shift        Driver or load
@@ -199,10 +207,12 @@ The slice's own port budgets face the top's registers at the slice edge and
 are given in the specification (section 16.8).
 
 The budgets hold only while the port registers see the clock together.
-Sign-off allows each of them 45.45 ps from their mean arrival. In top-r3, 13
-of 1,106 port registers lay further out, the earliest 50.4 ps before the
-mean, and hold from ``s_axis_tdata`` missed by 9.3 ps at the fast corner.
-Both are pending on the rebuilt top.
+Sign-off allows each of them 45.45 ps from their mean arrival. In top-r4,
+140 of the 1,106 port registers lay further out at the slow corner, the
+latest (``u_prefetch.head_data[70]``, behind the prefetch data gate of
+section 2.1) at 497.2 ps. The same branch makes the ``m_axi_rdata`` inputs
+need hold buffers, which cost their setup, and the ``s_axis_tdata`` inputs
+miss hold. These misses are open, with their figures in section 11.
 
 ----------------------------------------
 6  Power sequence and the regulator
@@ -315,9 +325,10 @@ SLICES_OFF (bypass after a power-down).
 level's routed database and stops when OpenROAD rejects it or warns. It also
 checks that every domain element is an instance of the level, and that every
 output of a slice domain loads only gates of the clamp named by its isolation
-signal. On the routed databases of slice-r4 and top-r3 the first file of
-each level was read without a warning, and each slice's 36 outputs load only
-their own clamp.
+signal. When the hand-off views of slice-r4 and top-r4 were written, the
+first file of each level was read on its routed database without a warning.
+The clamp loads were last counted on top-r3, where each slice's 36 outputs
+loaded only their own clamp.
 
 ------------------
 8  Bump map
@@ -345,16 +356,16 @@ meets the grid at a different offset and has its own pattern. The map's
 currents are the loads at the workload's power (23.9 mW a slice and 31.3 mW
 for the top's own logic and SRAMs), each taken by the nearest bump of its net.
 A slice then draws about 34 mA from its two VDD_SW bumps, between 11.0 and
-23.2 mA a bump. This map, with five VDD_AON bumps in row C, is the one of the
-power grid that the top is being rebuilt on. Top-r3 had six.
+23.2 mA a bump. This map, with five VDD_AON bumps in row C, is the one of
+top-r4's power grid. Top-r3 had six.
 
 The static drop limit is 3% a rail at 1.25 times the sustained-run power,
 which is 2.4% at the workload's power, shared as 2.0% in the top and 0.4% in
 the slice. At the specified SRAM power (section 10) slice-r4 reads 0.202% on
-VDD and 0.183% on VSS. The sign-off of top-r3, with the SRAMs at the older
-offsets, read 5.77% on VDD_AON, 4.40% on VDD_SW and 3.77% on VSS, which
-missed, and the grid has since changed. The top's figure on the new grid is
-pending.
+VDD and 0.183% on VSS. Top-r4 with slice-r4 reads 1.391% on VDD_AON, 1.601%
+on VDD_SW and 1.967% on VSS in the top. Top and slice together read 1.804%
+on VDD_SW and 2.149% on VSS, so both levels meet their shares and every rail
+meets 2.4%. These figures are estimates (section 10).
 
 -----------
 9  Test
@@ -363,33 +374,38 @@ pending.
 The block has 20 scan chains of muxed scan flops, four in the top and four in
 each slice, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits 3:0 belong to
 the top and bits 4k+7 to 4k+4 to ``u_slice<k>``. No chain crosses the domain
-boundary. The chain lengths below come from the scan shift simulations of
-the last routed databases.
+boundary. The scan shift simulation of top-r4 with slice-r4 passed through
+all 20 chains, but its chain lengths were not recorded. The lengths below
+therefore come from the scan shift simulation of top-r3 for the top's chains
+and from that of slice-r4, the slice that top-r4 places, for the slices'.
 
-=====================  ================  ==========================
-Chains                 Flops a chain     Run
-=====================  ================  ==========================
-top, bits 3:0          3,191 to 3,192    top-r3 with slice-r2
-slices, bits 19:4      780 to 781        top-r3 with slice-r2
-one slice, bits 3:0    758 to 759        slice-r4, on its own
-=====================  ================  ==========================
+================================  ================  ==========================
+Chains                            Flops a chain     Run
+================================  ================  ==========================
+top, bits 3:0                     3,191 to 3,192    top-r3 with slice-r2
+each slice, bits 19:4 of the top  758 to 759        slice-r4, on its own
+================================  ================  ==========================
 
 The test controller holds ``test_mode`` high for all scan tests and shifts at
 100 MHz with ``scan_en`` high. ``test_mode`` opens the clamps, keeps the slice
 clock gate on and holds ``pwr_sw_req`` high, so shifting never asks the
 regulator to drop VDD_SW. A slice's ``scan_out`` bits pass its clamp. In
 functional operation both ``test_mode`` and ``scan_en`` are low, and
-``scan_out`` carries no meaning. The power-cycle simulation shows bits 5, 9,
-13 and 17 unknown while the slices run, because each slice's chain 1 ends on
-a lane register that follows unfilled bank words. Resets are synchronous, and
-no chain ends on a synchronizer's first stage.
+``scan_out`` carries no meaning. The power-cycle simulation of the RTL top
+showed bits 5, 9, 13 and 17 unknown while the slices ran, because each
+slice's chain 1 ends on a lane register that follows unfilled bank words.
+With the final netlists of top-r4 and slice-r4 no scan output of a powered
+slice was unknown. Resets are synchronous, and no chain ends on a
+synchronizer's first stage.
 
 ------------------------
 10  Hand-off views
 ------------------------
 
 ``make handoff`` builds the views below for the top and for the slice from the
-routed databases. They are not committed.
+routed databases. They are not committed. The views of top-r4 were written
+by the rule's commands run one by one, because ``make handoff`` first runs
+the ECO stage, which top-r4 has not had.
 
 ==========  ==============================================================
 View        Content
@@ -430,36 +446,69 @@ that rests on them is an estimate. For power and static drop each bank counts
 access. The kit's
 SRAM views charge more (3.09 mW and 6.05 mW at 909 ps), and the sign-off
 command refuses the negative offsets that would correct them, so the power
-and drop figures of sign-off come from SRAM views written at the
-specification's power. At that power a slice draws 22.23 mW at the workload
-(slice-r4). Top-r3's recorded block power of 247.7 mW counted each slice at
-47.15 mW with the older offsets, and the block's figure at the specified SRAM
-power is pending.
+and drop figures come from stand-in runs of the command's own power and ir
+checks with SRAM views written at the specification's power. The slices'
+views carry no power, so each slice enters the top's run at the power of the
+slice's own stand-in run. At that power a slice draws 22.23 mW at the
+workload (slice-r4), and the block draws 123.8 mW, of which the four slices
+draw 88.9 mW (top-r4 with slice-r4). Because the SRAMs' power is the
+specification's estimate, these power and drop figures are estimates.
 
 ---------------------
 11  Not yet run
 ---------------------
 
+Neither level is signed off. Slice-r4 passes every check that the command
+runs. Top-r4's sign-off run did not complete. It ended with the machine it
+ran on, before its drc and mutants checks had finished, and wrote no report,
+so the top's recorded sign-off figures are still those of top-r3. The top-r4
+figures below are those that the checks ended in that run had shown, and
+those of the project's own checks. The ECO stage has not run on top-r4. Its
+repairs alone, on the routed top-r4 without their incremental routing, read
+-42.7 ps of setup and +3.0 ps of hold in the stage's own timer (run eco-r4).
+A clean build runs the stage before the finish, so its top differs from
+top-r4.
+
+The misses of top-r4 with slice-r4 that stand open are listed below. Most of
+the timing and skew misses come from the prefetch data gate's branch of
+section 2.1.
+
+=================  ============================================================
+Check              Figure
+=================  ============================================================
+setup and hold     setup -111.3 ps at SS in align and bypass on 54 endpoints
+                   (``m_axi_rdata`` into the prefetch's head registers), hold
+                   -21.8 ps at FF on 42 endpoints, -14.7 ps at TT and -8.9 ps
+                   at SS (``s_axis_tdata`` into the stream input's entries)
+slew               over 0.32 ns on 19 pins at SS, 1 at TT and 15 at FF
+port skew          58.4 ps at SS, 50.5 ps at TT and 46.3 ps at FF, against
+                   45.45 ps (section 5)
+routing            3 Rect Only violations on M5, where the slice trunk's wire
+                   of double width ends on ``u_slice3``'s clock pin
+flat skew          116.7 ps at SS against 100 ps (section 2.1)
+flat timing        setup -109.4 ps at SS (``m_axi_rdata``), hold -21.8 ps at
+                   FF and -14.1 ps at SS
+power and drop     not run, because the command (version 1.6d) refuses the
+                   negative SRAM power offsets of the limits at both levels
+=================  ============================================================
+
 The following have not been run or have not passed:
 
-* Neither level is signed off. Slice-r4 passes 25 checks, and the command
-  refuses its power and drop checks because of the negative SRAM offsets.
-  Its stand-in run at the specified SRAM power passes. Top-r3 missed setup
-  by 31.9 ps and hold by 9.3 ps, and missed the slew, clock, drop and RTL
-  checks. The rebuilt top has no sign-off run yet.
-* The flat skew of section 2.1 and the port register spread of section 5
-  miss their limits in top-r3.
-* The static drop of the new top grid has been analyzed only as a trial on
-  top-r3's database, which is no sign-off figure.
-* The supply files of the UPF have been read by no tool, and no power-aware
-  simulation has read either level's UPF. The power-cycle simulation models
-  the off slices by forcing their outputs unknown. It passed on top-r3 with
-  slice-r2, as did the scan shift simulation through all 20 chains. Both run
-  again on the rebuilt top. Its brown-out case (power-good falls while
-  aligning) has run only with the top as RTL. In that case up to three
-  output beats within 24 cycles of the fall may carry unknown data, since
-  the clamps close only after power-good has passed its synchronizer
-  (specification, section 13.5).
+* The power and drop figures of sections 8 and 10 come from stand-in runs of
+  the command's own power and ir checks with SRAM views at the
+  specification's power, at both levels. They are estimates, because the
+  SRAMs' power is estimated.
+* The supply files of the UPF, with the supply network and the power states,
+  have been read by no tool, and no power-aware simulation has read either
+  level's UPF. The power-cycle simulation models the off slices by forcing
+  their outputs unknown. It passed on the final netlists of top-r4 and
+  slice-r4, as did the scan shift simulation through all 20 chains. In its
+  brown-out case (power-good falls while aligning) one output beat within
+  24 cycles of the fall carried unknown data. The specification allows up to
+  three, since the clamps close only after power-good has passed its
+  synchronizer (specification, section 13.5).
+* Flat timing does not time the slices' registers in the shift mode, because
+  the slice clock gate's arc is disabled while ``scan_en`` is held at 1.
 * The clock-tree arcs of the Liberty views have not been compared with the
   flat insertion delay.
 * The bench cases that the specification lists as not yet built (section

@@ -271,11 +271,12 @@ timed flat in that mode.
 3  Open points
 --------------
 
-* The slice and the top must be rebuilt with the pin register and the new
-  budgets. The flat run, the slice's timing view and both sign-offs are then
-  repeated on them. The table above is from top-r3 with slice-r2.
-* The power-cycle run in section 1.4 used a patched netlist. It is repeated on
-  the rebuilt slice.
+* The table above is from top-r3 with slice-r2. Top-r4 and slice-r4 carry
+  the pin register and the new budgets, and their flat run (flat-r4) no
+  longer shows the slice-reset path, but the table has not been redone on
+  them.
+* The power-cycle run of section 1.4 used a patched netlist. It was
+  repeated on the final netlists of top-r4 and slice-r4 and passed.
 * The routed top's distribution nets need the repair named above before the
   ``issue_`` and ``fill_`` inputs meet their 500 ps budget.
 * The flat shift mode times no path behind a clock gate (section 2.4).

@@ -33,8 +33,9 @@ and mutants checks had finished, so it wrote no report, and
 `runs/signoff.csv` still holds top-r3's figures. The checks that had ended
 in that run (its log is lost with the machine) missed setup by 111.3 ps on
 the AXI read data, hold by 21.8 ps at FF, the slew limit on 19 pins and port
-skew (58.4 ps against 45.45 ps), and passed the rest, the `rtl` check among
-them. One clock branch causes most of the timing misses: the prefetch data
+skew (58.4 ps against 45.45 ps), failed the routing check on the three
+Rect Only violations, did not run power and ir (the command's refusal
+below), and passed the others that had ended, the `rtl` check among them. One clock branch causes most of the timing misses: the prefetch data
 gate's registers see the edge late, so the AXI inputs need hold buffers
 that cost their setup (`runs/routing.rst`, `runs/clock_trees.rst`). The ECO
 stage's repairs, run on the routed top without its incremental routing,
