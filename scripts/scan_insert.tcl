@@ -232,8 +232,26 @@ proc scan::center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine through bands of a column, north to south or back.
+# Clock of a flop before the tree: the clock gate that drives it, or the
+# clock net itself.
+proc scan::clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [scan::driver $net]
+  if {$driver eq ""} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# Serpentine through bands of a column, north to south or back. With
+# TAU_SCAN_BY_CLOCK, the flops of one clock source follow each other within
+# a band, in the order of their mean position along it.
 proc scan::serpentine {flops band downward} {
+  set by_clock [expr {[info exists ::env(TAU_SCAN_BY_CLOCK)] && $::env(TAU_SCAN_BY_CLOCK)}]
+  set members {}
   set keyed {}
   foreach inst $flops {
     lassign [scan::center $inst] x y
@@ -242,10 +260,17 @@ proc scan::serpentine {flops band downward} {
       set row [expr {-$row}]
     }
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key [$inst getName] $inst]
+    set source [expr {$by_clock ? [scan::clock_source $inst] : ""}]
+    lappend keyed [list $row $key [$inst getName] $inst $source]
+    dict lappend members [list $row $source] $key
+  }
+  set grouped {}
+  foreach item $keyed {
+    set keys [dict get $members [list [lindex $item 0] [lindex $item 4]]]
+    lappend grouped [list {*}$item [expr {[tcl::mathop::+ {*}$keys] / double([llength $keys])}]]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+  foreach item [lsort -integer -index 0 [lsort -real -index 5 [lsort -integer -index 1 [lsort -index 2 $grouped]]]] {
     lappend ordered [lindex $item 3]
   }
   return $ordered

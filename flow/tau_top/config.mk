@@ -90,6 +90,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/post_detail_place.tcl
 export TAU_SCAN_CHAINS        = 4
+
+# Stitched by location alone, 8,133 of the top's 12,493 scan hops joined
+# flops of different clock gates, and the tree trial top-c4 put hold
+# buffers on 6,380 scan inputs, 4,127 of them in the output queues, whose
+# sixteen gates interleave. Each band of a chain now takes one clock
+# source's flops in a run, which leaves 528 such hops.
+export TAU_SCAN_BY_CLOCK      = 1
 export TAU_ASYNC_INPUTS       = pwr_sw_good
 export TAU_EDGE_BAND          = 5
 
