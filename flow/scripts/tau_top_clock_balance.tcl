@@ -279,6 +279,77 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Rebuilt gates moved up the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder balanced each gate for the branch that it had built
+# below it, and sometimes put delay buffers above the gate to match. Once
+# that branch is rebuilt, the delay above it no longer fits: on top-r5's
+# first tree the prefetch data gate's registers came 40 ps after the free
+# registers, behind three of the builder's delay buffers. A rebuilt gate
+# whose registers' mean arrival lies later than the free registers' mean
+# by more than the tolerance joins the net of an earlier buffer on its path
+# from the root, the one that brings that mean closest to the free
+# registers' mean.
+proc balance_mean {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [balance_late_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+foreach gate $gates {
+  lassign $gate inst sinks
+  if {$inst ni $rebuilt} continue
+  set mean [balance_mean $sinks]
+  if {$mean eq "" || $mean <= $free_mean + $::env(TAU_CLOCK_DELAY_TOLERANCE)} continue
+
+  set clock [$inst findITerm CLK]
+  set here  [balance_late_arrival [sta::find_pin [$inst getName]/CLK]]
+  set best  [$clock getNet]
+  set best_mean $mean
+  set net   [$clock getNet]
+  while {1} {
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream [balance_driver $net]
+    if {$upstream eq ""} break
+    set arrival [balance_late_arrival [sta::find_pin [[$upstream getInst] getName]/[[$upstream getMTerm] getName]]]
+    if {$arrival eq ""} break
+    set moved [expr {$mean - ($here - $arrival)}]
+    if {abs($moved - $free_mean) < abs($best_mean - $free_mean)} {
+      set best $net
+      set best_mean $moved
+    }
+  }
+  if {$best ne [$clock getNet]} {
+    set from [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect $best
+    puts [format "clock balance: %s moved from %s to %s, registers' mean %.1f ps, about %.1f ps now (free mean %.1f ps)" \
+            [$inst getName] $from [$best getName] $mean $best_mean $free_mean]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# -----------------------------------------------------------------------------
 # Port registers
 # -----------------------------------------------------------------------------
 
@@ -355,8 +426,10 @@ for {set round 0} {$round < $::env(TAU_CLOCK_DELAY_ROUNDS)} {incr round} {
     if {[dict exists $port_gates $inst]} {
       lassign [balance_range [dict get $port_gates $inst]] port_low port_high
       if {$port_high ne "" && $port_high >= $port_mean} {
-        puts [format "clock balance: %s held at %.1f to %.1f ps, its port registers up to %.1f ps (mean %.1f ps)" \
-                [$inst getName] $low $high $port_high $port_mean]
+        if {$round == 0} {
+          puts [format "clock balance: %s held at %.1f to %.1f ps, its port registers up to %.1f ps (mean %.1f ps)" \
+                  [$inst getName] $low $high $port_high $port_mean]
+        }
         continue
       }
     }
