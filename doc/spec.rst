@@ -1250,7 +1250,8 @@ fault       ``pwr_sw_good`` falls under a high request 35% into the input of an 
             then three faults one cycle apart around the take of an aligned      frame after each take fault masked whole on the same grid, later
             frame with invalid history (one in the take cycle), the first        frames as the model
             followed by a fault in RESET of the next power-up
-grids       96 x 48, 96 x 48, 192 x 48 and 96 x 48 in consecutive frames         history invalid after each grid change, framing of every size
+grids       96 x 48, 96 x 48, 192 x 48 and 96 x 48 in consecutive frames,        history invalid after each grid change, framing of every size,
+            then two 144 x 72 frames with the identity pose, made by the bench   pass indices above 63, the second frame blended cell by cell
 identity    on 96 x 96: the identity pose, a translation of (4, 0), a pose       every cell blended with the identity pose, columns 92 to 95 masked
             whose row segments end exactly on prior rows (frame 0x704), and a    with the translation, no footprint row lost at the segment ends,
             transposed pose whose output rows each read the same four banks      duration with full write queues holding issue
@@ -1301,28 +1302,44 @@ runs at ``LANES`` = 8, where the workload gives 1581 and zero_deg 1558 cells per
 17.2  Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the current RTL at ``LANES`` = 4 the bench kills 27 of the 30 mutants that
-the sign-off mutant check draws from the whole top and 17 of the 20 it draws
-from control logic, against limits of 26 and 14. One more mutant of the first
-draw is proved equivalent, and one (the test enable of the slice clock gate
-stuck at 0) is set aside by the check's rule for clock-gate test pins. The
-supply faults around a take in the fault run kill ``frame_clean`` taking no
-fault in the take cycle, which survived the earlier bench. The survivors of the
-two draws and the reasons they survive are listed below.
+On the RTL of cc7c377 at ``LANES`` = 4 the sign-off mutant check draws 30
+mutants from the whole top and 20 from control logic, against limits of 26 and
+14 caught. The bench kills 27 of the 30 and 17 of the 20. It killed 26 of the
+30 before the grids run ended with two frames of 144 x 72 cells, which the bench
+makes itself with the identity pose and checks against the frame before. The
+cases stop at 16 blocks a frame, so no pass index reached 64, and bit 6 of the
+prefetch's buffer tag stuck at 0 survived. With that tag wrong, issue in the
+second of the two frames stops at pass 64 and the watchdog ends the run.
+Two mutants of the first draw are set aside by the check's rules without proof:
+the clamp's ``test_mode`` stuck at 1 and the test enable of the slice clock gate
+stuck at 0. The supply faults around a take in the fault run kill
+``frame_clean`` taking no fault in the take cycle, which survived an earlier
+bench. The survivors of the two draws and the reasons they survive are listed
+below.
 
 =======================================  ====================================================
 Survivor                                 Reason
 =======================================  ====================================================
-clamp ``test_mode`` stuck at 1           Equivalent in the RTL. The clamp's enable register
-                                         and the sequencer's ``slices_on`` take the same
-                                         value at the same edges, and a beat whose cell came
-                                         back while ``slices_on`` was low leaves with the
-                                         current features, so no clamped value reaches an
-                                         output. The slice's ``scan_out`` is tied to 0 in
-                                         the RTL. The four-state power-cycle simulation of
-                                         the netlists catches it: the unknown ``scan_out``
-                                         of an unpowered slice then reaches the top's
-                                         ``scan_out`` pins.
+bit 0 of the reset value of              Equivalent at the top's ports. The wrong value
+``issue_write`` in ``u_dist3`` inverted  stands on the pin of ``u_slice3`` while the
+                                         distribution register is in reset. The sequencer,
+                                         reset at the same edges, clears the slice clock
+                                         enable at the first of them and raises it again
+                                         only on entering RESET, so with ``test_mode`` and
+                                         ``scan_en`` low no slice edge samples the value.
+                                         In all twelve runs with the mutant, ``u_slice3``
+                                         registers the same ``issue_write`` as
+                                         ``u_slice0`` at every slice edge. With the gate's
+                                         test enable high, ``u_slice3`` can take one write
+                                         of bank 0 if its reset register is still high from
+                                         a power-down, into a word that is filled again
+                                         before it is read. The sign-off bench may not look
+                                         inside the top. The slice-port probe of
+                                         ``tb/latency/latency.sh`` checks that the top
+                                         holds ``issue_read``, ``issue_write``,
+                                         ``issue_blend`` and ``fill_valid`` low during a
+                                         slice reset, and fails on the mutant in all twelve
+                                         runs.
 bit 0 of the room constant of the        The room check is conservative by one cycle, because
 even-column queue in the prefetch (6     the arbiter writes a full queue in the cycle after
 becomes 7)                               its count reads 6. An extra fill beat overflows a
@@ -1378,8 +1395,8 @@ the table below. No exclusion is needed at either level.
 =====  ===========================  ===========================
 Level  Lines                        Branches
 =====  ===========================  ===========================
-top    99.3% (1,218 of 1,226)       98.7% (463 of 469)
-slice  100% (98 of 98)              100% (32 of 32)
+top    99.4% (1,238 of 1,246)       98.8% (481 of 487)
+slice  100% (105 of 105)            100% (36 of 36)
 =====  ===========================  ===========================
 
 The top's six uncovered branches are a packet of four or more beats, a packet of
@@ -1416,7 +1433,8 @@ sign-off command:
 * a four-state simulation in which no control output is unknown after reset,
 * every bench run again with a probe of the issue register and of the output
   queue and port register (``tb/latency/latency.sh``), which holds each cell to
-  13 cycles from its own issue, the first cell of a beat included,
+  13 cycles from its own issue, the first cell of a beat included, and of the
+  slices' command pins, which must stay low while a slice is in reset,
 * flat timing across the hierarchy in every mode at both corners, and flat
   insertion delay and skew,
 * the SLVT share, the total static IR drop per rail, and the routed floorplan

@@ -143,6 +143,7 @@ module tau_tb;
   bit          slow_supply     = 0;
   bit          reset_cuts      = 0;
   bit          supply_fault_on = 0;
+  bit          long_frames     = 0;
 
   // ---------------------------------------------------------------------------
   // Bench state
@@ -562,6 +563,160 @@ module tau_tb;
       burst_expected_frame.push_back(frame);
     end
     $fclose(file);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Frames made by the bench
+  // ---------------------------------------------------------------------------
+
+  // The cases stop at 16 blocks a frame, so their pass indices stay below 64.
+  // The grids run therefore ends with two frames of 144 x 72 cells (18 blocks,
+  // 72 passes) that the bench makes itself: the first is masked by the grid
+  // change, and the second blends every cell. The pose is the identity, so
+  // each sample lies exactly on its prior cell, interp is that cell, and the
+  // expected beats and bursts follow directly from the frame before.
+  localparam int          LONG_WIDTH_BLOCKS  = 6;
+  localparam int          LONG_HEIGHT_BLOCKS = 3;
+  localparam int          LONG_BETA          = 'h80;
+  localparam longint      LONG_SEED          = 'h605;
+  localparam logic [39:0] LONG_PITCH         = 40'hC20;
+  localparam logic [39:0] LONG_FIRST_BASE    = 40'h50_0000_0FE0;
+  localparam logic [39:0] LONG_FIRST_STRIDE  = 40'h10_0020;
+  localparam logic [39:0] LONG_SECOND_BASE   = 40'h50_0080_0000;
+  localparam logic [39:0] LONG_SECOND_STRIDE = 40'h10_0000;
+  localparam longint      UNIT_SCALE         = 'h1_0000;
+
+  function automatic void insert_record(input int position, input byte kind, input logic [1023:0] values);
+    record_kind.insert(position, kind);
+    record_field.insert(position, values);
+    record_line.insert(position, 0);
+    record_frame.insert(position, -1);
+  endfunction
+
+  // packet with the identity pose that reads the planes at base
+  function automatic logic [1023:0] long_packet(input logic [39:0] base, input logic [39:0] stride);
+    logic [1023:0] values;
+    values = '0;
+    values[64*0 +: 64] = UNIT_SCALE;
+    values[64*3 +: 64] = UNIT_SCALE;
+    values[64*6 +: 64] = 64'(LONG_BETA);
+    values[64*7 +: 64] = 64'(LONG_WIDTH_BLOCKS);
+    values[64*8 +: 64] = 64'(LONG_HEIGHT_BLOCKS);
+    for (int g = 0; g < GROUPS; g++) values[64*(10+g) +: 64] = 64'(base + 40'(g) * stride);
+    values[64*14 +: 64] = 64'(LONG_PITCH);
+    return values;
+  endfunction
+
+  // out = cur + (((prior - cur) * beta + 128) >>> 8) in every channel
+  function automatic logic [255:0] blended_beat(input logic [255:0] current, input logic [255:0] prior);
+    logic [255:0] result;
+    for (int i = 0; i < 32; i++) begin
+      int cur;
+      int difference;
+      cur              = int'($signed(current[8*i +: 8]));
+      difference       = int'($signed(prior[8*i +: 8])) - cur;
+      result[8*i +: 8] = 8'(cur + ((difference * LONG_BETA + 128) >>> 8));
+    end
+    return result;
+  endfunction
+
+  // frame that stores at base; with a prior seed it blends that frame's cells
+  function automatic void add_long_frame(input int position, input longint seed, input logic [39:0] base,
+                                         input logic [39:0] stride, input bit blended, input longint prior_seed);
+    logic [1023:0] values;
+    frame_t        frame;
+    values             = '0;
+    values[64*0 +: 64] = seed;
+    values[64*1 +: 64] = longint'("A");
+    for (int g = 0; g < GROUPS; g++) values[64*(2+g) +: 64] = 64'(base + 40'(g) * stride);
+    values[64*6 +: 64] = 64'(LONG_PITCH);
+    insert_record(position, "F", values);
+
+    frame.record        = position;
+    frame.seed          = seed;
+    frame.mode          = "A";
+    frame.sbase0        = base;
+    frame.sbase1        = base + stride;
+    frame.sbase2        = base + 2 * stride;
+    frame.sbase3        = base + 3 * stride;
+    frame.spitch        = LONG_PITCH;
+    frame.width_blocks  = LONG_WIDTH_BLOCKS;
+    frame.height_blocks = LONG_HEIGHT_BLOCKS;
+    frame.bypass        = 0;
+    frame.exp_start     = expected.size();
+    frame.beats         = LONG_WIDTH_BLOCKS * LONG_HEIGHT_BLOCKS * 1152;
+    frame.timed         = 0;
+    frame.model_span    = -1;
+    record_frame[position] = frames.size();
+    frames.push_back(frame);
+
+    for (int n = 0; n < frame.beats; n++) begin
+      place_t       place;
+      logic [255:0] data;
+      logic [3:0]   user;
+      place = beat_place(n, LONG_WIDTH_BLOCKS);
+      data  = feature_beat(seed, place.x, place.y, place.group);
+      user  = {3'b000, n == 0};
+      if (blended) begin
+        data = blended_beat(data, feature_beat(prior_seed, place.x, place.y, place.group));
+        user = user | 4'b0110;
+      end
+      expected.push_back({crc32_beat(data), user, n == frame.beats - 1});
+    end
+  endfunction
+
+  // The footprint of a block under the identity pose is its own cells widened
+  // by one column and one row, clipped to the map. Each pass therefore reads
+  // 25 window rows (24 in the last block row), each from the block's first
+  // column in 13 beats (12 in the last block column).
+  function automatic void add_long_bursts(input int frame, input logic [39:0] base, input logic [39:0] stride);
+    int width;
+    int height;
+    width  = BLOCK_CELLS * LONG_WIDTH_BLOCKS;
+    height = BLOCK_CELLS * LONG_HEIGHT_BLOCKS;
+    for (int pass = 0; pass < GROUPS * LONG_WIDTH_BLOCKS * LONG_HEIGHT_BLOCKS; pass++) begin
+      int block;
+      int x0;
+      int y0;
+      int rows;
+      int beats;
+      block = pass / GROUPS;
+      x0    = BLOCK_CELLS * (block % LONG_WIDTH_BLOCKS);
+      y0    = BLOCK_CELLS * (block / LONG_WIDTH_BLOCKS);
+      rows  = (y0 + BLOCK_CELLS <= height - 1) ? BLOCK_CELLS + 1 : height - y0;
+      beats = (x0 + BLOCK_CELLS <= width - 1) ? BEATS_PER_ROW + 1 : BEATS_PER_ROW;
+      for (int v = 0; v < rows; v++) begin
+        logic [39:0] address;
+        int          room;
+        address = base + 40'(pass % GROUPS) * stride + 40'(y0 + v) * LONG_PITCH + 40'(16 * x0);
+        room    = (4096 - int'(address[11:0])) / 32;
+        // split where the burst crosses a 4 KB boundary
+        if (beats > room) begin
+          burst_expected_address.push_back(address);
+          burst_expected_length.push_back(8'(room - 1));
+          burst_expected_frame.push_back(frame);
+          burst_expected_address.push_back(address + 40'(32 * room));
+          burst_expected_length.push_back(8'(beats - room - 1));
+          burst_expected_frame.push_back(frame);
+        end else begin
+          burst_expected_address.push_back(address);
+          burst_expected_length.push_back(8'(beats - 1));
+          burst_expected_frame.push_back(frame);
+        end
+      end
+    end
+  endfunction
+
+  // both frames and their packets go in ahead of the case's end
+  function automatic void add_long_frames();
+    int position;
+    position = 0;
+    while (position < record_kind.size() && record_kind[position] != "Z") position = position + 1;
+    insert_record(position, "P", long_packet(LONG_SECOND_BASE, LONG_SECOND_STRIDE));
+    add_long_frame(position + 1, LONG_SEED, LONG_FIRST_BASE, LONG_FIRST_STRIDE, 0, 0);
+    insert_record(position + 2, "P", long_packet(LONG_FIRST_BASE, LONG_FIRST_STRIDE));
+    add_long_frame(position + 3, LONG_SEED + 1, LONG_SECOND_BASE, LONG_SECOND_STRIDE, 1, LONG_SEED);
+    add_long_bursts(frames.size() - 1, LONG_FIRST_BASE, LONG_FIRST_STRIDE);
   endfunction
 
   // A frame can take a reset or a supply fault when it blends with fills
@@ -1460,6 +1615,7 @@ module tau_tb;
       end
       "reset":  reset_cuts      = 1;
       "fault":  supply_fault_on = 1;
+      "grids":  long_frames     = 1;
       default: ;
     endcase
     input_random  = input_random ^ seed;
@@ -1469,6 +1625,7 @@ module tau_tb;
     load_case({cases, case_name, ".case"});
     load_expected({cases, case_name, ".exp"});
     load_bursts({cases, case_name, ".ar"});
+    if (long_frames) add_long_frames();
     frame_first_out    = new[frames.size()];
     frame_last_out     = new[frames.size()];
     frame_packet_cycle = new[frames.size()];
