@@ -69,7 +69,7 @@ The figures below name the run that made them. Runs are listed in
 | SLVT share | at most 28% of cells | 9.3% slice, 8.8% top, 9.1% of the block | own check on routed top-r4 and slice-r4 |
 | issue to output | at most 13 cycles | 13 cycles for every first cell, 12 for every second cell (per-cell probe, every bench run) | `tb/latency/latency.sh`, a5133cb |
 | RTL coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 100%, 100% | CI at 4024a28 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | `signoff run --only mutants`, top and slice, on the bench of this commit's predecessor with the 144 x 72 frames |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | `signoff run --only mutants`, top and slice, on the bench of df435db |
 
 ## Closed and open
 
