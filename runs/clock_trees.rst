@@ -264,3 +264,96 @@ registers' floor at the tree's estimate; routed, its branch's long wires
 (43, 59 and 53 ps at FF on three nets) came on top of those stages. The next
 tree gives that gate fewer stages, with the port registers' mean as the
 bound for gates that capture ports.
+
+Top-r5 tree
+-----------
+
+Top-r5 is built from a clean checkout on a slice that repeats slice-r4 (the
+same 101,775 um of wire). Its tree step differs from top-r4's in four
+ways, tried in the order below on the same floorplan script.
+
+* The prefetch data gate's branch is rebuilt like the entry gates'
+  (top-c4, commit 5e01ba7).
+* A gate that clocks port registers gets a delay stage only while its port
+  registers' latest arrival lies below their mean (top-c4).
+* The scan chains run through one clock source's flops at a time within
+  each band of the serpentine (top-r5's first tree, commit 798f9bd).
+* A rebuilt gate whose registers come later than the free registers' mean
+  by more than 8 ps joins an earlier net of the tree (top-r5, commit
+  5d12121).
+
+On top-r5's first tree the rebuilt data gate sat behind three of the tree
+builder's delay buffers, which had balanced the builder's own branch below
+it, and its registers came at 520.3 to 535.9 ps at the slow corner. The
+balance script's log of top-r5 shows the move and the gates held at the
+port registers' mean::
+
+    clock balance: 4354 free registers, 435.8 to 510.4 ps, floor 465.5 ps
+    clock balance: u_prefetch.u_data_gate.u_icg moved from clknet_leaf_10_clk_core
+      to delaynet_40_clk_core, registers' mean 527.1 ps, about 489.3 ps now (free mean 477.0 ps)
+    clock balance: 1107 port registers, mean arrival 483.9 ps
+    clock balance: 11 delay buffers in front of 11 gates
+
+The arrivals below come from ``scripts/clock_groups.tcl`` on each tree
+database, as for top-r3 above. After detailed placement and repair the data
+gate's registers read 500.0 to 515.7 ps, 11 to 26 ps later than the
+script's own estimate.
+
+==========================  ==============  ==============  ==============  ==============
+sinks, arrival in ps        slow, top-c4    slow, top-r5    fast, top-c4    fast, top-r5
+==========================  ==============  ==============  ==============  ==============
+entry gate 0 (258)          451.4 to 482.4  464.8 to 495.6  299.0 to 319.8  305.5 to 326.3
+entry gate 1 (258)          451.0 to 482.1  465.1 to 496.1  298.6 to 319.5  305.8 to 326.6
+second beat gate (184)      460.0 to 465.8  466.2 to 471.4  301.0 to 305.7  303.8 to 307.7
+next entry gate (325)       467.0 to 481.8  481.3 to 497.6  302.8 to 315.6  315.9 to 329.0
+prefetch data gate (259)    470.6 to 484.4  500.0 to 515.7  311.6 to 319.9  330.0 to 337.9
+prefetch frame gate (184)   470.8 to 476.2  471.1 to 475.9  307.1 to 311.5  305.5 to 309.4
+burst gates (16)            457.4 to 483.4  479.9 to 491.3  303.5 to 321.0  316.5 to 322.4
+record gates (4)            465.7 to 471.3  466.0 to 490.8  306.6 to 312.2  303.4 to 324.2
+output queue gates (16)     461.7 to 485.2  464.9 to 485.4  308.7 to 325.1  305.0 to 319.0
+return gates (2)            458.5 to 467.4  488.7 to 497.5  310.1 to 313.7  323.4 to 326.3
+free registers (4,346)      463.1 to 507.1  463.3 to 510.4  307.4 to 344.4  307.8 to 346.4
+slice clock pins            227.9 to 230.1  227.9 to 230.1  155.7 to 157.8  155.7 to 157.8
+slice registers (view)      396.8 to 475.5  396.8 to 475.5  265.5 to 318.4  265.5 to 318.4
+top registers               451.0 to 510.0  458.9 to 520.1  297.1 to 344.4  298.6 to 346.4
+all registers               396.8 to 510.0  396.8 to 520.1  265.5 to 344.4  265.5 to 346.4
+==========================  ==============  ==============  ==============  ==============
+
+The slice's own tree spans 76.5 ps at the slow corner by its view (168.9 to
+245.4 ps from its clock pin), so the top's registers must lie within about
+24 ps after the slices' latest register for the flat skew to hold 100 ps.
+The free registers alone reach 510.4 ps, 35 ps after it, and all registers
+span 123.3 ps at this estimate. The flat skew at the slow corner is
+therefore expected to miss on top-r5 as well; the branches that end late
+are the free registers' last leaves and the prefetch data gate.
+
+Scan order and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step's hold repair on top-c4 inserted 7,497 buffers, 6,380 of them
+on scan inputs. Stitched by location alone, 8,133 of the top's 12,493 scan
+hops joined flops of different clock gates, and at the fast corner such a
+hop reads a skew of 20 ps or more after pessimism removal, against a
+clock-to-output of about 38 ps, 8 ps of hold uncertainty and the flow's
+10 ps margin. The output queues' sixteen gates interleave their 261
+registers each, so almost every hop there crossed gates. With one clock
+source's flops in a run within each band, 528 hops cross gates, and the
+scan hop length rises from 37.5 to 63.1 mm (global placement of top-c4).
+The hold buffers by the pin that they lead to, counted on each tree
+database (a buffer that leads to several pins counts once for each):
+
+==============================  ==========  ==========
+hold buffers leading to         top-c4      top-r5
+==============================  ==========  ==========
+scan inputs                     6,538       213
+data inputs of registers        98          273
+queue SRAM pins                 81          64
+top input port buffers          332         331
+repeaters                       108         113
+inputs of logic gates           873         739
+all pins                        8,030       1,733
+hold buffers                    7,497       1,676
+==============================  ==========  ==========
+
+Global routing of top-r5 ended without overflow with 659,262 um of wire,
+against 636,000 um on top-r4 (``routing.rst``).

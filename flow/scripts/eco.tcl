@@ -75,6 +75,21 @@ set connections [net_connections $block]
 # The margins cover the difference.
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# Clock gates
+# A gate's enable is captured at the gate, about 200 ps before its registers
+# see the edge, and synthesis maps every gate to the regular-VT ICGx1, whose
+# enable setup time is about 77 ps at the slow corner. A gate whose enable
+# misses setup takes the SLVT gate of the same footprint (about 42 ps). On
+# top-r5's global route this took the worst enable, from m_axis_tready into
+# an output queue gate, from -62.9 to -27.5 ps.
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  if {[get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
+    $inst swapMaster $fast_gate
+  }
+}
+
 # Setup, then hold
 # Hold buffers keep 10 ps of setup slack, so that they stay out of the
 # stream ports' 364 ps budgets. On top-r3 a 10 ps hold margin took 463
