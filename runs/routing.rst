@@ -464,3 +464,46 @@ hold buffers. The full stage, with its incremental detailed routing, was
 not run in this session: the routing of top-r4 alone took 3 h 25 min, and
 top-r3's incremental route in the ECO spent 27 min in pin access and 95 min
 in its first pass on a loaded machine.
+
+Top-r5
+~~~~~~
+
+Top-r5 is placed and routed from a clean checkout at commit 5d12121, on a
+slice that repeats slice-r4, with the tree of ``clock_trees.rst`` (section
+"Top-r5 tree"). Scan chains stitched by clock source took the hold buffers
+after the tree from 7,497 to 1,676. Global routing (twelve threads, 19 min
+with its repairs) ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              574493        189795           33.04%             0 /  0 /  0
+    M3              885929        197419           22.28%             0 /  0 /  0
+    M4              821672        303198           36.90%             0 /  0 /  0
+    M6              688005        230236           33.46%             0 /  0 /  0
+    Total          4536554        987378           21.76%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 659262 um
+
+The repair after global routing found 209 slew violations (288 buffers in
+159 nets), 309 setup endpoints, of which 18 were left, and 173 hold
+endpoints, which took 4 buffers. With the flow's SDC:
+
+=============================  =================  =================
+after global routing           top-r4             top-r5
+=============================  =================  =================
+worst setup, SS                -135.4 ps          -62.8 ps
+setup TNS                      -2,648 ps          -104.6 ps
+worst setup path               m_axi_rdata into   m_axis_tready into
+                               head_data          an output queue
+                                                  gate's enable
+hold buffers after the tree    7,520              1,676
+wire after global routing      636,000 um         659,262 um
+=============================  =================  =================
+
+The AXI read data no longer sets the worst path. The output queue gates
+capture their enable about 200 ps before their registers see the edge, and
+the regular-VT gate takes 77 ps of setup at the slow corner; the ECO stage
+now gives such gates the SLVT gate (``clock_trees.rst``). A timing session
+on the global-route database reads hold at FF down to -19.6 ps on
+u_issue registers whose clock passes a long leaf (clkbuf_leaf_6_clk_core,
+73 ps at FF) and a buffer that the repair inserted on a clock net
+(max_length9505), where the repair's own hold pass had reported +8.3 ps.
+That difference is not explained yet.

@@ -33,6 +33,8 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | top-r4 | e0f63eb (first global route), 9680670 (second), finish 35784dd | top | GDS without the ECO stage; its sign-off run ended with its machine before drc and mutants finished, and wrote no report | -111.3 (sign-off, SS, align and bypass; -135.4 after global route, flow SDC) | -1,939 (54 endpoints) | -21.8 ps (sign-off, FF, 42 endpoints); 7,520 hold buffers after the tree | 10 gcells over by one track (first), 0 (second) | 3 Rect Only after 64 passes (3 h 25 min on 12 threads; 16,121 after the first) | 520.668 x 140.4 die, 0.45 placement density | [routing.rst](routing.rst) |
 | eco-r4 | top-r4's routed database, flow/scripts/eco.tcl of faf6c9c up to its repairs | top | ECO repairs only, no database written | -111.8 before, -42.7 after (ECO timer, SS, flow SDC) | -1,888.5 before, -58.2 after | -35.6 before, +3.0 after (ECO timer, FF); 397 hold buffers | not run | not run | 22 slew buffers, 99 cells resized | [routing.rst](routing.rst) |
 | flat-r4 | top-r4 with slice-r4 | both, flat | flat timing, insertion and skew (`make check-flat check-insertion`) | -109.4 (SS, bypass; m_axi_rdata into u_prefetch.head_data) | -1,838.3 | -21.8 ps (FF, align and bypass) | not run | not run | insertion 533.6 ps SS, skew 116.7 ps SS and 86.2 ps FF | [clock_trees.rst](clock_trees.rst) |
+| top-c4 | 5e01ba7 | top | clock tree trial on a clean rebuild of the top's placement | -22.7 (flow SDC, after the tree's repair) | -85.9 | 7,497 hold buffers after the tree, 6,538 of them leading to scan inputs | not run | not run | not measured | [clock_trees.rst](clock_trees.rst) |
+| top-r5 | 5d12121 (tree), 798f9bd (scan order) | top | global route; detailed routing started | -62.8 after global route (flow SDC, m_axis_tready into an output queue gate's enable; -46.0 after the tree) | -104.6 (18 endpoints) | 1,676 hold buffers after the tree, 4 at global route | 0 | not yet | 520.668 x 140.4 die, 659,262 um of global route | [clock_trees.rst](clock_trees.rst), [routing.rst](routing.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
