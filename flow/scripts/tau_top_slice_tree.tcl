@@ -66,28 +66,22 @@ foreach {side middle pair} [list west $west [lrange $pins 0 1] east $east [lrang
 }
 
 # Trunk wiring rule
-# Routed on top-r3, the slices' clock pins came 16 ps apart where the
-# estimate had them within 3 ps, since each of the trunk's segments of 65 to
-# 130 um took 4 to 6 ps longer on the west side than on the east. Wires of
-# twice the width and spacing halve their resistance, and with it the
-# difference that routing makes.
+# The trunk's nets keep the layer's width at twice its spacing. Top-r4 and
+# top-r5 also drew them at twice the width, to halve the resistance that
+# set 16 ps between the slices' clock pins on top-r3, but the deck allows
+# no width that is an even multiple of the minimum (M4.W.3 and M5.W.3 in
+# top-r5's sign-off), and where such a wire ended on a narrow pin its metal
+# was no longer one rectangle (Rect Only, runs/routing.rst).
 set tech [ord::get_db_tech]
 set rule [odb::dbTechNonDefaultRule_create $block TAU_SLICE_TRUNK]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth   [expr {2 * [$layer getWidth]}]
+  $layer_rule setWidth   [$layer getWidth]
   $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
-# The rule stops at the two pair buffers: where a wire of twice the width
-# ended on a slice's narrow clock pin, its metal was no longer one
-# rectangle, and in top-r4 the router left three Rect Only violations
-# there after 64 passes (runs/routing.rst). The pair buffers stand midway
-# between their two pins, about 65 um from each, and their nets keep the
-# layer's own width, at twice the resistance, which is the same on both
-# sides of each pair.
 foreach net [list [$block findNet clk_core_slices] $gated $root \
-               {*}[lmap name {west_half east_half} {$block findNet slice_clock_$name}]] {
+               {*}[lmap name {west_half west east_half east} {$block findNet slice_clock_$name}]] {
   $net setNonDefaultRule $rule
 }
 
