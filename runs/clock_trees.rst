@@ -357,3 +357,27 @@ hold buffers                    7,497       1,676
 
 Global routing of top-r5 ended without overflow with 659,262 um of wire,
 against 636,000 um on top-r4 (``routing.rst``).
+
+Trunk rule of twice the spacing only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-r5's sign-off found 14 width markers (M4.W.3 and M5.W.3) on the slice
+trunk, whose wires of twice the minimum width the deck forbids. With the
+rule cut to twice the spacing at the layer's own width (commit 9020250),
+the tree step was repeated on top-r5's placement as a trial, in a build
+folder of its own, and read with ``scripts/clock_groups.tcl``:
+
+==========================  ==============  ==============  ==============  ==============
+sinks, arrival in ps        slow, top-r5    slow, trial     fast, top-r5    fast, trial
+==========================  ==============  ==============  ==============  ==============
+slice clock pins            227.9 to 230.1  248.5 to 251.3  155.7 to 157.8  174.2 to 176.9
+slice registers (view)      396.8 to 475.5  417.4 to 496.6  265.5 to 318.4  283.9 to 337.4
+top registers               458.9 to 520.1  458.9 to 520.1  298.6 to 346.4  298.6 to 346.4
+all registers               396.8 to 520.1  417.4 to 520.1  265.5 to 346.4  283.9 to 346.4
+==========================  ==============  ==============  ==============  ==============
+
+The narrower trunk brings the slices' clock about 21 ps later, into the
+top's window, and all registers span 102.7 ps at the slow corner at this
+estimate, against 123.3 ps. The latest register is then the prefetch data
+gate's, so that branch decides the flat skew as well as the port skew. The
+trial has not been routed.

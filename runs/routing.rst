@@ -507,3 +507,40 @@ u_issue registers whose clock passes a long leaf (clkbuf_leaf_6_clk_core,
 73 ps at FF) and a buffer that the repair inserted on a clock net
 (max_length9505), where the repair's own hold pass had reported +8.3 ps.
 That difference is not explained yet.
+
+Detailed routing of top-r5 ran on twelve threads with no other run beside
+it for most of its time, and ended with no violation after 47 passes, in
+78.7 min for the whole routing stage (pin access, passes, fill). Its first
+pass left 16,726 violations, much as top-r4's, with the same classes on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       11    396      0    881      0    623      0     67      0     58      0      0
+   Recheck             20   3102      0   1981      0    654      0    270      0    111      0     25
+   Short                0   1371     59    320     11    492     22    100     16    195      5      5
+   eolKeepOut           0   3279      0    372      0    762      0     97      0     63      0      0
+
+=========  ===========  ==========  ===========  ==========
+pass       top-r4       minutes     top-r5       minutes
+=========  ===========  ==========  ===========  ==========
+0          16,121       34          16,726       16.8
+1          2,073        51          2,216        21.9
+2          1,339        28          1,357        13.3
+3          75           14          79           6.9
+4, 5       29           7           25           2.7
+6          9            10          25           0.8
+7 onward   3 to 21      about 1     0 to 6       12.2 in all
+                        each
+last       3 (pass 64)              0 (pass 46)
+=========  ===========  ==========  ===========  ==========
+
+The machine carried other work during top-r4's passes, so the shorter
+passes of top-r5 are not all its own. Pass 5 reported six Rect Only
+violations on slice_clock_east_half and slice_clock_west_half on M4, where
+those wires of twice the width end at the pair buffers (x = 447.07 and
+252.23 um), and shorts of three nets with u_slice1's blockage; the router
+cleared them from pass 12 on, and the last three at pass 46. Routing ended
+with 563,428 um of wire and 490,261 vias. The finish ran the stock fill
+(no ECO stage), so 6_final is the routed database as it stands.
+

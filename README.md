@@ -25,23 +25,32 @@ listed in [signoff/pending](signoff/pending)). In their place the same checks
 run with SRAM views at the specification's power, and the slice's drop is
 0.202% against its 0.4% share.
 
-The top (top-r4, on slice-r4's views, finished at commit 35784dd) is routed
-to GDS with three Rect Only violations left by the router on the slice
-trunk's wide clock wire. The ECO stage after routing has not run on it. Its
-sign-off run (`--record`) ended with the machine it ran on, before its drc
-and mutants checks had finished, so it wrote no report, and
-`runs/signoff.csv` still holds top-r3's figures. The checks that had ended
-in that run (its log is lost with the machine) missed setup by 111.3 ps on
-the AXI read data, hold by 21.8 ps at FF, the slew limit on 19 pins and port
-skew (58.4 ps against 45.45 ps), failed the routing check on the three
-Rect Only violations, did not run power and ir (the command's refusal
-below), and passed the others that had ended, the `rtl` check among them. One clock branch causes most of the timing misses: the prefetch data
-gate's registers see the edge late, so the AXI inputs need hold buffers
-that cost their setup (`runs/routing.rst`, `runs/clock_trees.rst`). The ECO
-stage's repairs, run on the routed top without its incremental routing,
-read -42.7 ps setup and +3.0 ps hold in their own timer. With the specified
-SRAM power the top's static drop is within its 2% share on every rail and
-the total within 2.4%. Every miss is listed in
+The top (top-r5: tree scripts of commit 5d12121, scan order of 798f9bd,
+on a slice rebuilt from a clean checkout that repeats slice-r4) is routed to
+GDS with no detailed-routing violation, after 47 passes in 79 minutes for
+the whole routing stage (top-r4 took 3 h 25 min and ended with three). The
+ECO stage after routing has not run on it. Its sign-off run (`--record`,
+`runs/signoff.csv`) misses setup by 31.7 ps on 14 endpoints (m_axis_tready
+into the output queue gates' enables), hold by 23.2 ps at FF on 110
+endpoints (s_axis_tdata into the stream input's entry registers), the slew
+limit on 18 pins at SS and port skew (59.5 ps against 45.45 ps, the
+prefetch data gate's registers). Its power and ir checks do not run (the
+command's refusal below). Its DRC check found 14 width markers on the slice
+trunk, whose wires of twice the minimum width the deck forbids; the trunk
+rule now keeps the layer's width, which no routed top has yet. Its levels
+check needs a passing run of the slice on the same GDS, which the slice's
+open power and ir keep from it (the check reads OPEN once the slice's own
+run on this GDS is there). Its routing check passed on the layout and
+failed only on a pending row left from top-r4, now removed. The other
+checks pass, gatesim (24 of 24),
+LVS, equivalence, the `rtl` check and mutants among them. Against top-r4, setup improved
+from -111.3 ps, and the hold buffers after the tree fell from 7,520 to 1,676
+since the scan chains no longer hop between clock gates
+(`runs/clock_trees.rst`). The ECO stage now also gives clock gates whose
+enable misses setup the SLVT gate, which took that setup from -62.9 to
+-27.5 ps on top-r5's global route, and its hold and slew repairs address
+the other two timing misses; the port skew and the flat skew come from the
+clock tree (`runs/clock_trees.rst`). Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and run.
 
 The figures below name the run that made them. Runs are listed in
@@ -60,13 +69,13 @@ The figures below name the run that made them. Runs are listed in
 | slice setup and hold, routed, every mode and corner | met | +53.3 ps setup (SS), +3.4 ps hold (FF) | sign-off of slice-r4, 68a8dc2 |
 | slice static drop | at most 0.4% of the supply (slice share) | 0.202% VDD, 0.183% VSS (0.524% and 0.469% in slice-r2) | power and ir at the specified SRAM power (`signoff/tau_slice_sram_power.toml`) on slice-r4, 68a8dc2 |
 | slice power at the workload | reported | 22.2 mW, of which the banks 14.4 mW | same run |
-| top setup and hold, routed, every mode and corner | met | -111.3 ps setup (SS, 54 endpoints, AXI read data), -21.8 ps hold (FF, 42 endpoints): missed; the ECO stage's repairs read -42.7 ps and +3.0 ps in their own timer | sign-off of top-r4 without the ECO stage, 35784dd (run not completed, see Status) |
-| top static drop | at most 2% of the supply (top share) | 1.391% VDD_AON, 1.601% VDD_SW, 1.967% VSS (5.77%, 4.40%, 3.77% in top-r3) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r4, 35784dd |
-| total static drop, top and slice | at most 2.4% at the workload's power | 1.391% VDD_AON, 1.804% VDD_SW, 2.149% VSS | own check (`make check-ir`) on the stand-in reports of top-r4 and slice-r4 |
-| block power at the workload | reported | 123.8 mW, of which the four slices 88.9 mW | `signoff/tau_top_sram_power.toml` on top-r4, 35784dd |
-| flat insertion delay | at most 595 ps | 533.6 ps at SS, 365.6 ps at FF | own check on routed top-r4 and slice-r4 |
-| flat skew | at most 100 ps | 116.7 ps at SS: missed; 86.2 ps at FF (127.4 and 100.3 ps in top-r3) | own check on routed top-r4 and slice-r4 |
-| SLVT share | at most 28% of cells | 9.3% slice, 8.8% top, 9.1% of the block | own check on routed top-r4 and slice-r4 |
+| top setup and hold, routed, every mode and corner | met | -31.7 ps setup (SS, 14 endpoints, m_axis_tready into output queue gate enables), -23.2 ps hold (FF, 110 endpoints, s_axis_tdata): missed (top-r4: -111.3 ps and -21.8 ps) | sign-off of top-r5 without the ECO stage, 5d12121 |
+| top static drop | at most 2% of the supply (top share) | 1.289% VDD_AON, 1.601% VDD_SW, 1.505% VSS (top-r4: 1.391%, 1.601%, 1.967%) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r5 |
+| total static drop, top and slice | at most 2.4% at the workload's power | 1.289% VDD_AON, 1.804% VDD_SW, 1.687% VSS | own check (`make check-ir`) on the stand-in reports of top-r5 and the slice |
+| block power at the workload | reported | 123.7 mW, of which the four slices 88.9 mW (estimate: SRAM power from their views) | `signoff/tau_top_sram_power.toml` on top-r5 |
+| flat insertion delay | at most 595 ps | 529.3 ps at SS, 354.5 ps at FF | own check on routed top-r5 with the slice of slice-r4 |
+| flat skew | at most 100 ps | 128.4 ps at SS: missed; 84.8 ps at FF (116.7 and 86.2 ps in top-r4) | own check on routed top-r5 with the slice of slice-r4 |
+| SLVT share | at most 28% of cells | 9.3% slice, 10.5% top, 9.7% of the block | own check on routed top-r5 with the slice of slice-r4 |
 | issue to output | at most 13 cycles | 13 cycles for every first cell, 12 for every second cell (per-cell probe, every bench run) | `tb/latency/latency.sh`, a5133cb |
 | RTL coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 100%, 100% | CI at 4024a28 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | `signoff run --only mutants`, top and slice, on the bench of df435db |
@@ -80,7 +89,8 @@ Closed:
   twelve runs, coverage and mutants at both levels and the per-cell latency
   probe in CI.
 - The constraints of the align, bypass and shift modes, and the flow of both
-  levels to GDS: scan insertion and stitching by location, designed
+  levels to GDS: scan insertion and stitching by location (at the top, one
+  clock source at a time within each band), designed
   floorplans, the slice's SLVT clock tree, the top's clock in two sessions
   with the slice trunk built by hand and the early gated branches delayed to
   the free registers (`runs/clock_trees.rst`), the power grids with the
@@ -108,16 +118,23 @@ Closed:
   from `make handoff`. The supply network and power states are in separate
   IEEE 1801 files that no installed tool has read.
 - The project's own checks, each seen to fail on a bad input and run from
-  `make own-checks` and `make signoff`. On the routed top-r4 with slice-r4,
-  scan shift through all 20 chains, the power-cycle simulation of both final
+  `make own-checks` and `make signoff`. On the routed top-r5 with the slice
+  of slice-r4, scan shift through all 20 chains (the top's four of 3,124 to
+  3,125 flops in their new order), the power-cycle simulation of both final
   netlists (brown-out included), the SLVT share, flat insertion delay, the
   total static drop and the routed floorplan check passed, and so does the
   four-state reset simulation of the RTL. Each of them also failed at once
   on top-r4's first final netlist, whose clock stages shared names with
   their nets; the finish now renames such nets (`runs/routing.rst`).
 - The top's static drop at the specified power, with the new grid and bump
-  map: 1.391%, 1.601% and 1.967% on VDD_AON, VDD_SW and VSS within the 2%
-  share, and 2.149% in total on VSS within 2.4% (`runs/static_drop.rst`).
+  map: 1.289%, 1.601% and 1.505% on VDD_AON, VDD_SW and VSS on top-r5
+  within the 2% share, and 1.804% in total on VDD_SW within 2.4%
+  (`runs/static_drop.rst` for the grid, stand-in runs for the figures).
+- The top's detailed routing: top-r5 routed with no violation after 47
+  passes, in 79 minutes for the whole routing stage on twelve threads,
+  where top-r4 took 3 h 25 min and left three Rect Only violations. The
+  slice trunk's wide rule now stops at the pair buffers, whose own nets
+  keep the layer's width (`runs/routing.rst`).
 - Hand-off views of both levels from slice-r4 and top-r4: GDS, LEF, Liberty
   at SS, TT and FF (one corner a session), netlist, SPEF, the SDC of each
   mode, UPF read by OpenROAD, and the bump map, written by the commands of
@@ -132,23 +149,28 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   `signoff/tau_top_sram_power.toml` run the command's own power and ir checks
   with SRAM views whose clock energy gives the specification's figures
   (`scripts/sram_power_view.py`), and `make signoff` runs them. The
-  refusal was seen again with the same version on slice-r4 and top-r4.
-- Top-r4's timing without the ECO stage: setup -111.3 ps on 54 endpoints
-  (AXI read data into the prefetch's head registers), hold -21.8 ps at FF
-  on 42 endpoints, slew over 0.32 ns on 19 pins at SS, port skew 58.4 ps
-  against 45.45 ps, flat skew 116.7 ps against 100 ps and flat timing
-  -109.4 ps. Most of it comes from one clock branch: the balancing put four
-  delay stages in front of the prefetch data gate, whose routed branch then
-  reaches its registers late, so the AXI inputs need hold buffers that cost
-  their setup (`runs/clock_trees.rst`). The ECO stage's repairs on the
-  routed top read -42.7 ps setup and +3.0 ps hold in their own timer; the
-  stage with its incremental routing has not run on top-r4, and `make`
-  runs it before the finish, so a clean build's top differs from top-r4.
-- Top-r4's detailed routing took 3 h 25 min on twelve threads and left 3
-  Rect Only violations where the slice trunk's wire of double width ends
-  on a slice's clock pin. The flow's global routing and placement settings
-  took the first pass from 22,310 to 16,121 violations, but not the whole
-  route's time (`runs/routing.rst`).
+  refusal was seen again with the same version on slice-r4, top-r4 and
+  top-r5. Because the slice's own run stays open on it, the top's levels
+  check stays open too.
+- The top's DRC on top-r5: 14 width markers on the slice trunk, drawn at
+  twice the minimum width, which the deck forbids. The trunk rule now keeps
+  the layer's width at twice its spacing; in a tree trial on top-r5's
+  placement that also brought the slices' clock 21 ps later, into the
+  top's window (`runs/clock_trees.rst`). No routed top has the new rule.
+- Top-r5's timing without the ECO stage: setup -31.7 ps on 14 endpoints
+  (m_axis_tready into the output queue gates' enables), hold -23.2 ps at
+  FF on 110 endpoints (s_axis_tdata into the stream input's entry
+  registers), slew over 0.32 ns on 18 pins at SS, port skew 59.5 ps
+  against 45.45 ps, flat skew 128.4 ps against 100 ps and flat timing
+  -32.6 ps. The gates capture their enable about 200 ps before their
+  registers see the edge, with the regular-VT gate's 77 ps of setup, and
+  the ECO stage now swaps such gates to the SLVT gate. The prefetch data
+  gate's rebuilt branch still reaches its registers about 30 ps later
+  routed than the tree's estimate, which sets the port skew, and the top's
+  free registers end too late for the slices' 76.5 ps of internal spread,
+  which sets the flat skew (`runs/clock_trees.rst`). The ECO stage with its
+  incremental routing has not run on top-r5, and `make` runs it before
+  the finish, so a clean build's top differs from top-r5.
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of
@@ -161,13 +183,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   close: the power-cycle simulation with the top as RTL saw one beat of
   m_axis_tdata unknown within 24 cycles of the fall, which the simulation
   allows (specification, section 13.5). The final netlists of top-r4 and
-  slice-r4 show the same single beat.
+  of top-r5 with the slice show the same single beat.
 - In the power-cycle simulation of the RTL top, scan_out bits 5, 9, 13 and
   17 were unknown while the slices ran, because each slice's chain 1 ends
   on a lane register that follows unfilled bank words. The simulation
   allows it, since scan_out is read only while shifting; with the final
-  netlists of top-r4 and slice-r4 no scan output was unknown from a powered
-  slice.
+  netlists of top-r4 and of top-r5 no scan output was unknown from a
+  powered slice.
 - The cycle model holds a first issue on a full write queue also for a beat
   that reads no bank, and sees a row's fill one cycle before the RTL's
   registered row check does (design review D4 and D5). Its split-beat row
