@@ -23,8 +23,8 @@ coverage and mutants. Its power and ir checks do not run, because the command
 refuses the limits' negative SRAM power offsets (a fault of the command,
 listed in [signoff/pending](signoff/pending)). In their place the same checks
 run with SRAM views at the specification's power, and the slice's drop is
-0.202% against its 0.4% share. The slice was rebuilt from a clean checkout at
-commit 5e01ba7 with the same wire length (101,775 um), and its sign-off run
+0.202% against its 0.4% share. The slice was rebuilt in an empty build folder at
+commit d598916 with the same wire length (101,775 um), and its sign-off run
 on that build gave the same figures (26 checks pass, power and ir open).
 
 The top (top-r5: tree scripts of commit 5d12121, scan order of 798f9bd,
