@@ -32,12 +32,12 @@ Interface                 Edge      Connects to
 ========================  ========  ==================================================
 
 Figures in this document that rest on a layout name their run. The slice's
-last sign-off run is slice-r4. The top's last run is top-r4, built on the
-views of slice-r4 and routed to GDS without the ECO stage. Its sign-off run
-did not complete (section 11), so the top's last recorded sign-off is still
-that of top-r3 (on the views of slice-r2). The top's figures come from
-top-r4 with slice-r4 where a run has measured them, and otherwise from
-top-r3, as each says.
+last sign-off run is slice-r4. The top's last run is top-r5, built on a
+slice rebuilt from a clean checkout that repeats slice-r4, and routed to GDS
+without the ECO stage. Its sign-off run is recorded, with the misses of
+section 11. The top's figures come from top-r5 with the slice of slice-r4
+where a run has measured them, and otherwise from top-r4 or top-r3, as each
+says.
 
 -------------------------
 2  Clocks and resets
@@ -52,22 +52,23 @@ limited. From the ``clk_core`` pin to every flop and SRAM clock pin of both
 levels, the insertion delay must be at most 595 ps and the skew at most
 100 ps. The SoC balances its own tree to that insertion. The limits and
 the figures of the last routed top are given below. They come from the
-project's flat insertion check on routed top-r4 with routed slice-r4 (run
-flat-r4).
+project's flat insertion check on routed top-r5 with the slice of slice-r4.
 
 =====================  ==========  ====================  ==================
 Item                   Limit       Slow corner (SS)      Fast corner (FF)
 =====================  ==========  ====================  ==================
-insertion delay        595 ps      533.6 ps              365.6 ps
-skew                   100 ps      116.7 ps, missed      86.2 ps
+insertion delay        595 ps      529.3 ps              354.5 ps
+skew                   100 ps      128.4 ps, missed      84.8 ps
 =====================  ==========  ====================  ==================
 
-The skew miss comes from one gated branch of the top's tree. The balancing
-put four delay stages in front of the prefetch data gate, and its routed
-branch reaches its registers late. The latest of them
-(``u_prefetch.head_data[70]``) sets the insertion delay, and the earliest
-register of the block, in ``u_slice1``, sees the edge at 416.9 ps. The next
-tree gives that gate fewer stages, and no routed run has it yet.
+The skew miss comes from the late branches of the top's tree. The slice's
+own tree spans 76.5 ps at the slow corner by its view, so the top's registers
+must see the edge within about 24 ps after the slices' latest register. The
+last leaves of the top's free registers and the prefetch data gate's branch
+end more than 24 ps after it. A tree trial with the slice trunk drawn at the
+layer's own width and twice its spacing brought the slices' clock about
+21 ps later, and all registers then spanned 102.7 ps at the slow corner by
+the tree's estimate. No routed run has that trunk yet.
 
 The top's clock port feeds two trunks. One passes the slice clock gate and a
 balanced tree of five buffers to the four slice clock pins. The other carries
@@ -179,11 +180,11 @@ beat and one beat a cycle after it.
 ------------------
 
 Every port is budgeted from the mean clock arrival at the block's port
-registers, not from the ``clk_core`` pin. In top-r4 with slice-r4 that mean
-was 438.9 ps after the pin at the slow corner. The budgets assume adjacent
-neighbors on the streams and a distant NoC port on AXI. The delays outside
-the block in each mode are given below, with a minimum of 0 ps on every
-port, and with the driver or load that the constraints assume.
+registers, not from the ``clk_core`` pin. In top-r5 with the slice of
+slice-r4 that mean was 437.6 ps after the pin at the slow corner. The budgets
+assume adjacent neighbors on the streams and a distant NoC port on AXI. The
+delays outside the block in each mode are given below, with a minimum of 0 ps
+on every port, and with the driver or load that the constraints assume.
 
 ====================================================  ==================  ===========  ==============
 Ports                                                 align, bypass       shift        Driver or load
@@ -207,12 +208,14 @@ The slice's own port budgets face the top's registers at the slice edge and
 are given in the specification (section 16.8).
 
 The budgets hold only while the port registers see the clock together.
-Sign-off allows each of them 45.45 ps from their mean arrival. In top-r4,
-140 of the 1,106 port registers lay further out at the slow corner, the
-latest (``u_prefetch.head_data[70]``, behind the prefetch data gate of
-section 2.1) at 497.2 ps. The same branch makes the ``m_axi_rdata`` inputs
-need hold buffers, which cost their setup, and the ``s_axis_tdata`` inputs
-miss hold. These misses are open, with their figures in section 11.
+Sign-off allows each of them 45.45 ps from their mean arrival. In top-r5,
+158 of the 1,106 port registers lay further out at the slow corner, the
+latest (``u_prefetch.head_data[72]``, behind the prefetch data gate of
+section 2.1) at 497.1 ps. The ``s_axis_tdata`` inputs miss hold into the
+stream input's first entry, whose clock branch ends up to 31 ps after its
+earliest register, and ``m_axis_tready`` misses setup into the enables of
+the output queue's clock gates. These misses are open, with their figures in
+section 11.
 
 ----------------------------------------
 6  Power sequence and the regulator
@@ -357,15 +360,15 @@ currents are the loads at the workload's power (23.9 mW a slice and 31.3 mW
 for the top's own logic and SRAMs), each taken by the nearest bump of its net.
 A slice then draws about 34 mA from its two VDD_SW bumps, between 11.0 and
 23.2 mA a bump. This map, with five VDD_AON bumps in row C, is the one of
-top-r4's power grid. Top-r3 had six.
+the power grid of top-r4 and top-r5. Top-r3 had six.
 
 The static drop limit is 3% a rail at 1.25 times the sustained-run power,
 which is 2.4% at the workload's power, shared as 2.0% in the top and 0.4% in
 the slice. At the specified SRAM power (section 10) slice-r4 reads 0.202% on
-VDD and 0.183% on VSS. Top-r4 with slice-r4 reads 1.391% on VDD_AON, 1.601%
-on VDD_SW and 1.967% on VSS in the top. Top and slice together read 1.804%
-on VDD_SW and 2.149% on VSS, so both levels meet their shares and every rail
-meets 2.4%. These figures are estimates (section 10).
+VDD and 0.183% on VSS. Top-r5 with the slice of slice-r4 reads 1.289% on
+VDD_AON, 1.601% on VDD_SW and 1.505% on VSS in the top. Top and slice
+together read 1.804% on VDD_SW and 1.687% on VSS, so both levels meet their
+shares and every rail meets 2.4%. These figures are estimates (section 10).
 
 -----------
 9  Test
@@ -374,17 +377,17 @@ meets 2.4%. These figures are estimates (section 10).
 The block has 20 scan chains of muxed scan flops, four in the top and four in
 each slice, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits 3:0 belong to
 the top and bits 4k+7 to 4k+4 to ``u_slice<k>``. No chain crosses the domain
-boundary. The scan shift simulation of top-r4 with slice-r4 passed through
-all 20 chains, but its chain lengths were not recorded. The lengths below
-therefore come from the scan shift simulation of top-r3 for the top's chains
-and from that of slice-r4, the slice that top-r4 places, for the slices'.
+boundary. The top's chains are stitched one clock source at a time within
+each band. The scan shift simulation on the final netlist of top-r5 with the
+slice of slice-r4 passed through all 20 chains, whose lengths are given
+below.
 
-================================  ================  ==========================
+================================  ================  =================================
 Chains                            Flops a chain     Run
-================================  ================  ==========================
-top, bits 3:0                     3,191 to 3,192    top-r3 with slice-r2
-each slice, bits 19:4 of the top  758 to 759        slice-r4, on its own
-================================  ================  ==========================
+================================  ================  =================================
+top, bits 3:0                     3,124 to 3,125    top-r5 with the slice of slice-r4
+each slice, bits 19:4 of the top  758 to 759        top-r5 with the slice of slice-r4
+================================  ================  =================================
 
 The test controller holds ``test_mode`` high for all scan tests and shifts at
 100 MHz with ``scan_en`` high. ``test_mode`` opens the clamps, keeps the slice
@@ -394,7 +397,7 @@ functional operation both ``test_mode`` and ``scan_en`` are low, and
 ``scan_out`` carries no meaning. The power-cycle simulation of the RTL top
 showed bits 5, 9, 13 and 17 unknown while the slices ran, because each
 slice's chain 1 ends on a lane register that follows unfilled bank words.
-With the final netlists of top-r4 and slice-r4 no scan output of a powered
+With the final netlists of top-r5 and its slice no scan output of a powered
 slice was unknown. Resets are synchronous, and no chain ends on a
 synchronizer's first stage.
 
@@ -403,9 +406,10 @@ synchronizer's first stage.
 ------------------------
 
 ``make handoff`` builds the views below for the top and for the slice from the
-routed databases. They are not committed. The views of top-r4 were written
-by the rule's commands run one by one, because ``make handoff`` first runs
-the ECO stage, which top-r4 has not had.
+routed databases. They are not committed. The views on disk are still
+those of top-r4 and slice-r4, and have not been written again for top-r5.
+They were written by the rule's commands run one by one, because ``make
+handoff`` first runs the ECO stage, which top-r4 has not had.
 
 ==========  ==============================================================
 View        Content
@@ -450,44 +454,51 @@ and drop figures come from stand-in runs of the command's own power and ir
 checks with SRAM views written at the specification's power. The slices'
 views carry no power, so each slice enters the top's run at the power of the
 slice's own stand-in run. At that power a slice draws 22.23 mW at the
-workload (slice-r4), and the block draws 123.8 mW, of which the four slices
-draw 88.9 mW (top-r4 with slice-r4). Because the SRAMs' power is the
-specification's estimate, these power and drop figures are estimates.
+workload (slice-r4), and the block draws 123.7 mW, of which the four slices
+draw 88.9 mW (top-r5 with the slice of slice-r4). Because the SRAMs' power is
+the specification's estimate, these power and drop figures are estimates.
 
 ---------------------
 11  Not yet run
 ---------------------
 
 Neither level is signed off. Slice-r4 passes every check that the command
-runs. Top-r4's sign-off run did not complete. It ended with the machine it
-ran on, before its drc and mutants checks had finished, and wrote no report,
-so the top's recorded sign-off figures are still those of top-r3. The top-r4
-figures below are those that the checks ended in that run had shown, and
-those of the project's own checks. The ECO stage has not run on top-r4. Its
-repairs alone, on the routed top-r4 without their incremental routing, read
--42.7 ps of setup and +3.0 ps of hold in the stage's own timer (run eco-r4).
-A clean build runs the stage before the finish, so its top differs from
-top-r4.
+runs. The sign-off run of top-r5 with the slice of slice-r4, without the ECO
+stage, passed every other check, among them gatesim (24 of 24), LVS,
+equivalence, the ``rtl`` check and mutants (27 of 30 and 17 of 20), and
+missed those below. The ECO stage has not run on top-r5. It now also swaps
+clock gates whose enable misses setup to the SLVT gate, which took the worst
+enable path from -62.9 to -27.5 ps in a trial on top-r5's global route. A
+clean build runs the stage before the finish, so its top differs from
+top-r5.
 
-The misses of top-r4 with slice-r4 that stand open are listed below. Most of
-the timing and skew misses come from the prefetch data gate's branch of
-section 2.1.
+The misses of top-r5 with the slice of slice-r4 that stand open are listed
+below. The port skew and the flat skew come from the clock branches of
+sections 2.1 and 5, and the ECO stage's repairs address the timing and slew
+misses.
 
 =================  ============================================================
 Check              Figure
 =================  ============================================================
-setup and hold     setup -111.3 ps at SS in align and bypass on 54 endpoints
-                   (``m_axi_rdata`` into the prefetch's head registers), hold
-                   -21.8 ps at FF on 42 endpoints, -14.7 ps at TT and -8.9 ps
-                   at SS (``s_axis_tdata`` into the stream input's entries)
-slew               over 0.32 ns on 19 pins at SS, 1 at TT and 15 at FF
-port skew          58.4 ps at SS, 50.5 ps at TT and 46.3 ps at FF, against
-                   45.45 ps (section 5)
-routing            3 Rect Only violations on M5, where the slice trunk's wire
-                   of double width ends on ``u_slice3``'s clock pin
-flat skew          116.7 ps at SS against 100 ps (section 2.1)
-flat timing        setup -109.4 ps at SS (``m_axi_rdata``), hold -21.8 ps at
-                   FF and -14.1 ps at SS
+setup and hold     setup -31.7 ps at SS in align and bypass on 14 endpoints
+                   (``m_axis_tready`` into the output queue gates' enables),
+                   hold -23.2 ps at FF on 110 endpoints, -20.6 ps at TT on 25
+                   and -12.1 ps at SS on 6 (``s_axis_tdata`` into
+                   ``u_stream_in.g_entry[0].data``)
+slew               over 0.32 ns on 18 pins at SS and 1 at TT and FF, worst
+                   0.428 ns
+port skew          59.5 ps at SS and 49.2 ps at TT against 45.45 ps, met at
+                   FF (section 5)
+DRC                14 width markers (6 M4.W.3, 8 M5.W.3) on the slice trunk,
+                   in the 159 of 795 windows that the deck ran, drawn at
+                   twice the minimum width, which the deck forbids.
+                   The trunk rule keeps the layer's width at twice its
+                   spacing from commit 9020250, which no routed top has yet.
+levels             open, because the slice's own run stays open on its power
+                   and ir checks
+flat skew          128.4 ps at SS against 100 ps (section 2.1)
+flat timing        setup -32.6 ps at SS in bypass (``m_axis_tready``), hold
+                   -23.2 ps at FF (``s_axis_tdata``), shift mode met
 power and drop     not run, because the command (version 1.6d) refuses the
                    negative SRAM power offsets of the limits at both levels
 =================  ============================================================
@@ -501,10 +512,11 @@ The following have not been run or have not passed:
 * The supply files of the UPF, with the supply network and the power states,
   have been read by no tool, and no power-aware simulation has read either
   level's UPF. The power-cycle simulation models the off slices by forcing
-  their outputs unknown. It passed on the final netlists of top-r4 and
-  slice-r4, as did the scan shift simulation through all 20 chains. In its
-  brown-out case (power-good falls while aligning) one output beat within
-  24 cycles of the fall carried unknown data. The specification allows up to
+  their outputs unknown. It passed on the final netlists of top-r5 and its
+  slice in a run of 1,105 s, with no always-on storage cell or output
+  unknown, as did the scan shift simulation through all 20 chains. In its
+  brown-out case (power-good falls while aligning) one output beat within 24
+  cycles of the fall carried unknown data. The specification allows up to
   three, since the clamps close only after power-good has passed its
   synchronizer (specification, section 13.5).
 * Flat timing does not time the slices' registers in the shift mode, because

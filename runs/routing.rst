@@ -502,6 +502,8 @@ The AXI read data no longer sets the worst path. The output queue gates
 capture their enable about 200 ps before their registers see the edge, and
 the regular-VT gate takes 77 ps of setup at the slow corner; the ECO stage
 now gives such gates the SLVT gate (``clock_trees.rst``). A timing session
+on the same database read that path at -62.9 ps, and -27.5 ps with the 17
+gates whose enable missed swapped to ICGx1 SLVT. A timing session
 on the global-route database reads hold at FF down to -19.6 ps on
 u_issue registers whose clock passes a long leaf (clkbuf_leaf_6_clk_core,
 73 ps at FF) and a buffer that the repair inserted on a clock net
