@@ -503,12 +503,15 @@ capture their enable about 200 ps before their registers see the edge, and
 the regular-VT gate takes 77 ps of setup at the slow corner; the ECO stage
 now gives such gates the SLVT gate (``clock_trees.rst``). A timing session
 on the same database read that path at -62.9 ps, and -27.5 ps with the 17
-gates whose enable missed swapped to ICGx1 SLVT. A timing session
-on the global-route database reads hold at FF down to -19.6 ps on
+gates whose enable missed swapped to ICGx1 SLVT. The same session
+reads hold at FF down to -19.6 ps on
 u_issue registers whose clock passes a long leaf (clkbuf_leaf_6_clk_core,
 73 ps at FF) and a buffer that the repair inserted on a clock net
 (max_length9505), where the repair's own hold pass had reported +8.3 ps.
-That difference is not explained yet.
+With placement parasitics the same path reads +1.2 ps, since that leaf
+then takes 45.6 ps. Sign-off of the routed top-r5 found hold at FF down to
+-23.2 ps, so the repair after global routing judges some clock nets more
+kindly than their global routes do; the cause is not found yet.
 
 Detailed routing of top-r5 ran on twelve threads with no other run beside
 it for most of its time, and ended with no violation after 47 passes, in
