@@ -509,9 +509,13 @@ u_issue registers whose clock passes a long leaf (clkbuf_leaf_6_clk_core,
 73 ps at FF) and a buffer that the repair inserted on a clock net
 (max_length9505), where the repair's own hold pass had reported +8.3 ps.
 With placement parasitics the same path reads +1.2 ps, since that leaf
-then takes 45.6 ps. Sign-off of the routed top-r5 found hold at FF down to
--23.2 ps, so the repair after global routing judges some clock nets more
-kindly than their global routes do; the cause is not found yet.
+then takes 45.6 ps, so the repair after global routing may judge some
+clock nets by a shorter wire than their global routes have; that has not
+been shown. Sign-off of the routed top-r5 lists one of these registers,
+u_issue.u_transform.block_row[2], at -17.6 ps among its five worst hold
+paths at FF, after four on the stream input (-23.2 ps, s_axis_tdata into
+u_stream_in.g_entry[0].data), so the flow left misses that the repair had
+reported as met.
 
 Detailed routing of top-r5 ran on twelve threads with no other run beside
 it for most of its time, and ended with no violation after 47 passes, in
