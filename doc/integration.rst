@@ -328,10 +328,9 @@ SLICES_OFF (bypass after a power-down).
 level's routed database and stops when OpenROAD rejects it or warns. It also
 checks that every domain element is an instance of the level, and that every
 output of a slice domain loads only gates of the clamp named by its isolation
-signal. When the hand-off views of slice-r4 and top-r4 were written, the
-first file of each level was read on its routed database without a warning.
-The clamp loads were last counted on top-r3, where each slice's 36 outputs
-loaded only their own clamp.
+signal. When the hand-off views of the slice and of top-r5 were written,
+the first file of each level was read on its routed database without a
+warning, and each slice's 36 outputs loaded only their own clamp.
 
 ------------------
 8  Bump map
@@ -406,10 +405,10 @@ synchronizer's first stage.
 ------------------------
 
 ``make handoff`` builds the views below for the top and for the slice from the
-routed databases. They are not committed. The views on disk are still
-those of top-r4 and slice-r4, and have not been written again for top-r5.
-They were written by the rule's commands run one by one, because ``make
-handoff`` first runs the ECO stage, which top-r4 has not had.
+routed databases. They are not committed. The views on disk are those of
+top-r5 and of the slice rebuilt as slice-r4. They were written by the
+rule's commands run one by one, because ``make handoff`` first runs the
+ECO stage, which top-r5 has not had.
 
 ==========  ==============================================================
 View        Content

@@ -137,11 +137,12 @@ Closed:
   where top-r4 took 3 h 25 min and left three Rect Only violations. The
   slice trunk's wide rule now stops at the pair buffers, whose own nets
   keep the layer's width (`runs/routing.rst`).
-- Hand-off views of both levels from slice-r4 and top-r4: GDS, LEF, Liberty
-  at SS, TT and FF (one corner a session), netlist, SPEF, the SDC of each
-  mode, UPF read by OpenROAD, and the bump map, written by the commands of
-  the hand-off rules run one by one (`make handoff` would first run the ECO
-  stage, which top-r4 did not have).
+- Hand-off views of both levels from top-r5 and the slice rebuilt as
+  slice-r4: GDS, LEF, Liberty at SS, TT and FF (one corner a session),
+  netlist, SPEF, the SDC of each mode, UPF read by OpenROAD without a
+  warning, and the bump map, written by the commands of the hand-off rules
+  run one by one (`make handoff` would first run the ECO stage, which
+  top-r5 did not have).
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
