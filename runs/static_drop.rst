@@ -161,3 +161,23 @@ the queue SRAMs. The block draws 123.8 mW at the workload, 99.5 mW of it in
 the slices and the queue SRAMs. Both levels meet their shares (2.0% and
 0.4%) and the total meets 2.4% (``make check-ir``). VSS at the top uses
 1.967 of its 2.0 points, so the split between the levels is not changed.
+
+Top-r5
+------
+
+The stand-in power and ir runs (``signoff/tau_slice_sram_power.toml``,
+``scripts/slice_power.py``, ``signoff/tau_top_sram_power.toml``) were
+repeated on top-r5 and the rebuilt slice, with the grid and bump map of
+top-r4 unchanged. The block draws 123.7 mW at the workload.
+
+==============  ========  ========  ========
+top-r5          VDD_AON   VDD_SW    VSS
+==============  ========  ========  ========
+top, %          1.289     1.601     1.505
+slice, %        none      0.202     0.183
+total, %        1.289     1.804     1.687
+==============  ========  ========  ========
+
+Both levels meet their shares and every rail meets 2.4% (``make
+check-ir``). VSS at the top fell from 1.967% on top-r4 to 1.505%; the
+worst points were not read out for this run.

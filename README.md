@@ -72,14 +72,14 @@ The figures below name the run that made them. Runs are listed in
 | slice static drop | at most 0.4% of the supply (slice share) | 0.202% VDD, 0.183% VSS (0.524% and 0.469% in slice-r2) | power and ir at the specified SRAM power (`signoff/tau_slice_sram_power.toml`) on slice-r4, 68a8dc2 |
 | slice power at the workload | reported | 22.2 mW, of which the banks 14.4 mW | same run |
 | top setup and hold, routed, every mode and corner | met | -31.7 ps setup (SS, 14 endpoints, m_axis_tready into output queue gate enables), -23.2 ps hold (FF, 110 endpoints, s_axis_tdata): missed (top-r4: -111.3 ps and -21.8 ps) | sign-off of top-r5 without the ECO stage, 5d12121 |
-| top static drop | at most 2% of the supply (top share) | 1.289% VDD_AON, 1.601% VDD_SW, 1.505% VSS (top-r4: 1.391%, 1.601%, 1.967%) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r5 |
-| total static drop, top and slice | at most 2.4% at the workload's power | 1.289% VDD_AON, 1.804% VDD_SW, 1.687% VSS | own check (`make check-ir`) on the stand-in reports of top-r5 and the slice |
-| block power at the workload | reported | 123.7 mW, of which the four slices 88.9 mW (estimate: SRAM power from their views) | `signoff/tau_top_sram_power.toml` on top-r5 |
-| flat insertion delay | at most 595 ps | 529.3 ps at SS, 354.5 ps at FF | own check on routed top-r5 with the slice of slice-r4 |
-| flat skew | at most 100 ps | 128.4 ps at SS: missed; 84.8 ps at FF (116.7 and 86.2 ps in top-r4) | own check on routed top-r5 with the slice of slice-r4 |
-| SLVT share | at most 28% of cells | 9.3% slice, 10.5% top, 9.7% of the block | own check on routed top-r5 with the slice of slice-r4 |
+| top static drop | at most 2% of the supply (top share) | 1.289% VDD_AON, 1.601% VDD_SW, 1.505% VSS (top-r4: 1.391%, 1.601%, 1.967%) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r5, 5d12121 |
+| total static drop, top and slice | at most 2.4% at the workload's power | 1.289% VDD_AON, 1.804% VDD_SW, 1.687% VSS | own check (`make check-ir`) on the stand-in reports of top-r5 (5d12121) and the slice (d598916) |
+| block power at the workload | reported | 123.7 mW, of which the four slices 88.9 mW (estimate: SRAM power from their views) | `signoff/tau_top_sram_power.toml` on top-r5, 5d12121 |
+| flat insertion delay | at most 595 ps | 529.3 ps at SS, 354.5 ps at FF | own check on routed top-r5 (5d12121) with the slice of slice-r4 (d598916) |
+| flat skew | at most 100 ps | 128.4 ps at SS: missed; 84.8 ps at FF (116.7 and 86.2 ps in top-r4) | own check on routed top-r5 (5d12121) with the slice of slice-r4 (d598916) |
+| SLVT share | at most 28% of cells | 9.3% slice, 10.5% top, 9.7% of the block | own check on routed top-r5 (5d12121) with the slice of slice-r4 (d598916) |
 | issue to output | at most 13 cycles | 13 cycles for every first cell, 12 for every second cell (per-cell probe, every bench run) | `tb/latency/latency.sh`, a5133cb |
-| RTL coverage | 90% of lines and branches | top 99.4% lines, 98.8% branches; slice 100%, 100% | CI at 4024a28 |
+| RTL coverage | 90% of lines and branches | top 99.4% lines (1,238 of 1,246), 98.8% branches (481 of 487); slice 100% (105 of 105), 100% (36 of 36) | sign-off of top-r5 and of the rebuilt slice, bench of df435db |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | `signoff run --only mutants`, top and slice, on the bench of df435db |
 
 ## Closed and open

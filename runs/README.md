@@ -33,10 +33,12 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | top-r4 | e0f63eb (first global route), 9680670 (second), finish 35784dd | top | GDS without the ECO stage; its sign-off run ended with its machine before drc and mutants finished, and wrote no report | -111.3 (sign-off, SS, align and bypass; -135.4 after global route, flow SDC) | -1,939 (54 endpoints) | -21.8 ps (sign-off, FF, 42 endpoints); 7,520 hold buffers after the tree | 10 gcells over by one track (first), 0 (second) | 3 Rect Only after 64 passes (3 h 25 min on 12 threads; 16,121 after the first) | 520.668 x 140.4 die, 0.45 placement density | [routing.rst](routing.rst) |
 | eco-r4 | top-r4's routed database, flow/scripts/eco.tcl of faf6c9c up to its repairs | top | ECO repairs only, no database written | -111.8 before, -42.7 after (ECO timer, SS, flow SDC) | -1,888.5 before, -58.2 after | -35.6 before, +3.0 after (ECO timer, FF); 397 hold buffers | not run | not run | 22 slew buffers, 99 cells resized | [routing.rst](routing.rst) |
 | flat-r4 | top-r4 with slice-r4 | both, flat | flat timing, insertion and skew (`make check-flat check-insertion`) | -109.4 (SS, bypass; m_axi_rdata into u_prefetch.head_data) | -1,838.3 | -21.8 ps (FF, align and bypass) | not run | not run | insertion 533.6 ps SS, skew 116.7 ps SS and 86.2 ps FF | [clock_trees.rst](clock_trees.rst) |
+| slice-r4, rebuilt | d598916 | slice | GDS in an empty build folder, full sign-off (`--record`) | +53.3 (sign-off, SS), as slice-r4 | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 101,775 um of wire, as slice-r4 | this table |
 | top-c4 | 5e01ba7 | top | clock tree trial on a clean rebuild of the top's placement | -22.7 (flow SDC, after the tree's repair) | -85.9 | 7,497 hold buffers after the tree, 6,538 of them leading to scan inputs | not run | not run | not measured | [clock_trees.rst](clock_trees.rst) |
 | top-r5 | 5d12121 (tree), 798f9bd (scan order) | top | GDS, full sign-off (`--record`), without the ECO stage | -31.7 (sign-off, SS, align and bypass; -62.8 after global route, flow SDC) | -273.1 (14 endpoints) | -23.2 ps (sign-off, FF, 110 endpoints); 1,676 hold buffers after the tree | 0 | 0 after 47 passes (78.7 min for the routing stage on 12 threads; 16,726 after the first); sign-off DRC: 14 width markers on the slice trunk | 520.668 x 140.4 die, 563,428 um of wire | [clock_trees.rst](clock_trees.rst), [routing.rst](routing.rst) |
 | flat-r5 | top-r5 with the slice of slice-r4 | both, flat | flat timing, insertion and skew (`make check-flat check-insertion`) | -32.6 (SS, bypass; m_axis_tready into output queue gate enables) | -284.9 | -23.2 ps (FF, bypass; s_axis_tdata) | not run | not run | insertion 529.3 ps SS, skew 128.4 ps SS and 84.8 ps FF | this table |
 | trunk trial | top-r5's placement, trunk rule of 9020250 | top | clock tree trial only | not timed | not timed | not counted | not run | not run | all registers 417.4 to 520.1 ps at SS (estimate) | [clock_trees.rst](clock_trees.rst) |
+| power-r5 | top-r5 (5d12121) and the rebuilt slice (d598916) | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.7 mW; drop 1.289, 1.601, 1.505% in the top, 1.804% total on VDD_SW | [static_drop.rst](static_drop.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
