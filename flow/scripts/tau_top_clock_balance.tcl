@@ -52,17 +52,28 @@ proc balance_sinks {net} {
   return $sinks
 }
 
-proc balance_range {iterms} {
-  set low  ""
-  set high ""
+proc balance_arrivals {iterms} {
+  set arrivals {}
   foreach iterm $iterms {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [balance_late_arrival $pin]
-    if {$arrival eq ""} continue
-    if {$low eq "" || $arrival < $low} { set low $arrival }
-    if {$high eq "" || $arrival > $high} { set high $arrival }
+    set arrival [balance_late_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
   }
-  return [list $low $high]
+  return $arrivals
+}
+
+proc balance_range {iterms} {
+  set arrivals [lsort -real [balance_arrivals $iterms]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+proc balance_mean {iterms} {
+  set arrivals [balance_arrivals $iterms]
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
 proc balance_buffer {name master input x y} {
@@ -251,14 +262,7 @@ foreach inst $rebuilt {
 # slack query brings up to date.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set free {}
-foreach iterm [balance_sinks [$block findNet clk_core]] {
-  set arrival [balance_late_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-  if {$arrival ne ""} {
-    lappend free $arrival
-  }
-}
-set free  [lsort -real $free]
+set free  [lsort -real [balance_arrivals [balance_sinks [$block findNet clk_core]]]]
 set floor [lindex $free [expr {int([llength $free] * $::env(TAU_CLOCK_FLOOR_PERCENT) / 100.0)}]]
 puts [format "clock balance: %d free registers, %.1f to %.1f ps, floor %.1f ps" \
         [llength $free] [lindex $free 0] [lindex $free end] $floor]
@@ -291,18 +295,6 @@ foreach inst [$block getInsts] {
 # by more than the tolerance joins the net of an earlier buffer on its path
 # from the root, the one that brings that mean closest to the free
 # registers' mean.
-proc balance_mean {iterms} {
-  set sum 0.0
-  set count 0
-  foreach iterm $iterms {
-    set arrival [balance_late_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  return [expr {$count ? $sum / $count : ""}]
-}
-
 proc balance_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -312,7 +304,7 @@ proc balance_driver {net} {
   return ""
 }
 
-set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+set free_mean [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
 foreach gate $gates {
   lassign $gate inst sinks
   if {$inst ni $rebuilt} continue
@@ -379,19 +371,18 @@ proc balance_port_sinks {sinks} {
   }
   return $ports
 }
-set port_arrivals {}
+set port_clocks {}
 foreach inst [dict keys $::port_insts] {
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL"} continue
-  set arrival [balance_late_arrival [sta::find_pin [$inst getName]/CLK]]
-  if {$arrival ne ""} {
-    lappend port_arrivals $arrival
+  if {$clock ne "NULL"} {
+    lappend port_clocks $clock
   }
 }
+set port_arrivals [balance_arrivals $port_clocks]
 if {![llength $port_arrivals]} {
   utl::error FLW 913 "clock balance: no port register found"
 }
-set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / double([llength $port_arrivals])}]
 puts [format "clock balance: %d port registers, mean arrival %.1f ps" [llength $port_arrivals] $port_mean]
 
 set port_gates {}

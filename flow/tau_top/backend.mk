@@ -27,10 +27,11 @@ export TAU_SDC                = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
 # and SLVT buffers put the top's free registers at 551, 446 and 391 ps
 # (median), so the tree is SLVT. On the routed slice's views the slices'
 # registers came about 60 ps after the top's median register without a
-# stage, so four stages closed the gap. The slice trunk's double-width wires
-# reach the slices' clock pins about 35 ps sooner at the clock estimate. A
-# stage takes about 22 ps there at the slow corner, and three stages keep
-# the top's registers inside the slices' window as flat timing reads it.
+# stage, so four stages closed the gap. Top-r4 and top-r5 ran three, while
+# the trunk's double-width wires brought the slices' clock pins about 35 ps
+# sooner. With the trunk at the layer's width, a tree trial on top-r5's
+# placement put the slices' registers at 417.4 to 496.6 ps and the top's at
+# 458.9 to 520.1 ps (slow corner, estimate), so three stages stay.
 export TAU_CLOCK_TOP_STAGES   = 3
 export TAU_CLOCK_BUFFER       = BUFx24_ASAP7_75t_SL
 export TAU_CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_SL

@@ -93,7 +93,7 @@ export TAU_SCAN_CHAINS        = 4
 
 # Stitched by location alone, 8,133 of the top's 12,493 scan hops joined
 # flops of different clock gates, and the tree trial top-c4 put hold
-# buffers on 6,380 scan inputs, 4,127 of them in the output queues, whose
+# buffers on 6,538 scan inputs, most of them in the output queues, whose
 # sixteen gates interleave. Each band of a chain now takes one clock
 # source's flops in a run, which leaves 528 such hops.
 export TAU_SCAN_BY_CLOCK      = 1
