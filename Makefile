@@ -181,6 +181,7 @@ $(eval $(call stamp_rule,top-floorplan,$(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice
 $(eval $(call stamp_rule,top-place,flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl))
 $(eval $(call stamp_rule,top-cts,flow/tau_top/backend.mk flow/scripts/pre_cts.tcl flow/scripts/tau_top_clock.tcl \
   flow/scripts/tau_top_clock_trunks.tcl flow/scripts/tau_top_slice_tree.tcl flow/scripts/tau_top_clock_balance.tcl \
+  flow/scripts/tau_top_clock_lib.tcl flow/scripts/tau_top_grt_clock.tcl flow/scripts/tau_top_pre_grt.tcl \
   flow/scripts/post_cts.tcl))
 $(eval $(call stamp_rule,top-route,flow/scripts/tau_top_pre_grt.tcl))
 $(eval $(call stamp_rule,top-final,$(SLICE)/6_final.gds flow/scripts/tau_top_final.tcl))

@@ -89,6 +89,36 @@ foreach net [list [$block findNet clk_core_slices] $gated $root \
 source $::env(TAU_PROJECT_DIR)/flow/scripts/tau_top_clock_balance.tcl
 detailed_placement
 
+# Clock gates with a late enable
+# A gate captures its enable about 200 ps before its registers see the
+# edge, and synthesis maps every gate to the regular-VT ICGx1, whose enable
+# setup time is about 77 ps at the slow corner. A gate whose enable misses
+# setup on the built tree, with the port budgets that post_cts.tcl reads,
+# takes the SLVT gate of the same footprint (about 42 ps) here, so that the
+# repairs that follow see it. Top-r5 did this only in the ECO stage, after
+# the repair after global routing had left -62.8 ps on m_axis_tready into
+# the output queue gates.
+set ::clock_tree_built 1
+read_sdc $::env(TAU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack < 0} {
+    puts [format "clock gate: %s enable slack %.1f ps, SLVT gate" [$inst getName] $slack]
+    $inst swapMaster $fast_gate
+    incr swapped
+  }
+}
+puts "clock gate: $swapped gates with a late enable take the SLVT gate"
+
+# port registers' branches on a trial global route
+source $::env(TAU_PROJECT_DIR)/flow/scripts/tau_top_grt_clock.tcl
+
 source $::env(TAU_PROJECT_DIR)/flow/scripts/post_cts.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -65,6 +65,13 @@ export TAU_CLOCK_DELAY_ROUNDS    = 8
 export SKIP_REPORT_METRICS  = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/tau_top_pre_grt.tcl
 
+# A gate whose port registers end more than this after the port registers'
+# mean arrival on a trial global route of the tree is tried one buffer or
+# more up the tree (tau_top_grt_clock.tcl). Sign-off's port skew bar is
+# 45.45 ps around that mean; the prefetch data gate's registers span about
+# 16 ps routed.
+export TAU_CLOCK_PORT_TOLERANCE = 20
+
 # Static drop is judged by sign-off from the bump map. The flow's own
 # analysis knows one supply and no M8 or M9 resistance, so it is left out.
 export PWR_NETS_VOLTAGES =
