@@ -72,9 +72,14 @@ proc balance_mean {iterms} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
+# A buffer and the net that it drives. The net's name differs from the
+# buffer's: a SPEF reader looks a node such as NAME:10 up as a pin of an
+# instance NAME first, and on top-r6 the routed parasitics of 217 such
+# nets (the rebuilt gate branches and the delay stages) lost their internal
+# nodes that way (STA-1652).
 proc balance_buffer {name master input x y} {
   set block [ord::get_db_block]
-  set net   [odb::dbNet_create $block $name]
+  set net   [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   set inst  [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input

@@ -2,10 +2,12 @@
 # tau_top_final.tcl : net names apart from instance names
 # -----------------------------------------------------------------------------
 
-# Verilog gives nets and instances one name space, and the clock-balancing
-# stages of tau_top_clock_balance.tcl take their output net's name. Yosys,
-# Icarus and Verilator then refuse the final netlist, so each such net is
-# renamed before the netlist is written. Names carry no layout.
+# Verilog gives nets and instances one name space, and a net that carries
+# an instance's name makes Yosys, Icarus and Verilator refuse the final
+# netlist, so each such net is renamed before the netlist is written. Up to
+# top-r6 the clock-balancing stages named their output nets so; they now
+# name them clknet_ and the buffer (tau_top_clock_lib.tcl), and this stays
+# as the guard. Names carry no layout.
 set block   [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -31,8 +31,13 @@ export TAU_SDC                = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
 # the trunk's double-width wires brought the slices' clock pins about 35 ps
 # sooner. With the trunk at the layer's width, a tree trial on top-r5's
 # placement put the slices' registers at 417.4 to 496.6 ps and the top's at
-# 458.9 to 520.1 ps (slow corner, estimate), so three stages stay.
-export TAU_CLOCK_TOP_STAGES   = 3
+# 458.9 to 520.1 ps (slow corner, estimate), and top-r6 kept three stages.
+# Routed, top-r6's slice clock pins came about 15 ps sooner than that
+# estimate: with its extracted parasitics the slices' registers span 402.2
+# to 490.4 ps and the top's 444.0 to 512.5 ps, 110.3 ps in all
+# (scripts/clock_groups.tcl at the slow corner), so the top keeps two
+# stages, which moves its registers about 15 ps sooner.
+export TAU_CLOCK_TOP_STAGES   = 2
 export TAU_CLOCK_BUFFER       = BUFx24_ASAP7_75t_SL
 export TAU_CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_SL
 
