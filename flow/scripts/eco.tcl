@@ -75,6 +75,50 @@ set connections [net_connections $block]
 # The margins cover the difference.
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# Slice inputs
+# The slice's constraints take every input from a BUFx4 at the pin, but the
+# top's repairs stop at the library's 320 ps slew. On top-r6, 262 slice
+# input pins saw more than 80 ps at the slow corner, most of them from
+# BUFx2 repeaters at 130 to 285 ps, and flat timing read -61.3 ps from
+# u_power_seq.slices_on into u_slice3's reset register, through a BUFx2 at
+# 260 ps and a hold buffer inside the slice that this slew slowed to
+# 194 ps, which the slice's view does not show. A buffer or inverter that
+# drives a slice input at more than TAU_ECO_SLICE_SLEW (ps, slow corner)
+# takes the BUFx6f or INVx4 of its threshold voltage; other drivers are
+# listed.
+set slice_slew [expr {[info exists ::env(TAU_ECO_SLICE_SLEW)] ? $::env(TAU_ECO_SLICE_SLEW) : 100}]
+set slice_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tau_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin  [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slice_slew} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set slice_drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+}
+set upsized 0
+dict for {name inst} $slice_drivers {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $cell -> vt]} {
+    set stronger BUFx6f_ASAP7_75t_$vt
+  } elseif {[regexp {^INVx[1-3]_ASAP7_75t_(R|L|SL)$} $cell -> vt]} {
+    set stronger INVx4_ASAP7_75t_$vt
+  } else {
+    puts "ECO slice input driver $name ($cell) left as it is"
+    continue
+  }
+  if {[regexp {^BUFx(6f|8|10|12f|16f|24)_} $cell]} continue
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  incr upsized
+}
+puts "ECO slice input drivers over $slice_slew ps: [dict size $slice_drivers], upsized $upsized"
+
 # Clock gates
 # A gate's enable is captured at the gate, about 200 ps before its registers
 # see the edge, and synthesis maps every gate to the regular-VT ICGx1, whose
