@@ -381,3 +381,113 @@ top's window, and all registers span 102.7 ps at the slow corner at this
 estimate, against 123.3 ps. The latest register is then the prefetch data
 gate's, so that branch decides the flat skew as well as the port skew. The
 trial has not been routed.
+
+Top-r6 and top-r7: late enables, the port trim and the routed balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-r6 (commit 3038b60) moved two fixes into the tree step. A clock gate
+captures its enable about 200 ps before its registers see the edge, and
+the regular-VT ICGx1 takes about 77 ps of enable setup at the slow corner.
+The tree session now reads the built tree with the port budgets and gives
+every gate whose enable misses setup the SLVT gate of the same footprint
+before its own repair: 30 gates, from -18 to -222 ps before the repair
+(placement parasitics). The repair after the tree then ended at +0.07 ps
+(top-r5: -46.0 ps), and the repair after global routing at -10.7 ps on one
+output queue gate's enable (top-r5: -62.8 ps, flow SDC).
+
+The second fix is the port trim (``tau_top_grt_clock.tcl``). The tree
+session routes the built tree once with the routing stage's layer
+settings, reads its global-route parasitics and takes each gate whose port
+registers end more than 20 ps after the port registers' mean one buffer or
+more up the tree; the move is routed again and kept only if the port
+registers' largest distance from their mean falls. On top-r6 it moved the
+prefetch data gate from delaynet_40 to delaynet_39:
+
+==========================================  ==============  ==============
+port registers, global route, slow corner   before          after
+==========================================  ==============  ==============
+mean arrival                                511.7 ps        501.8 ps
+farthest from the mean                      49.1 ps         37.9 ps
+prefetch data gate's port registers         529.8 to 560.8  487.1 to 518.2
+==========================================  ==============  ==============
+
+The stream input's entry gates (476.2 to 539.7 ps) had no earlier net on
+their path. Sign-off of top-r6 (stock finish, no ECO stage) read 46.1 ps of
+port skew at the slow corner against 45.45 ps, with one of 1,106 port
+registers over (u_stream_in.g_entry[1].user at 478.6 ps against a mean of
+432.5 ps), and met it at the typical and fast corners; top-r5 read 59.5 ps
+with 158 registers over.
+
+Names of the balance's clock nets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The balance named each new buffer's output net after the buffer. The
+finish renames such nets before the netlist is written
+(``tau_top_final.tcl``), so sign-off and the own checks, which read
+6_final, were not touched; but the ECO stage extracts 5_route.odb, and
+reading that SPEF stopped at the limit of 1,000 STA-1652 warnings (a
+node NAME:10 looked up as a pin of the instance NAME). 217 nets carried a
+buffer's name, every rebuilt gate branch and delay stage, and their
+internal nodes were not found. The same routed database, read with
+``scripts/clock_groups.tcl`` at the slow corner from that SPEF and from a
+SPEF extracted after renaming those nets:
+
+==================================  ================  ================
+registers, top-r6 routed, SS        SPEF as written   nets renamed
+==================================  ================  ================
+stream input entry 0                406.8 to 410.1    464.0 to 509.3
+stream input entry 1                407.2 to 410.5    467.7 to 510.5
+prefetch data gate                  418.8 to 422.8    467.0 to 503.0
+output return gates                 450.7 to 451.1    497.7 to 506.5
+==================================  ================  ================
+
+The ECO stage's timer therefore saw these branches 50 to 100 ps early. From
+commit b2e96d9 the nets are named clknet_ and the buffer's name, and the
+finish's rename stays as a guard.
+
+With the renamed nets, top-r6's registers read (slow corner, routed):
+
+==========================  ==================
+sinks                       arrival, ps
+==========================  ==================
+slice clock pins            233.4 to 245.1
+slice registers (view)      402.2 to 490.4
+top free registers          444.0 to 499.1
+all top registers           444.0 to 512.5
+all registers               402.2 to 512.5
+==========================  ==================
+
+Routed, the slices' clock pins came about 15 ps sooner than the tree
+trial's estimate (248.5 to 251.3 ps), so the top's registers ended 22 ps
+after the slices' latest. Top-r7 (commit b2e96d9) keeps two of the top's
+three delay stages of about 15 ps each.
+
+On top-r7 the tree session printed the same SLVT swap (30 gates) and moved
+the prefetch data gate from delaynet_40 to delaynet_39 again (port
+registers' farthest arrival from their mean 67.8 ps before, 40.6 ps after,
+mean 486.8 and 476.9 ps, global route, slow corner). Its sign-off (stock
+finish, no ECO stage) passes every clock check, port skew included, at
+the slow, typical and fast corners. The flat insertion check
+(``scripts/clock_insertion.tcl``, align mode, routed top with the rebuilt
+slice):
+
+==========================  ==================  ==================
+sinks, slow corner          top-r6, 3 stages    top-r7, 2 stages
+==========================  ==================  ==================
+top flops                   424.2 to 512.5      396.0 to 491.1
+top queue SRAM pins         403.3 to 430.5      381.5 to 422.4
+slices' flops               422.3 to 503.0      407.1 to 494.3
+all sinks                   403.3 to 512.5      381.5 to 494.3
+flat skew                   109.2 ps            112.8 ps
+flat skew, fast corner      not recorded        77.2 ps
+==========================  ==================  ==================
+
+The top's flops now end 3 ps before the slices' latest register, and
+flops alone would span 98.3 ps; the slices' registers also came about
+15 ps sooner, and u_slice2's about 17 ps after the other three. The
+earliest sinks are the queue SRAMs' clock pins, 15 to 40 ps before any
+flop, and they decide the flat skew. The same early pins set top-r7's
+worst setup path: u_stream_in.read_pointer, clocked at 460.9 ps, into a
+queue SRAM's wdata_in, clocked at 337.6 ps (sign-off, slow corner). The
+queue SRAMs' clock pins are the next balance to fix; it has not been
+tried.

@@ -553,3 +553,61 @@ cleared them from pass 12 on, and the last three at pass 46. Routing ended
 with 563,428 um of wire and 490,261 vias. The finish ran the stock fill
 (no ECO stage), so 6_final is the routed database as it stands.
 
+
+Top-r6: the trunk at the layer's width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-r6 (commit 3038b60) was built from an empty build folder on a slice
+rebuilt beside it from the same commit; the slice repeated slice-r4 to the
+micrometre (101,775 um of wire, no violation) and its sign-off run gave the
+same figures. The top's tree step now swaps late-enable clock gates to the
+SLVT gate before its repair and trims the port registers' gates on a trial
+global route (``clock_trees.rst``), and the slice trunk keeps the layer's
+width (commit 9020250, first routed here). Global routing ended without
+overflow with 663,466 um of wire, in 10.7 min with its repair. Its repair
+left -10.7 ps of setup on one output queue gate's enable (flow SDC, three
+endpoints, against -62.8 ps on top-r5) and met hold with 240 buffers.
+
+Detailed routing ran on twelve threads, with the slice's sign-off and other
+short runs beside it for part of the time, and ended with no violation
+after seven passes, in 50.0 min (47.8 min of passes). The first pass left
+16,617 violations, of the same classes as before, half of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    290      0    166      0     62      0     17      0
+   EOL                  0      0    542      0    103      0    146      0     12      0      9      0      0
+   Metal Spacing       11      0    428      0    869      0    477      0     59      0     44      0      0
+   Recheck             22      0   3101      0   2013      0    726      0    224      0    125      0     39
+   Short                0      1   1342     59    316     11    542     15     95     17    204      5      7
+   eolKeepOut           0      0   3307      0    357      0    709      0     85      0     60      0      0
+
+=========  ===========  ==========  ===========  ==========
+pass       top-r5       minutes     top-r6       minutes
+=========  ===========  ==========  ===========  ==========
+0          16,726       16.8        16,617       11.6
+1          2,216        21.9        2,106        15.9
+2          1,357        13.3        1,358        9.9
+3          79           6.9         29           5.2
+4, 5       25           2.7         8, 6         1.6
+6          25           0.8         0            3.4
+7 onward   0 to 6       12.2 in all not run
+last       0 (pass 46)              0 (pass 6)
+=========  ===========  ==========  ===========  ==========
+
+The 40 passes that top-r5 needed after pass 6 were spent on the trunk's
+wires of twice the width where they end on narrow pins; at the layer's
+width those ends route like any other, and routing ends at pass 6. Routing
+ended with 565,254 um of wire and 494,986 vias.
+
+Top-r7 (commit b2e96d9) repeats top-r6 with the balance's clock nets named
+apart from their buffers and two top delay stages. Global routing ended
+without overflow in 13.5 min with its repair (+0.05 ps setup, hold met,
+flow SDC). Detailed routing ran on ten threads beside top-r6's sign-off
+and own checks, and ended with no violation after seven passes in 59.3 min
+(16,465, 2,088, 1,356, 67, 13, 13 and 0 violations), with 567,416 um of
+wire and 493,493 vias. Its sign-off run (stock finish, no ECO stage,
+``--record``) passed 21 checks, DRC and clocks among them once their stale
+pending rows are gone; setup (-34.0 ps), hold (-7.2 ps) and slew (17 pins)
+stay open, and levels needs the slice's run in the same build folder.

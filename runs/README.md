@@ -39,6 +39,9 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | flat-r5 | top-r5 with the slice of slice-r4 | both, flat | flat timing, insertion and skew (`make check-flat check-insertion`) | -32.6 (SS, bypass; m_axis_tready into output queue gate enables) | -284.9 | -23.2 ps (FF, bypass; s_axis_tdata) | not run | not run | insertion 529.3 ps SS, skew 128.4 ps SS and 84.8 ps FF | this table |
 | trunk trial | top-r5's placement, trunk rule of 9020250 | top | clock tree trial only | not timed | not timed | not counted | not run | not run | all registers 417.4 to 520.1 ps at SS (estimate) | [clock_trees.rst](clock_trees.rst) |
 | power-r5 | top-r5 (5d12121) and the rebuilt slice (d598916) | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.7 mW; drop 1.289, 1.601, 1.505% in the top, 1.804% total on VDD_SW | [static_drop.rst](static_drop.rst) |
+| slice-r5 | 3038b60 | slice | GDS, full sign-off (`--record`), rebuilt in an empty build folder on a replaced machine | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 101,775 um of wire, as slice-r4; 26 checks pass, power and ir open (the command's refusal) | this table |
+| top-r6 | 3038b60 | top | GDS, stock finish without the ECO stage, full sign-off (not recorded) | -23.7 (sign-off, SS; -10.7 after global route, flow SDC) | -98.5 (16 endpoints) | -21.4 ps (sign-off, FF, 14 endpoints); 1,738 hold buffers after the tree | 0 | 0 after 7 passes (50.0 min for detailed routing on 12 threads); sign-off DRC passes | 565,254 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
+| top-r7 | b2e96d9 | top | GDS, stock finish without the ECO stage, full sign-off (`--record`) | -34.0 (sign-off, SS; +0.05 after global route, flow SDC) | -261.2 (27 endpoints) | -7.2 ps (sign-off, FF, 5 endpoints); 1,705 hold buffers after the tree | 0 | 0 after 7 passes (59.3 min on 10 threads beside other runs); sign-off DRC passes | 567,416 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
