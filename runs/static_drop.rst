@@ -181,3 +181,21 @@ total, %        1.289     1.804     1.687
 Both levels meet their shares and every rail meets 2.4% (``make
 check-ir``). VSS at the top fell from 1.967% on top-r4 to 1.505%; the
 worst points were not read out for this run.
+
+Top-r7
+------
+
+The stand-in power and ir runs on top-r7 (commit b2e96d9) with slice-r5
+(3038b60), at the specified SRAM and slice power, `make check-ir` for the
+total:
+
+=========  ========  ========  ========
+rail       top %     slice %   total %
+=========  ========  ========  ========
+VDD_AON    1.258     none      1.258
+VDD_SW     1.601     0.202     1.804
+VSS        1.514     0.183     1.697
+=========  ========  ========  ========
+
+The block draws 123.8 mW at the workload. The grid is that of top-r5, and
+the figures moved by at most 0.03 points.

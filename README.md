@@ -24,35 +24,32 @@ refuses the limits' negative SRAM power offsets (a fault of the command,
 listed in [signoff/pending](signoff/pending)). In their place the same checks
 run with SRAM views at the specification's power, and the slice's drop is
 0.202% against its 0.4% share. The slice was rebuilt in an empty build folder at
-commit d598916 with the same wire length (101,775 um), and its sign-off run
-on that build gave the same figures (26 checks pass, power and ir open).
+commit d598916, and again at 3038b60 on a replaced machine (slice-r5), each
+time with the same wire length (101,775 um), and its sign-off runs on those
+builds gave the same figures (26 checks pass, power and ir open).
 
-The top (top-r5: tree scripts of commit 5d12121, scan order of 798f9bd,
-on a slice rebuilt from a clean checkout that repeats slice-r4) is routed to
-GDS with no detailed-routing violation, after 47 passes in 79 minutes for
-the whole routing stage (top-r4 took 3 h 25 min and ended with three). The
-ECO stage after routing has not run on it. Its sign-off run (`--record`,
-`runs/signoff.csv`) misses setup by 31.7 ps on 14 endpoints (m_axis_tready
-into the output queue gates' enables), hold by 23.2 ps at FF on 110
-endpoints (s_axis_tdata into the stream input's entry registers), the slew
-limit on 18 pins at SS and port skew (59.5 ps against 45.45 ps, the
-prefetch data gate's registers). Its power and ir checks do not run (the
-command's refusal below). Its DRC check found 14 width markers on the slice
-trunk, whose wires of twice the minimum width the deck forbids; the trunk
-rule now keeps the layer's width, which no routed top has yet. Its levels
-check needs a passing run of the slice on the same GDS, which the slice's
-open power and ir keep from it (the check reads OPEN once the slice's own
-run on this GDS is there). Its routing check passed on the layout and
-failed only on a pending row left from top-r4, now removed. The other
-checks pass, gatesim (24 of 24),
-LVS, equivalence, the `rtl` check and mutants among them. Against top-r4, setup improved
-from -111.3 ps, and the hold buffers after the tree fell from 7,520 to 1,676
-since the scan chains no longer hop between clock gates
-(`runs/clock_trees.rst`). The ECO stage now also gives clock gates whose
-enable misses setup the SLVT gate, which took that setup from -62.9 to
--27.5 ps on top-r5's global route, and its hold and slew repairs address
-the other two timing misses; the port skew and the flat skew come from the
-clock tree (`runs/clock_trees.rst`). Every miss is listed in
+The top (top-r7, commit b2e96d9, on the slice rebuilt at 3038b60, both
+built from an empty build folder on a replaced machine) is routed to GDS
+with no detailed-routing violation after seven passes (59 min on ten
+threads; top-r5 needed 47 passes, spent on the trunk's double-width wires,
+which now keep the layer's width). Its sign-off run (`--record`,
+`runs/signoff.csv`) is of the stock finish, without the ECO stage, and
+passes 21 checks, among them DRC (clean for the first time: the trunk's
+width markers are gone), every clock check with port skew at every corner,
+gatesim (24 of 24), LVS, equivalence, the `rtl` check and mutants. It
+misses setup by 34.0 ps on 27 endpoints (u_stream_in.read_pointer into the
+queue SRAMs' write data, whose clock pins come 123 ps before the launching
+register's), hold by 7.2 ps at FF on 5 scan hops, and the slew limit on 17
+pins of the issue distribution at SS. The ECO stage reads the same figures
+on the routed database and meets all three after its repair (+11.6 ps
+setup, +4.3 ps hold, no slew pin, its own timer); its result has not been
+judged by a sign-off run. Its power and ir checks do not run (the
+command's refusal below), and its levels check needs a passing slice run.
+The tree step now gives clock gates with a late enable the SLVT gate and
+trims the port registers' gates on a trial global route, and the balance's
+clock nets are named apart from their buffers, whose shared names had hidden
+the parasitics of 217 clock nets from the ECO stage's timer
+(`runs/clock_trees.rst`). Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and run.
 
 The figures below name the run that made them. Runs are listed in
@@ -71,13 +68,13 @@ The figures below name the run that made them. Runs are listed in
 | slice setup and hold, routed, every mode and corner | met | +53.3 ps setup (SS), +3.4 ps hold (FF) | sign-off of slice-r4, 68a8dc2 |
 | slice static drop | at most 0.4% of the supply (slice share) | 0.202% VDD, 0.183% VSS (0.524% and 0.469% in slice-r2) | power and ir at the specified SRAM power (`signoff/tau_slice_sram_power.toml`) on slice-r4, 68a8dc2 |
 | slice power at the workload | reported | 22.2 mW, of which the banks 14.4 mW | same run |
-| top setup and hold, routed, every mode and corner | met | -31.7 ps setup (SS, 14 endpoints, m_axis_tready into output queue gate enables), -23.2 ps hold (FF, 110 endpoints, s_axis_tdata): missed (top-r4: -111.3 ps and -21.8 ps) | sign-off of top-r5 without the ECO stage, 5d12121 |
-| top static drop | at most 2% of the supply (top share) | 1.289% VDD_AON, 1.601% VDD_SW, 1.505% VSS (top-r4: 1.391%, 1.601%, 1.967%) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r5, 5d12121 |
-| total static drop, top and slice | at most 2.4% at the workload's power | 1.289% VDD_AON, 1.804% VDD_SW, 1.687% VSS | own check (`make check-ir`) on the stand-in reports of top-r5 (5d12121) and the slice (d598916) |
-| block power at the workload | reported | 123.7 mW, of which the four slices 88.9 mW (estimate: SRAM power from their views) | `signoff/tau_top_sram_power.toml` on top-r5, 5d12121 |
-| flat insertion delay | at most 595 ps | 529.3 ps at SS, 354.5 ps at FF | own check on routed top-r5 (5d12121) with the slice of slice-r4 (d598916) |
-| flat skew | at most 100 ps | 128.4 ps at SS: missed; 84.8 ps at FF (116.7 and 86.2 ps in top-r4) | own check on routed top-r5 (5d12121) with the slice of slice-r4 (d598916) |
-| SLVT share | at most 28% of cells | 9.3% slice, 10.5% top, 9.7% of the block | own check on routed top-r5 (5d12121) with the slice of slice-r4 (d598916) |
+| top setup and hold, routed, every mode and corner | met | -34.0 ps setup (SS, 27 endpoints, u_stream_in.read_pointer into the queue SRAMs' wdata_in), -7.2 ps hold (FF, 5 scan hops): missed (top-r5: -31.7 ps and -23.2 ps) | sign-off of top-r7 without the ECO stage, b2e96d9 |
+| top static drop | at most 2% of the supply (top share) | 1.258% VDD_AON, 1.601% VDD_SW, 1.514% VSS (top-r5: 1.289%, 1.601%, 1.505%) | power and ir at the specified SRAM and slice power (`signoff/tau_top_sram_power.toml`) on top-r7, b2e96d9 |
+| total static drop, top and slice | at most 2.4% at the workload's power | 1.258% VDD_AON, 1.804% VDD_SW, 1.697% VSS | own check (`make check-ir`) on the stand-in reports of top-r7 (b2e96d9) and slice-r5 (3038b60) |
+| block power at the workload | reported | 123.8 mW, of which SRAMs and slices (macros) 99.5 mW (estimate: SRAM power from their views) | `signoff/tau_top_sram_power.toml` on top-r7, b2e96d9 |
+| flat insertion delay | at most 595 ps | 494.3 ps at SS, 334.4 ps at FF | own check on routed top-r7 (b2e96d9) with slice-r5 (3038b60) |
+| flat skew | at most 100 ps | 112.8 ps at SS: missed (the queue SRAMs' clock pins at 381.5 ps; flops alone 98.3 ps); 77.2 ps at FF (top-r5: 128.4 and 84.8 ps) | own check on routed top-r7 (b2e96d9) with slice-r5 (3038b60) |
+| SLVT share | at most 28% of cells | 9.3% slice, 10.3% top, 9.6% of the block | own check on routed top-r7 (b2e96d9) with slice-r5 (3038b60) |
 | issue to output | at most 13 cycles | 13 cycles for every first cell, 12 for every second cell (per-cell probe, every bench run) | `tb/latency/latency.sh`, a5133cb |
 | RTL coverage | 90% of lines and branches | top 99.4% lines (1,238 of 1,246), 98.8% branches (481 of 487); slice 100% (105 of 105), 100% (36 of 36) | sign-off of top-r5 and of the rebuilt slice, bench of df435db |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; slice 30 of 30, 20 of 20 | `signoff run --only mutants`, top and slice, on the bench of df435db |
@@ -120,23 +117,28 @@ Closed:
   from `make handoff`. The supply network and power states are in separate
   IEEE 1801 files that no installed tool has read.
 - The project's own checks, each seen to fail on a bad input and run from
-  `make own-checks` and `make signoff`. On the routed top-r5 with the slice
-  of slice-r4, scan shift through all 20 chains (the top's four of 3,124 to
-  3,125 flops in their new order), the power-cycle simulation of both final
-  netlists (brown-out included), the SLVT share, flat insertion delay, the
-  total static drop and the routed floorplan check passed, and so does the
-  four-state reset simulation of the RTL. Each of them also failed at once
+  `make own-checks` and `make signoff`. On the routed top-r7 with
+  slice-r5, scan shift through all 20 chains of the top and the slices,
+  the power-cycle simulation of both final netlists (brown-out included), the SLVT share, flat insertion delay, the total static drop and
+  the routed floorplan check passed (they were run one by one on the stock
+  finish, not through `make signoff`, whose top would include the ECO
+  stage), and so does the four-state reset simulation of the RTL; flat
+  timing and flat skew miss (open, below). Each of them also failed at once
   on top-r4's first final netlist, whose clock stages shared names with
   their nets; the finish now renames such nets (`runs/routing.rst`).
 - The top's static drop at the specified power, with the new grid and bump
-  map: 1.289%, 1.601% and 1.505% on VDD_AON, VDD_SW and VSS on top-r5
+  map: 1.258%, 1.601% and 1.514% on VDD_AON, VDD_SW and VSS on top-r7
   within the 2% share, and 1.804% in total on VDD_SW within 2.4%
   (`runs/static_drop.rst` for the grid, stand-in runs for the figures).
-- The top's detailed routing: top-r5 routed with no violation after 47
-  passes, in 79 minutes for the whole routing stage on twelve threads,
-  where top-r4 took 3 h 25 min and left three Rect Only violations. The
-  slice trunk's wide rule now stops at the pair buffers, whose own nets
-  keep the layer's width (`runs/routing.rst`).
+- The top's detailed routing and DRC: top-r7 routed with no violation after
+  seven passes, where top-r5 needed 47 (79 minutes for its routing stage)
+  and top-r4 left three violations after 3 h 25 min. The slice trunk keeps
+  the layer's width at twice its spacing, so sign-off's DRC of top-r6 and
+  top-r7 found none of top-r5's 14 width markers (`runs/routing.rst`).
+- The top's clocks: top-r7's sign-off passes every clock check, port skew
+  at the slow, typical and fast corners included (top-r5: 59.5 ps against
+  45.45 ps), after the port registers' gates are trimmed on a trial global
+  route in the tree step (`runs/clock_trees.rst`).
 - Hand-off views of both levels from top-r5 and the slice rebuilt as
   slice-r4: GDS, LEF, Liberty at SS, TT and FF (one corner a session),
   netlist, SPEF, the SDC of each mode, UPF read by OpenROAD without a
@@ -155,25 +157,17 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   refusal was seen again with the same version on slice-r4, top-r4 and
   top-r5. Because the slice's own run stays open on it, the top's levels
   check stays open too.
-- The top's DRC on top-r5: 14 width markers on the slice trunk, drawn at
-  twice the minimum width, which the deck forbids. The trunk rule now keeps
-  the layer's width at twice its spacing; in a tree trial on top-r5's
-  placement that also brought the slices' clock 21 ps later, into the
-  top's window (`runs/clock_trees.rst`). No routed top has the new rule.
-- Top-r5's timing without the ECO stage: setup -31.7 ps on 14 endpoints
-  (m_axis_tready into the output queue gates' enables), hold -23.2 ps at
-  FF on 110 endpoints (s_axis_tdata into the stream input's entry
-  registers), slew over 0.32 ns on 18 pins at SS, port skew 59.5 ps
-  against 45.45 ps, flat skew 128.4 ps against 100 ps and flat timing
-  -32.6 ps. The gates capture their enable about 200 ps before their
-  registers see the edge, with the regular-VT gate's 77 ps of setup, and
-  the ECO stage now swaps such gates to the SLVT gate. The prefetch data
-  gate's rebuilt branch still reaches its registers about 30 ps later
-  routed than the tree's estimate, which sets the port skew, and the top's
-  free registers end too late for the slices' 76.5 ps of internal spread,
-  which sets the flat skew (`runs/clock_trees.rst`). The ECO stage with its
-  incremental routing has not run on top-r5, and `make` runs it before
-  the finish, so a clean build's top differs from top-r5.
+- Top-r7's timing without the ECO stage: setup -34.0 ps on 27 endpoints
+  (u_stream_in.read_pointer into the queue SRAMs' write data), hold -7.2 ps
+  at FF on 5 scan hops, slew over 0.32 ns on 17 pins at SS, flat skew
+  112.8 ps against 100 ps and flat timing -34.0 ps (the same path). The
+  queue SRAMs' clock pins arrive before every flop (381.5 ps against
+  396.0 ps at the earliest, slow corner) and 123 ps before the read
+  pointer's, which sets both the setup miss and the flat skew; balancing
+  them has not been tried. The ECO stage meets setup, hold and slew on its
+  own timer (which reads the same figures before repair), and `make` runs
+  it before the finish, so a clean build's top differs from top-r7 by that
+  stage; no sign-off run has judged its result.
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of

@@ -42,6 +42,7 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | slice-r5 | 3038b60 | slice | GDS, full sign-off (`--record`), rebuilt in an empty build folder on a replaced machine | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 101,775 um of wire, as slice-r4; 26 checks pass, power and ir open (the command's refusal) | this table |
 | top-r6 | 3038b60 | top | GDS, stock finish without the ECO stage, full sign-off (not recorded) | -23.7 (sign-off, SS; -10.7 after global route, flow SDC) | -98.5 (16 endpoints) | -21.4 ps (sign-off, FF, 14 endpoints); 1,738 hold buffers after the tree | 0 | 0 after 7 passes (50.0 min for detailed routing on 12 threads); sign-off DRC passes | 565,254 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 | top-r7 | b2e96d9 | top | GDS, stock finish without the ECO stage, full sign-off (`--record`) | -34.0 (sign-off, SS; +0.05 after global route, flow SDC) | -261.2 (27 endpoints) | -7.2 ps (sign-off, FF, 5 endpoints); 1,705 hold buffers after the tree | 0 | 0 after 7 passes (59.3 min on 10 threads beside other runs); sign-off DRC passes | 567,416 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
+| power-r7 | top-r7 (b2e96d9) and slice-r5 (3038b60) | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.8 mW; drop 1.258, 1.601, 1.514% (top), total 1.804% on VDD_SW | [static_drop.rst](static_drop.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
