@@ -218,10 +218,21 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(STAMPS)/top-route
 	$(TOP_FLOW) do-route
 
 # The finish renames nets that carry an instance's name (tau_top_final.tcl).
+# The top's ECO round runs with TOP_ECO=1. On top-r7 its incremental
+# detailed routing reached no violation after seven passes, and the router
+# then stopped with signal 11 while writing its result back
+# (drt::io::Writer::updateDbConn), so by default the finish takes the
+# routed database as it stands, as top-r7's did.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
 $(TOP)/6_final.gds: $(TOP)/6_1_eco.odb $(STAMPS)/top-final
 	cp $(TOP)/6_1_eco.odb $(TOP)/6_1_fill.odb
 	cp $(TOP)/6_1_eco.sdc $(TOP)/6_1_fill.sdc
 	$(TOP_FLOW) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/tau_top_final.tcl $(AFTER_ECO) do-gds
+else
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(STAMPS)/top-final
+	$(TOP_FLOW) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/tau_top_final.tcl do-finish do-gds
+endif
 
 $(TOP)/6_final.odb $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.gds ;
 

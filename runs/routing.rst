@@ -611,3 +611,15 @@ wire and 493,493 vias. Its sign-off run (stock finish, no ECO stage,
 ``--record``) passed 21 checks, DRC and clocks among them once their stale
 pending rows are gone; setup (-34.0 ps), hold (-7.2 ps) and slew (17 pins)
 stay open, and levels needs the slice's run in the same build folder.
+
+The ECO stage on top-r7 (``make top-eco``, eight threads, eco.tcl of commit
+7fd0468) read -34.0 ps setup, -7.2 ps hold and 17 slew pins before repair,
+the figures of top-r7's sign-off run, and +11.6 ps, +4.3 ps and none after;
+it changed 300 cells (206 of them the slice input drivers) and rerouted
+605 nets. Its incremental detailed routing left 4,465, 659, 599, 19, 4, 4
+and 0 violations in seven passes (53.4 min); the first pass's violations
+were mostly metal spacing on M1 (273) and M2 (251). The router then
+stopped with signal 11 in its write-back (``drt::io::Writer::updateDbConn``,
+``odb::dbWireEncoder::newPath``) and wrote no database. The cause has not
+been found; the flow finishes the top without the ECO stage unless
+``TOP_ECO=1`` (Makefile).

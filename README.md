@@ -42,8 +42,10 @@ queue SRAMs' write data, whose clock pins come 123 ps before the launching
 register's), hold by 7.2 ps at FF on 5 scan hops, and the slew limit on 17
 pins of the issue distribution at SS. The ECO stage reads the same figures
 on the routed database and meets all three after its repair (+11.6 ps
-setup, +4.3 ps hold, no slew pin, its own timer); its result has not been
-judged by a sign-off run. Its power and ir checks do not run (the
+setup, +4.3 ps hold, no slew pin, its own timer), but its incremental
+routing, after reaching no violation in seven passes, ended with a crash of
+the router (signal 11) while writing the wires back, so no ECO database
+exists; `make` now takes the stock finish unless TOP_ECO=1. Its power and ir checks do not run (the
 command's refusal below), and its levels check needs a passing slice run.
 The tree step now gives clock gates with a late enable the SLVT gate and
 trims the port registers' gates on a trial global route, and the balance's
@@ -121,8 +123,8 @@ Closed:
   slice-r5, scan shift through all 20 chains of the top and the slices,
   the power-cycle simulation of both final netlists (brown-out included), the SLVT share, flat insertion delay, the total static drop and
   the routed floorplan check passed (they were run one by one on the stock
-  finish, not through `make signoff`, whose top would include the ECO
-  stage), and so does the four-state reset simulation of the RTL; flat
+  finish that `make` now takes by default, not through `make signoff`),
+  and so does the four-state reset simulation of the RTL; flat
   timing and flat skew miss (open, below). Each of them also failed at once
   on top-r4's first final netlist, whose clock stages shared names with
   their nets; the finish now renames such nets (`runs/routing.rst`).
@@ -143,8 +145,9 @@ Closed:
   slice-r4: GDS, LEF, Liberty at SS, TT and FF (one corner a session),
   netlist, SPEF, the SDC of each mode, UPF read by OpenROAD without a
   warning, and the bump map, written by the commands of the hand-off rules
-  run one by one (`make handoff` would first run the ECO stage, which
-  top-r5 did not have).
+  run one by one (at the time `make handoff` would first have run the ECO
+  stage, which top-r5 did not have). They have not been written from
+  top-r7.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
@@ -165,9 +168,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   396.0 ps at the earliest, slow corner) and 123 ps before the read
   pointer's, which sets both the setup miss and the flat skew; balancing
   them has not been tried. The ECO stage meets setup, hold and slew on its
-  own timer (which reads the same figures before repair), and `make` runs
-  it before the finish, so a clean build's top differs from top-r7 by that
-  stage; no sign-off run has judged its result.
+  own timer (which reads the same figures before repair); on top-r7 its
+  incremental routing reached no violation after seven passes (4,465,
+  659, 599, 19, 4, 4, 0; 53 min on eight threads) and the router then crashed with signal 11 in
+  drt::io::Writer::updateDbConn, writing no database. The cause is not
+  known. `make` therefore finishes the top without the ECO stage unless
+  TOP_ECO=1, and that stage's repairs are not in the built top.
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of
