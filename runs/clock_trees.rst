@@ -443,7 +443,8 @@ output return gates                 450.7 to 451.1    497.7 to 506.5
 
 The ECO stage's timer therefore saw these branches 50 to 100 ps early. From
 commit b2e96d9 the nets are named clknet_ and the buffer's name, and the
-finish's rename stays as a guard.
+finish's rename stays as a guard; on top-r7 it found no net to rename, and
+the ECO stage's reading of top-r7's extraction gave no STA-1652 warning.
 
 With the renamed nets, top-r6's registers read (slow corner, routed):
 
