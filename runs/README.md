@@ -48,5 +48,5 @@ The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
 `img/tau_slice_route.png` and `img/tau_slice_release.png` from slice-r4,
 `img/tau_top_place.png` from top-r2, and `img/tau_top_route.png` and
-`img/tau_top_release.png` from top-r5. The routed top's picture draws the
+`img/tau_top_release.png` from top-r7 (stock finish of b2e96d9). The routed top's picture draws the
 slices as blocks.
