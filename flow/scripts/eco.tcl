@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
 set upsized 0
 dict for {name inst} $slice_drivers {
   set cell [[$inst getMaster] getName]
-  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $cell -> vt]} {
+  if {[regexp {^BUFx(?:2|3|4|4f|5)_ASAP7_75t_(R|L|SL)$} $cell -> vt]} {
     set stronger BUFx6f_ASAP7_75t_$vt
   } elseif {[regexp {^INVx[1-3]_ASAP7_75t_(R|L|SL)$} $cell -> vt]} {
     set stronger INVx4_ASAP7_75t_$vt
@@ -113,7 +113,6 @@ dict for {name inst} $slice_drivers {
     puts "ECO slice input driver $name ($cell) left as it is"
     continue
   }
-  if {[regexp {^BUFx(6f|8|10|12f|16f|24)_} $cell]} continue
   $inst swapMaster [[ord::get_db] findMaster $stronger]
   incr upsized
 }
