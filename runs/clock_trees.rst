@@ -467,7 +467,7 @@ On top-r7 the tree session printed the same SLVT swap (30 gates) and moved
 the prefetch data gate from delaynet_40 to delaynet_39 again (port
 registers' farthest arrival from their mean 67.8 ps before, 40.6 ps after,
 mean 486.8 and 476.9 ps, global route, slow corner). Its sign-off (stock
-finish, no ECO stage) passes every clock check, port skew included, at
+finish, no ECO stage) finds no clock miss, port skew included, at
 the slow, typical and fast corners. The flat insertion check
 (``scripts/clock_insertion.tcl``, align mode, routed top with the rebuilt
 slice):

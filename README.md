@@ -34,9 +34,11 @@ with no detailed-routing violation after seven passes (59 min on ten
 threads; top-r5 needed 47 passes, spent on the trunk's double-width wires,
 which now keep the layer's width). Its sign-off run (`--record`,
 `runs/signoff.csv`) is of the stock finish, without the ECO stage, and
-passes 21 checks, among them DRC (clean for the first time: the trunk's
-width markers are gone), every clock check with port skew at every corner,
-gatesim (24 of 24), LVS, equivalence, the `rtl` check and mutants. It
+passes 21 checks, among them gatesim (24 of 24), LVS, equivalence, the
+`rtl` check and mutants. Its DRC and clock checks found nothing in the
+layout (no width marker on the trunk; port skew met at every corner) and
+failed only because their pending rows from top-r5 were still listed;
+those rows are removed. It
 misses setup by 34.0 ps on 27 endpoints (u_stream_in.read_pointer into the
 queue SRAMs' write data, whose clock pins come 123 ps before the launching
 register's), hold by 7.2 ps at FF on 5 scan hops, and the slew limit on 17
@@ -137,8 +139,8 @@ Closed:
   and top-r4 left three violations after 3 h 25 min. The slice trunk keeps
   the layer's width at twice its spacing, so sign-off's DRC of top-r6 and
   top-r7 found none of top-r5's 14 width markers (`runs/routing.rst`).
-- The top's clocks: top-r7's sign-off passes every clock check, port skew
-  at the slow, typical and fast corners included (top-r5: 59.5 ps against
+- The top's clocks: top-r7's sign-off finds no clock miss, port skew at
+  the slow, typical and fast corners included (top-r5: 59.5 ps against
   45.45 ps), after the port registers' gates are trimmed on a trial global
   route in the tree step (`runs/clock_trees.rst`).
 - Hand-off views of both levels from top-r5 and the slice rebuilt as
