@@ -118,20 +118,10 @@ dict for {name inst} $slice_drivers {
 }
 puts "ECO slice input drivers over $slice_slew ps: [dict size $slice_drivers], upsized $upsized"
 
-# Clock gates
-# A gate's enable is captured at the gate, about 200 ps before its registers
-# see the edge, and synthesis maps every gate to the regular-VT ICGx1, whose
-# enable setup time is about 77 ps at the slow corner. A gate whose enable
-# misses setup takes the SLVT gate of the same footprint (about 42 ps). On
-# top-r5's global route this took the worst enable, from m_axis_tready into
-# an output queue gate, from -62.9 to -27.5 ps.
-set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
-  if {[get_property [get_pins [$inst getName]/ENA] slack_max] < 0} {
-    $inst swapMaster $fast_gate
-  }
-}
+# Clock gates with a late enable take the SLVT gate in the tree step
+# (tau_top_slice_tree.tcl), where the repairs that follow see it. A swap
+# here would also send the gate's clock nets, which carry the tree's
+# non-default rules, to the incremental router (see Routing).
 
 # Setup, then hold
 # Hold buffers keep 10 ps of setup slack, so that they stay out of the
@@ -152,18 +142,61 @@ foreach inst [$block getInsts] {
 }
 puts "ECO changed cells [dict size $changed]"
 
+# Cells on the clock
+# A register, clock gate or tree buffer that the repair resized would send
+# its clock net, which carries a non-default rule, back to the router (see
+# Routing). Such a cell takes its old master again unless only its
+# threshold voltage changed, which keeps its pins where they were. A
+# dont-touch on these cells is no way round: the repair then refuses to
+# buffer any net that they load (RSZ-3006).
+proc vt_swap {old new} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
+set restored 0
+dict for {name inst} $changed {
+  if {![dict exists $masters $name]} continue
+  set old [dict get $masters $name]
+  if {[vt_swap $old [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      dict unset changed $name
+      incr restored
+      break
+    }
+  }
+}
+puts "ECO cells on clock nets given their old master again: $restored"
+
 # Legalization
-# Every other cell is locked, so that only new and resized cells move.
+# Every other cell is locked, and so is a cell that changed only its
+# threshold voltage, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  set keep [expr {![dict exists $changed $name] ||
+                  ([dict exists $masters $name] && [vt_swap [dict get $masters $name] [[$inst getMaster] getName]])}]
+  if {$keep && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set before_legal {}
+foreach inst [dict values $changed] {
+  dict set before_legal [$inst getName] [$inst getLocation]
+}
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+set moved {}
+dict for {name location} $before_legal {
+  if {[[$block findInst $name] getLocation] ne $location} {
+    dict set moved $name 1
+  }
 }
 check_placement -verbose
 
@@ -176,12 +209,38 @@ dict for {name pins} [net_connections $block] {
     dict set reroute $name 1
   }
 }
+# A cell that only changed its threshold voltage keeps its place, its
+# footprint and its pins (the three flavours share one layout), so its nets
+# keep their wires.
+set kept 0
 foreach inst [dict values $changed] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [vt_swap [dict get $masters $name] [[$inst getMaster] getName]]
+      && ![dict exists $moved $name]} {
+    incr kept
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set reroute [$net getName] 1
     }
+  }
+}
+puts "ECO threshold-voltage swaps that keep their wires: $kept"
+
+# Clock nets
+# On top-r7 the incremental router reached no violation after seven passes
+# and then stopped with signal 11 while writing its wires back
+# (odb::dbWireEncoder::newPath, called with a net's non-default layer rule,
+# from drt::io::Writer::updateDbConn). The clock nets are the nets with
+# such rules (the tree's root rule, the slice trunk's rule), and that ECO
+# had sent some of them back to the router through swapped clock gates and
+# resized registers. A clock net to be rerouted stops the stage here.
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 918 "ECO: clock or non-default-rule net $name would be rerouted"
   }
 }
 foreach name [dict keys $reroute] {
