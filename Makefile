@@ -252,7 +252,7 @@ bumps:
 # -----------------------------------------------------------------------------
 
 # GDS, abstract, one Liberty view a corner, netlist, parasitics, the SDC of
-# every mode and the UPF of each level, and the top's bump map.
+# every mode and the UPF of each level, and the bump maps of top and slice.
 HANDOFF    = build/handoff
 TOP_VIEWS  = build/flow/top_views
 MODES_tau_slice = align shift
@@ -289,22 +289,33 @@ upf-top: $(TOP)/6_final.odb upf/tau_top.upf upf/read_upf.tcl
 
 handoff: handoff-slice handoff-top
 
+# Parasitics
+# The kit has one extraction rule set, so each corner's SPEF is a copy of the
+# same extraction. A note in each folder says so. A loop ends on its last
+# command's status, so every copy stops the recipe itself when it fails.
+SPEF_CORNERS = slow typical fast
+SPEF_NOTE    = The slow, typical and fast SPEF files are copies of one extraction. \
+               The ASAP7 kit has a single extraction rule set, so the three corners \
+               have the same parasitics.
+
 handoff-slice: $(SLICE)/6_final.gds slice-views upf-slice
 	mkdir -p $(HANDOFF)/tau_slice
 	cp $(SLICE)/6_final.gds $(HANDOFF)/tau_slice/tau_slice.gds
 	cp $(SLICE)/6_final.v $(HANDOFF)/tau_slice/tau_slice.v
-	cp $(SLICE)/6_final.spef $(HANDOFF)/tau_slice/tau_slice.spef
+	for corner in $(SPEF_CORNERS); do cp $(SLICE)/6_final.spef $(HANDOFF)/tau_slice/tau_slice_$$corner.spef || exit 1; done
+	printf '%s\n' '$(SPEF_NOTE)' > $(HANDOFF)/tau_slice/tau_slice_spef.txt
 	cp $(VIEWS)/tau_slice.lef $(VIEWS)/tau_slice_*.lib $(HANDOFF)/tau_slice/
-	for mode in $(MODES_tau_slice); do cp constraints/tau_slice_$$mode.sdc $(HANDOFF)/tau_slice/; done
-	cp upf/tau_slice.upf upf/tau_slice_supply.upf $(HANDOFF)/tau_slice/
+	for mode in $(MODES_tau_slice); do cp constraints/tau_slice_$$mode.sdc $(HANDOFF)/tau_slice/ || exit 1; done
+	cp upf/tau_slice.upf upf/tau_slice_supply.upf flow/tau_top/tau_slice_bumps.csv $(HANDOFF)/tau_slice/
 
 handoff-top: $(TOP)/6_final.gds top-views upf-top
 	mkdir -p $(HANDOFF)/tau_top
 	cp $(TOP)/6_final.gds $(HANDOFF)/tau_top/tau_top.gds
 	cp $(TOP)/6_final.v $(HANDOFF)/tau_top/tau_top.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/tau_top/tau_top.spef
+	for corner in $(SPEF_CORNERS); do cp $(TOP)/6_final.spef $(HANDOFF)/tau_top/tau_top_$$corner.spef || exit 1; done
+	printf '%s\n' '$(SPEF_NOTE)' > $(HANDOFF)/tau_top/tau_top_spef.txt
 	cp $(TOP_VIEWS)/tau_top.lef $(TOP_VIEWS)/tau_top_*.lib $(HANDOFF)/tau_top/
-	for mode in $(MODES_tau_top); do cp constraints/tau_top_$$mode.sdc $(HANDOFF)/tau_top/; done
+	for mode in $(MODES_tau_top); do cp constraints/tau_top_$$mode.sdc $(HANDOFF)/tau_top/ || exit 1; done
 	cp upf/tau_top.upf upf/tau_top_supply.upf flow/tau_top/tau_top_bumps.csv $(HANDOFF)/tau_top/
 
 # -----------------------------------------------------------------------------
