@@ -24,5 +24,24 @@ if {$::tau_slice_gate eq ""} {
 }
 [$::tau_slice_gate findITerm CLK] disconnect
 
+# Queue SRAM clock pins
+# The tree builder puts SRAMs on a tree of their own. In top-r7 the queue
+# SRAMs' clock pins saw the edge at 381.5 to 457.5 ps at the slow corner,
+# the write clock of two of them 80 ps before the free registers' floor:
+# setup missed by 34.0 ps into wdata_in, and the flat skew was 112.8 ps.
+# Their pins come off the clock here and hang on the register tree after
+# it is built (tau_top_clock_balance.tcl).
+set sram_pins 0
+foreach iterm [[$block findNet clk_core] getITerms] {
+  if {[string match fake* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    incr sram_pins
+  }
+}
+if {$sram_pins == 0} {
+  utl::error FLW 915 "top clock: no SRAM clock pin on clk_core"
+}
+puts "top clock: $sram_pins SRAM clock pins taken off the tree"
+
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(TAU_CLOCK_TREE_BUFFERS)]
 puts "top clock: [$::tau_slice_gate getName] taken off the tree"

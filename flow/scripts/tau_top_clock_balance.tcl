@@ -192,6 +192,134 @@ puts [format "clock balance: %d free registers, %.1f to %.1f ps, floor %.1f ps" 
         [llength $free] [lindex $free 0] [lindex $free end] $floor]
 
 # -----------------------------------------------------------------------------
+# Queue SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The queue SRAMs' clock pins came off the clock before the tree
+# (tau_top_clock.tcl). Each kind (wclk, rclk) hangs on one buffer at its
+# pins' centre, fed from the net of the free tree, within reach of that
+# centre, whose arrival brings the pins closest to their target: the write
+# clock to the free registers' mean, since wdata_in is launched from
+# registers near the mean and its setup bound in top-r7, and the read clock
+# to the floor, since read data has about 400 ps to spare at the slow
+# corner and its address inputs need hold. The buffer's own delay is read
+# from a first connection, and the choice made again with it; delay stages
+# follow where no net is late enough.
+proc sram_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![balance_is_buffer $inst]} continue
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend nets {*}[sram_tree_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
+
+proc sram_net_arrival {net} {
+  set driver [balance_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [balance_late_arrival [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+proc sram_update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# the net whose arrival lies closest to the goal, among those in reach
+proc sram_pick {candidates goal} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival
+    if {$best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal)} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set free_mean [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
+set dbu       [$block getDbUnitsPerMicron]
+set tree_nets {}
+foreach net [sram_tree_nets [$block findNet clk_core]] {
+  set driver [balance_driver $net]
+  if {$driver eq ""} continue
+  set arrival [sram_net_arrival $net]
+  if {$arrival eq ""} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend tree_nets [list $net $arrival $x $y]
+}
+set sram_master [[ord::get_db] findMaster $::env(TAU_CLOCK_TREE_BUFFERS)]
+set stage       [[ord::get_db] findMaster $::env(TAU_CLOCK_DELAY_BUFFER)]
+foreach {kind target} [list wclk $free_mean rclk $floor] {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm $kind]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 916 "clock balance: no unconnected SRAM $kind pin"
+  }
+  lassign [balance_centre [balance_points $pins]] x y
+  set reach [expr {$::env(TAU_CLOCK_SRAM_REACH) * $dbu}]
+  set candidates {}
+  foreach item $tree_nets {
+    lassign $item net arrival nx ny
+    if {abs($nx - $x) + abs($ny - $y) <= $reach} {
+      lappend candidates [list $net $arrival]
+    }
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 917 "clock balance: no tree net within reach of the SRAMs' $kind pins"
+  }
+
+  # first connection, for the buffer's delay
+  set delay 40.0
+  lassign [sram_pick $candidates [expr {$target - $delay}]] net arrival
+  set output [balance_buffer clksram_$kind $sram_master $net $x $y]
+  set buffer [$block findInst clksram_$kind]
+  foreach pin $pins {
+    $pin connect $output
+  }
+  sram_update
+  set mean  [balance_mean $pins]
+  set delay [expr {$mean - $arrival}]
+
+  # second choice, with the measured delay
+  lassign [sram_pick $candidates [expr {$target - $delay}]] best best_arrival
+  if {$best ne $net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    sram_update
+    set mean [balance_mean $pins]
+  }
+
+  # delay stages while short
+  set stages 0
+  while {$mean < $target - $::env(TAU_CLOCK_DELAY_TOLERANCE) && $stages < $::env(TAU_CLOCK_DELAY_ROUNDS)} {
+    set input [$buffer findITerm A]
+    set net   [balance_buffer clkdelay_sram_${kind}_$stages $stage [$input getNet] $x $y]
+    $input disconnect
+    $input connect $net
+    incr stages
+    sram_update
+    set mean [balance_mean $pins]
+  }
+  lassign [balance_range $pins] low high
+  puts [format "clock balance: SRAM %s, %d pins on %s, %.1f to %.1f ps (target %.1f ps), %d delay stages" \
+          $kind [llength $pins] [[[$buffer findITerm A] getNet] getName] $low $high $target $stages]
+}
+
+# -----------------------------------------------------------------------------
 # Gates and their registers
 # -----------------------------------------------------------------------------
 
@@ -219,7 +347,6 @@ foreach inst [$block getInsts] {
 # by more than the tolerance joins the net of an earlier buffer on its path
 # from the root, the one that brings that mean closest to the free
 # registers' mean.
-set free_mean [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
 foreach gate $gates {
   lassign $gate inst sinks
   if {$inst ni $rebuilt} continue

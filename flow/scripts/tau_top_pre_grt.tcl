@@ -20,6 +20,14 @@ set_global_routing_layer_adjustment M7 0.10
 # Slew and capacitance margins of the repair after global routing
 # Top-r3 left 176 pins over sign-off's 0.32 ns slew at the slow corner, on
 # distribution and repeater nets that the repair had judged on global-route
-# parasitics. The repair now aims 20% below the limit, 10% for capacitance.
-set ::env(SLEW_MARGIN) 20
+# parasitics, and the repair aimed 20% below the limit from then on. Top-r7
+# still left 17 pins over it, the worst at 0.359 ns, 1.40 times that aim
+# (u_dist0/issue_addr[52], an INVx2 driving 130 um: 36.2 fF of wire in
+# sign-off's extraction against 23.1 fF estimated from placement). Over
+# every tenth routed signal net of top-r7 (4,083 nets), sign-off's wire
+# capacitance at the slow corner was a median 1.25 times the placement
+# estimate on nets estimated at 20 to 40 fF, and 1.72 times at their 90th
+# percentile. The repair aims 35% below the limit, which leaves the worst
+# pin's ratio of 1.40 inside it.
+set ::env(SLEW_MARGIN) 35
 set ::env(CAP_MARGIN)  10

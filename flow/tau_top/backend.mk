@@ -35,9 +35,16 @@ export TAU_SDC                = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
 # Routed, top-r6's slice clock pins came about 15 ps sooner than that
 # estimate: with its extracted parasitics the slices' registers span 402.2
 # to 490.4 ps and the top's 444.0 to 512.5 ps, 110.3 ps in all
-# (scripts/clock_groups.tcl at the slow corner), so the top keeps two
-# stages, which moves its registers about 15 ps sooner.
-export TAU_CLOCK_TOP_STAGES   = 2
+# (scripts/clock_groups.tcl at the slow corner), so top-r7 kept two
+# stages, which moves its registers about 15 ps sooner. With the queue
+# SRAMs off the tree builder's tree (tau_top_clock.tcl), the builder's
+# latency balance put 64 delay buffers in the tree where top-r7 had 46, and
+# on the tree database of top-r8's first try the top's free registers came
+# at 517.4 to 564.5 ps against the slices' 417.6 to 496.8 ps (slow corner,
+# estimate, scripts/clock_groups.tcl), 151.7 ps in all: about 54 ps later
+# than top-r5's tree put them beside the slices once its third stage is
+# counted out. Both stages (about 23 ps each) go.
+export TAU_CLOCK_TOP_STAGES   = 0
 export TAU_CLOCK_BUFFER       = BUFx24_ASAP7_75t_SL
 export TAU_CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_SL
 
@@ -62,6 +69,11 @@ export TAU_CLOCK_DELAY_BUFFER    = BUFx2_ASAP7_75t_SL
 export TAU_CLOCK_FLOOR_PERCENT   = 2
 export TAU_CLOCK_DELAY_TOLERANCE = 8
 export TAU_CLOCK_DELAY_ROUNDS    = 8
+
+# The queue SRAMs' clock pins hang on the free tree after it is built, on a
+# net whose driver stands within this many microns (Manhattan) of the pins'
+# centre, so that the buffer's input wire stays short.
+export TAU_CLOCK_SRAM_REACH = 60
 
 # -----------------------------------------------------------------------------
 # Routing and finish
