@@ -382,15 +382,18 @@ OWN_CHECKS += scan-shift four-state power-cycle
 # command on each level, then the project's own checks. The command refuses
 # the limits' negative SRAM power offsets, so power and drop also run with
 # SRAM views at the specification's power. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# earlier one fails, and the target fails if any did. The command runs on
+# SIGNOFF_JOBS cores, so that a routing run can share the machine.
+SIGNOFF_JOBS ?= 8
+
 signoff: handoff $(SPEC_VIEWS)
 	status=0; \
-	signoff run signoff/tau_slice.toml || status=1; \
-	signoff run signoff/tau_slice_sram_power.toml --only power,ir || status=1; \
+	signoff run signoff/tau_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/tau_slice_sram_power.toml -j $(SIGNOFF_JOBS) --only power,ir || status=1; \
 	python3 scripts/slice_power.py build/signoff/tau_slice_sram_power/report.json \
 	  build/signoff/slice_power.toml || status=1; \
-	signoff run signoff/tau_top.toml || status=1; \
-	signoff run signoff/tau_top_sram_power.toml --only power,ir || status=1; \
+	signoff run signoff/tau_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/tau_top_sram_power.toml -j $(SIGNOFF_JOBS) --only power,ir || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -218,8 +218,8 @@ Icarus Verilog, KLayout's Python module and Python 3 with NumPy.
 | `.ci/run` | the test command: model checks, the bench with coverage and mutants at both levels, the four-state reset simulation, the per-cell latency probe, the slice through placement with the floorplan check, the top's synthesis, and early sign-off of both levels |
 | `make slice` | the slice from synthesis to GDS, and its timing views for the top |
 | `make top` | the top from synthesis to GDS on the slice's views |
-| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, the SDC of each mode and the UPF of both levels, and the bump map, in `build/handoff/` |
-| `make signoff` | everything above from a clean checkout, the `signoff` run of both levels and its power and ir at the specified SRAM power, then the project's own checks |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, the SDC of each mode and the UPF of both levels, the top's bump map and the slice's bump sites, in `build/handoff/` |
+| `make signoff` | everything above from a clean checkout, the `signoff` run of both levels (recorded in `runs/signoff.csv`) and its power and ir at the specified SRAM power, then the project's own checks; `SIGNOFF_JOBS` sets the command's cores (8) |
 | `make own-checks` | flat timing in every mode and corner, flat insertion and skew, SLVT share, total IR drop, and the routed floorplan check |
 | `make scan-shift four-state power-cycle` | the scan shift, four-state reset and power-cycle simulations |
 | `make check early` | floorplan and scan targets, and early sign-off of both levels on their placed databases |
