@@ -492,3 +492,59 @@ worst setup path: u_stream_in.read_pointer, clocked at 460.9 ps, into a
 queue SRAM's wdata_in, clocked at 337.6 ps (sign-off, slow corner). The
 queue SRAMs' clock pins are the next balance to fix; it has not been
 tried.
+
+Queue SRAM clock pins (top-r8)
+------------------------------
+
+The tree builder puts SRAMs on a tree of its own. In top-r7 it drove the
+queue SRAMs' clock pins through its delay buffers and a long-wire
+repeater, and routed they saw the edge at 381.5 to 457.5 ps at the slow
+corner, before every flop (396.0 ps at the earliest). The write clock of
+u_queue_ram2 came 123 ps before the launching register of its write data
+(``u_stream_in.read_pointer`` at 460.9 ps), which missed setup by 34.0 ps,
+and the early pins set the flat skew (112.8 ps).
+
+From commit 3e65c05 the eight clock pins come off ``clk_core`` before the
+tree (``flow/scripts/tau_top_clock.tcl``) and hang on the built free tree
+in the balance step (``flow/scripts/tau_top_clock_balance.tcl``): one
+buffer for the four write clocks, aimed at the free registers' mean
+arrival, and one for the four read clocks, aimed at their floor, each fed
+from the tree net within 60 um whose arrival brings the pins closest to
+the aim, with a delay stage where none is late enough. Read data had about
+400 ps to spare at the slow corner in top-r7, so a later read clock costs
+nothing there, while the read address inputs had only 15 ps of hold at the
+fast corner.
+
+Without the SRAMs the builder's latency balance put 64 delay buffers in
+the tree where top-r7 had 46, and the top's free registers came about
+54 ps later beside the slices (517.4 to 564.5 ps against the slices'
+417.6 to 496.8 ps, tree estimate, slow corner, first try). The top's two
+delay stages were dropped (``TAU_CLOCK_TOP_STAGES`` = 0), and the second
+try's tree read:
+
+.. code-block:: text
+
+   clock balance: 4346 free registers, 505.3 to 552.4 ps, floor 507.7 ps
+   clock balance: SRAM wclk, 4 pins on clknet_clkdelay_sram_wclk_0, 519.8 to 524.6 ps (target 519.0 ps), 1 delay stages
+   clock balance: SRAM rclk, 4 pins on clknet_clkdelay_sram_rclk_0, 511.2 to 519.1 ps (target 507.7 ps), 1 delay stages
+
+With the clock port now driving the top's tree and the slice trunk
+directly, the slices' clock pins came 38 ps later (286.7 to 289.5 ps), and
+all registers spanned 455.6 to 555.5 ps at the estimate
+(``scripts/clock_groups.tcl``), against 151.7 ps on the first try. Routed
+(top-r8, sign-off's extraction, ``align`` constraints):
+
+==========================  ==================  ==================
+queue SRAM pins             slow corner (SS)    fast corner (FF)
+==========================  ==================  ==================
+write clocks (4)            494.1 to 510.6 ps   312.7 to 328.0 ps
+read clocks (4)             528.8 to 546.5 ps   349.3 to 365.9 ps
+worst setup into the SRAMs  +6.5 ps (wdata_in)  +248.3 ps
+worst hold into the SRAMs   +89.6 ps            +1.7 ps (ren_in)
+worst setup of read data    +324.0 ps           +438.1 ps
+==========================  ==================  ==================
+
+The read clocks ended about 35 ps after the write clocks, where the
+estimate had them 5 to 13 ps before. Sign-off no longer lists any path
+into the SRAMs among its misses, and the tree step put 645 hold buffers
+after the tree (top-r7: 1,705).

@@ -623,3 +623,35 @@ stopped with signal 11 in its write-back (``drt::io::Writer::updateDbConn``,
 ``odb::dbWireEncoder::newPath``) and wrote no database. The cause has not
 been found; the flow finishes the top without the ECO stage unless
 ``TOP_ECO=1`` (Makefile).
+
+Top-r8 (flow of commit 3e65c05, built at aa523b2) takes the queue SRAMs'
+clock pins off the tree builder's tree and hangs them on the free tree,
+drops the top's two delay stages, and aims the repair after global
+routing 35% below the slew limit, where top-r7 aimed 20% below it
+(``flow/scripts/tau_top_pre_grt.tcl``). The margin comes from top-r7's
+routed database: over every tenth routed signal net (4,083 nets), the
+wire capacitance of sign-off's extraction at the slow corner was a median
+1.25 times the placement estimate on nets estimated at 20 to 40 fF, and
+1.72 times at their 90th percentile. Top-r7's worst slew pin
+(``u_dist0/issue_addr[52]``, an INVx2 driving 130 um, 36.2 fF extracted
+against 23.1 fF estimated) stood at 1.40 times the old aim.
+
+Global routing ended without overflow in 17.3 min with its repair, which
+added 593 buffers on 307 nets for slew (top-r7: 351 on 178), ended setup at
++0.09 ps (flow SDC) and met hold with its 10 ps margin (139 buffers).
+Detailed routing ran on twelve threads alone and ended with no violation
+after seven passes in 63.0 min, with 567,551 um of wire and 496,622 vias:
+
+=========  ===========  ===========
+pass       top-r7       top-r8
+=========  ===========  ===========
+0          16,465       10,557
+1          2,088        1,518
+2          1,356        973
+3          67           36
+4, 5       13, 13       2, 2
+6          0            0
+=========  ===========  ===========
+
+The stock finish (``make top-final``, TOP_ECO=0) wrote the GDS, and
+``make signoff`` ran on it (run records in ``runs/signoff.csv``).
