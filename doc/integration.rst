@@ -31,13 +31,12 @@ Interface                 Edge      Connects to
 ``rst_n``                 north     SoC reset controller
 ========================  ========  ==================================================
 
-Figures in this document that rest on a layout name their run. The slice's
-last sign-off run is slice-r4. The top's last run is top-r5, built on a
-slice rebuilt from a clean checkout that repeats slice-r4, and routed to GDS
-without the ECO stage. Its sign-off run is recorded, with the misses of
-section 11. The top's figures come from top-r5 with the slice of slice-r4
-where a run has measured them, and otherwise from top-r4 or top-r3, as each
-says.
+Figures in this document that rest on a layout name their run. The release
+figures come from the ``make signoff`` run of commit aa523b2. Its slice is
+slice-r5, built from the flow of commit 3038b60, whose inputs are unchanged
+since. Its top is top-r8, built from the flow of commit 3e65c05 and finished
+without the ECO stage. Neither level is signed off, and the misses are listed
+in section 11. A figure taken from an older run names that run.
 
 -------------------------
 2  Clocks and resets
@@ -51,33 +50,37 @@ also feeds the encoder and the fusion head, so the block's insertion delay is
 limited. From the ``clk_core`` pin to every flop and SRAM clock pin of both
 levels, the insertion delay must be at most 595 ps and the skew at most
 100 ps. The SoC balances its own tree to that insertion. The limits and
-the figures of the last routed top are given below. They come from the
-project's flat insertion check on routed top-r5 with the slice of slice-r4.
+the figures of the release are given below. They come from the project's
+flat insertion check over the 24,673 clock sinks of top-r8 with slice-r5.
 
 =====================  ==========  ====================  ==================
 Item                   Limit       Slow corner (SS)      Fast corner (FF)
 =====================  ==========  ====================  ==================
-insertion delay        595 ps      529.3 ps              354.5 ps
-skew                   100 ps      128.4 ps, missed      84.8 ps
+insertion delay        595 ps      546.5 ps              365.9 ps
+earliest sink          none        429.9 ps              278.8 ps
+skew                   100 ps      116.6 ps, missed      87.1 ps
 =====================  ==========  ====================  ==================
 
-The skew miss comes from the late branches of the top's tree. The slice's
-own tree spans 76.5 ps at the slow corner by its view, so the top's registers
-must see the edge within about 24 ps after the slices' latest register. The
-last leaves of the top's free registers and the prefetch data gate's branch
-end more than 24 ps after it. A tree trial with the slice trunk drawn at the
-layer's own width and twice its spacing brought the slices' clock about
-21 ps later, and all registers then spanned 102.7 ps at the slow corner by
-the tree's estimate. No routed run has that trunk yet.
+The skew miss comes from the read clock pins of the queue SRAMs, which are
+the latest sinks at the slow corner (528.8 to 546.5 ps). The tree step aims
+them at the arrival floor of the top's free-running registers, 507.7 ps by
+its estimate, and they routed 20 to 28 ps later. The write clock pins of the
+same SRAMs see the edge at 494.1 to 510.6 ps. Sign-off's clock checks pass
+at every corner, with a clock slew of 56.9 ps against the limit of 60 ps at
+the typical corner.
 
-The top's clock port feeds two trunks. One passes the slice clock gate and a
-balanced tree of five buffers to the four slice clock pins. The other carries
-every other sink of the top behind a short chain of delay buffers, so that the
-top's flops see the edge at about the time the slices' flops do. Each slice
-has its own tree, built in the slice flow. Scan shift uses the same pin at
-100 MHz (``clk_shift``), asynchronous to the functional clock and never in
-the same mode. No port uses a divided clock. ``pwr_sw_good`` is the only
-asynchronous input, and it is synchronized inside the block.
+The ``clk_core`` port drives two trees directly, with no delay stage in front
+of either. The slice trunk passes the slice clock gate and five buffers (a
+root buffer, two half buffers and one buffer for each pair of slices) to the
+four slice clock pins. The top's own tree carries every other sink of the
+top. The clock pins of the queue SRAMs are kept off the tree that the tree
+builder draws and hang on the finished tree of the free-running registers.
+The four write clocks share one buffer, aimed at those registers' mean
+arrival, and the four read clocks share another, aimed at their floor.
+Each slice has its own tree, built in the slice flow. Scan shift uses the
+same pin at 100 MHz (``clk_shift``), asynchronous to the functional clock
+and never in the same mode. No port uses a divided clock. ``pwr_sw_good``
+is the only asynchronous input, and it is synchronized inside the block.
 
 2.2  Block reset
 ~~~~~~~~~~~~~~~~
@@ -180,11 +183,12 @@ beat and one beat a cycle after it.
 ------------------
 
 Every port is budgeted from the mean clock arrival at the block's port
-registers, not from the ``clk_core`` pin. In top-r5 with the slice of
-slice-r4 that mean was 437.6 ps after the pin at the slow corner. The budgets
-assume adjacent neighbors on the streams and a distant NoC port on AXI. The
-delays outside the block in each mode are given below, with a minimum of 0 ps
-on every port, and with the driver or load that the constraints assume.
+registers, not from the ``clk_core`` pin. In top-r8 with slice-r5 that mean
+was 462.8 ps after the pin at the slow corner, 358.2 ps at the typical corner
+and 301.4 ps at the fast corner. The budgets assume adjacent neighbors on
+the streams and a distant NoC port on AXI. The delays outside the block in
+each mode are given below, with a minimum of 0 ps on every port, and with
+the driver or load that the constraints assume.
 
 ====================================================  ==================  ===========  ==============
 Ports                                                 align, bypass       shift        Driver or load
@@ -208,14 +212,11 @@ The slice's own port budgets face the top's registers at the slice edge and
 are given in the specification (section 16.8).
 
 The budgets hold only while the port registers see the clock together.
-Sign-off allows each of them 45.45 ps from their mean arrival. In top-r5,
-158 of the 1,106 port registers lay further out at the slow corner, the
-latest (``u_prefetch.head_data[72]``, behind the prefetch data gate of
-section 2.1) at 497.1 ps. The ``s_axis_tdata`` inputs miss hold into the
-stream input's first entry, whose clock branch ends up to 31 ps after its
-earliest register, and ``m_axis_tready`` misses setup into the enables of
-the output queue's clock gates. These misses are open, with their figures in
-section 11.
+Sign-off allows each of them 45.45 ps from their mean arrival. The port skew
+of top-r8 was 35.9 ps, and the clock checks passed at every corner. The
+``s_axis_tdata`` inputs still miss hold into the stream input's first entry
+(``u_stream_in.g_entry[0].data``) at the fast corner. This miss is open, with
+its figure in section 11.
 
 ----------------------------------------
 6  Power sequence and the regulator
@@ -328,18 +329,19 @@ SLICES_OFF (bypass after a power-down).
 level's routed database and stops when OpenROAD rejects it or warns. It also
 checks that every domain element is an instance of the level, and that every
 output of a slice domain loads only gates of the clamp named by its isolation
-signal. When the hand-off views of the slice and of top-r5 were written,
-the first file of each level was read on its routed database without a
-warning, and each slice's 36 outputs loaded only their own clamp.
+signal. In the release run the first file of each level was read on the
+routed databases of top-r8 and slice-r5 without a warning, and each slice's
+36 outputs loaded only their own clamp.
 
 ------------------
 8  Bump map
 ------------------
 
 The bump map of the top is delivered as ``tau_top_bumps.csv``, with the name,
-net, pad centre, region and load current of every bump. The bumps are 16 um
-pads on a 50 um grid, in three rows of eleven at y = 20.2, 70.2 and 120.2 um
-and x = 10.334 um plus multiples of 50 um. Rows A and B lie over the slices
+net, pad centre and region of every bump, and its load current at the
+workload's power and at 1.25 times that power. The bumps are 16 um pads on a
+50 um grid, in three rows of eleven at y = 20.2, 70.2 and 120.2 um and
+x = 10.334 um plus multiples of 50 um. Rows A and B lie over the slices
 and row C over the top band along the north edge. Their nets are counted
 below.
 
@@ -353,21 +355,38 @@ VSS        20     A, B, C     between the others and between the slices
 
 Both rails are 0.7 V with a shared VSS. M8 and M9 of the top carry the mesh
 from the bumps, which reaches the slices' M6 power pins through M7 vias. The
-slices repeat every 130.1 um against the 50 um bump pitch, so each of the four
-meets the grid at a different offset and has its own pattern. The map's
-currents are the loads at the workload's power (23.9 mW a slice and 31.3 mW
-for the top's own logic and SRAMs), each taken by the nearest bump of its net.
-A slice then draws about 34 mA from its two VDD_SW bumps, between 11.0 and
-23.2 mA a bump. This map, with five VDD_AON bumps in row C, is the one of
-the power grid of top-r4 and top-r5. Top-r3 had six.
+map's currents are the loads that it assumes at the workload's power
+(23.9 mW a slice and 31.3 mW for the top's own logic and SRAMs), each taken
+by the nearest bump of its net. A slice then draws about 34 mA from its two
+VDD_SW bumps, between 11.0 and 23.2 mA a bump, and between 13.7 and 28.9 mA
+at 1.25 times that power. Both currents are estimates. The map of 33 bumps,
+five of them VDD_AON in row C, is unchanged from top-r4 on.
+
+The slices stand 130.096 um apart against the 50 um bump pitch, so each of the
+four copies meets the bumps at its own offset. The slice's map,
+``tau_slice_bumps.csv``, therefore lists the VDD_SW and VSS bump sites over
+each copy, relative to that copy's origin (its lower-left corner in the
+top), with the origin and the bump's name in the top's map. The origins and
+the bumps over each copy are given below.
+
+==========  ==================  ==============  ==============
+Copy        Origin (x, y)       VDD_SW bumps    VSS bumps
+==========  ==================  ==============  ==============
+u_slice0    5.142, 1.080 um     A2, B3          A3, B2
+u_slice1    135.238, 1.080 um   A5, B4          A4, B5
+u_slice2    265.334, 1.080 um   A7, B8          A8, B7
+u_slice3    395.430, 1.080 um   A10, B9         A9, B10
+==========  ==================  ==============  ==============
 
 The static drop limit is 3% a rail at 1.25 times the sustained-run power,
 which is 2.4% at the workload's power, shared as 2.0% in the top and 0.4% in
-the slice. At the specified SRAM power (section 10) slice-r4 reads 0.202% on
-VDD and 0.183% on VSS. Top-r5 with the slice of slice-r4 reads 1.289% on
-VDD_AON, 1.601% on VDD_SW and 1.505% on VSS in the top. Top and slice
-together read 1.804% on VDD_SW and 1.687% on VSS, so both levels meet their
-shares and every rail meets 2.4%. These figures are estimates (section 10).
+the slice. At the specified SRAM power (section 10) slice-r5 reads 0.202% on
+VDD and 0.183% on VSS. Top-r8 with slice-r5 reads 1.410% on VDD_AON, 1.601%
+on VDD_SW and 1.862% on VSS in the top. Its worst VSS and VDD_AON points lie
+at the clock buffers of the queue SRAMs on the north edge of the band. Top
+and slice together read 1.410% on VDD_AON, 1.804% on VDD_SW and 2.045% on
+VSS by the project's own check, so both levels meet their shares and every
+rail meets 2.4%. These figures are estimates (section 10).
 
 -----------
 9  Test
@@ -377,16 +396,16 @@ The block has 20 scan chains of muxed scan flops, four in the top and four in
 each slice, on ``scan_in[19:0]`` and ``scan_out[19:0]``. Bits 3:0 belong to
 the top and bits 4k+7 to 4k+4 to ``u_slice<k>``. No chain crosses the domain
 boundary. The top's chains are stitched one clock source at a time within
-each band. The scan shift simulation on the final netlist of top-r5 with the
-slice of slice-r4 passed through all 20 chains, whose lengths are given
-below.
+each band. The scan shift simulation on the final netlists of top-r8 with
+slice-r5 passed through all 20 chains. Their lengths are given below, as
+that simulation reported them (``build/scan_sim/tau_top/sim.log``).
 
-================================  ================  =================================
+================================  ================  ======================
 Chains                            Flops a chain     Run
-================================  ================  =================================
-top, bits 3:0                     3,124 to 3,125    top-r5 with the slice of slice-r4
-each slice, bits 19:4 of the top  758 to 759        top-r5 with the slice of slice-r4
-================================  ================  =================================
+================================  ================  ======================
+top, bits 3:0                     3,124 to 3,125    top-r8 with slice-r5
+each slice, bits 19:4 of the top  758 to 759        top-r8 with slice-r5
+================================  ================  ======================
 
 The test controller holds ``test_mode`` high for all scan tests and shifts at
 100 MHz with ``scan_en`` high. ``test_mode`` opens the clamps, keeps the slice
@@ -396,8 +415,8 @@ functional operation both ``test_mode`` and ``scan_en`` are low, and
 ``scan_out`` carries no meaning. The power-cycle simulation of the RTL top
 showed bits 5, 9, 13 and 17 unknown while the slices ran, because each
 slice's chain 1 ends on a lane register that follows unfilled bank words.
-With the final netlists of top-r5 and its slice no scan output of a powered
-slice was unknown. Resets are synchronous, and no chain ends on a
+With the final netlists of top-r5 and the slice of slice-r4 no scan output
+of a powered slice was unknown. Resets are synchronous, and no chain ends on a
 synchronizer's first stage.
 
 ------------------------
@@ -405,25 +424,28 @@ synchronizer's first stage.
 ------------------------
 
 ``make handoff`` builds the views below for the top and for the slice from the
-routed databases. They are not committed. The views on disk are those of
-top-r5 and of the slice rebuilt as slice-r4. They were written by the
-rule's commands run one by one, because ``make handoff`` first runs the
-ECO stage, which top-r5 has not had.
+routed databases. They are not committed. The views of the release were
+written by ``make handoff`` within the ``make signoff`` run of aa523b2, from
+top-r8 and slice-r5. The ECO stage is not part of the default build and runs
+only with ``TOP_ECO=1``, so the release has no ECO.
 
 ==========  ==============================================================
 View        Content
 ==========  ==============================================================
 GDS         layout of the level, the top with the slices merged
 LEF         abstract with pins, blockages and power pins
-Liberty     timing model of the level at each corner below, from the routed
-            layout with extracted parasitics and the level's own clock tree
+Liberty     timing model of the level at each corner below, one corner a
+            session, from the routed layout with extracted parasitics and
+            the level's own clock tree
 netlist     final Verilog netlist
-SPEF        parasitics extracted from the final layout with the kit's one
-            set of extraction rules
+SPEF        one file for each corner below, all copies of one extraction,
+            because the kit has one set of extraction rules (a note file in
+            the folder says so)
 SDC         the modes align, bypass and shift of the top, align and shift of
             the slice
 UPF         the two files of each level (section 7)
-bump map    bump sites, nets and currents of the top (section 8)
+bump map    bump sites, nets and currents of the top, and the bump sites
+            over each slice copy (section 8)
 ==========  ==============================================================
 
 The Liberty views are written at the three corners of the kit's libraries
@@ -453,54 +475,59 @@ and drop figures come from stand-in runs of the command's own power and ir
 checks with SRAM views written at the specification's power. The slices'
 views carry no power, so each slice enters the top's run at the power of the
 slice's own stand-in run. At that power a slice draws 22.23 mW at the
-workload (slice-r4), and the block draws 123.7 mW, of which the four slices
-draw 88.9 mW (top-r5 with the slice of slice-r4). Because the SRAMs' power is
-the specification's estimate, these power and drop figures are estimates.
+workload, of which the banks draw 14.4 mW (slice-r5). The block draws
+123.8 mW, of which the SRAMs and the slices, the top's macros, draw 99.5 mW
+(top-r8 with slice-r5). Because the SRAMs' power is the specification's
+estimate, these power and drop figures are estimates.
 
 ---------------------
 11  Not yet run
 ---------------------
 
-Neither level is signed off. Slice-r4 passes every check that the command
-runs. The sign-off run of top-r5 with the slice of slice-r4, without the ECO
-stage, passed every other check, among them gatesim (24 of 24), LVS,
-equivalence, the ``rtl`` check and mutants (27 of 30 and 17 of 20), and
-missed those below. The ECO stage has not run on top-r5. It now also swaps
-clock gates whose enable misses setup to the SLVT gate, which took the worst
-enable path from -62.9 to -27.5 ps in a trial on top-r5's global route. A
-clean build runs the stage before the finish, so its top differs from
-top-r5.
+Neither level is signed off. The sign-off command (version 1.6d) refuses the
+limits' negative SRAM power offsets, so its power and ir checks cannot run at
+either level. Their stand-in runs with SRAM views at the specification's
+power pass at both levels (sections 8 and 10). Slice-r5 passes every other
+check, with setup at +53.3 ps at the slow corner and hold at +3.4 ps at the
+fast corner.
 
-The misses of top-r5 with the slice of slice-r4 that stand open are listed
-below. The port skew and the flat skew come from the clock branches of
-sections 2.1 and 5, and the ECO stage's repairs address the timing and slew
-misses.
+The sign-off run of top-r8 with slice-r5 is of the stock finish, without the
+ECO stage. The top was routed with no violation after seven passes, with
+567,551 um of wire and 496,622 vias, in 63 min on 12 threads. The run passed
+DRC with no width marker on the slice trunk, LVS, gatesim (24 of 24),
+equivalence, the ``rtl`` check, mutants (27 of 30 and 17 of 20), crossings,
+coverage, routing and the clock checks. Setup was met at the typical
+(+82.3 ps) and fast (+127.6 ps) corners, hold at the slow (+21.0 ps) and
+typical (+3.6 ps) corners, and setup of the shift mode at the slow corner
+(+416.0 ps). The misses that stand open are listed below.
 
 =================  ============================================================
 Check              Figure
 =================  ============================================================
-setup and hold     setup -31.7 ps at SS in align and bypass on 14 endpoints
-                   (``m_axis_tready`` into the output queue gates' enables),
-                   hold -23.2 ps at FF on 110 endpoints, -20.6 ps at TT on 25
-                   and -12.1 ps at SS on 6 (``s_axis_tdata`` into
-                   ``u_stream_in.g_entry[0].data``)
-slew               over 0.32 ns on 18 pins at SS and 1 at TT and FF, worst
-                   0.428 ns
-port skew          59.5 ps at SS and 49.2 ps at TT against 45.45 ps, met at
-                   FF (section 5)
-DRC                14 width markers (6 M4.W.3, 8 M5.W.3) on the slice trunk,
-                   in the 159 of 795 windows that the deck ran, drawn at
-                   twice the minimum width, which the deck forbids.
-                   The trunk rule keeps the layer's width at twice its
-                   spacing from commit 9020250, which no routed top has yet.
+setup              -23.9 ps at SS in align and bypass on 4 of 26,317
+                   endpoints (``u_issue.u_frame.frame_take`` into
+                   ``u_clamp0/open_q``)
+hold               -5.8 ps at FF in align, bypass and shift on 12 endpoints
+                   (``s_axis_tdata`` into ``u_stream_in.g_entry[0].data``)
+slew               over 0.32 ns on 4 pins at SS, worst 0.3506 ns at
+                   ``u_dist1/_659_/Y`` on the issue distribution
 levels             open, because the slice's own run stays open on its power
                    and ir checks
-flat skew          128.4 ps at SS against 100 ps (section 2.1)
-flat timing        setup -32.6 ps at SS in bypass (``m_axis_tready``), hold
-                   -23.2 ps at FF (``s_axis_tdata``), shift mode met
-power and drop     not run, because the command (version 1.6d) refuses the
-                   negative SRAM power offsets of the limits at both levels
+power and drop     not run at either level, because the command refuses the
+                   negative SRAM power offsets of the limits
+flat skew          116.6 ps at SS against 100 ps (section 2.1)
+flat timing        setup -23.9 ps at SS in align and bypass, hold -8.8 ps at
+                   FF in align and -5.9 ps in bypass (``s_axis_tdata`` into
+                   ``u_stream_in.g_entry[0].data``), shift mode met
 =================  ============================================================
+
+The ECO stage repairs the routed database and then routes the changes
+incrementally. On top-r8 its own timer read -23.9 ps of setup, -5.9 ps of
+hold and 4 slew pins before its repair, and +10.5 ps, +3.1 ps and no slew pin
+after it. Its incremental routing then stopped with DRT-1231 (a pin without
+an access point next to a placed cell), so the release has no ECO. A second
+attempt, which also reroutes the nets of the neighbouring cells, has not
+finished and is not part of the release.
 
 The following have not been run or have not passed:
 
@@ -511,13 +538,14 @@ The following have not been run or have not passed:
 * The supply files of the UPF, with the supply network and the power states,
   have been read by no tool, and no power-aware simulation has read either
   level's UPF. The power-cycle simulation models the off slices by forcing
-  their outputs unknown. It passed on the final netlists of top-r5 and its
-  slice in a run of 1,105 s, with no always-on storage cell or output
-  unknown, as did the scan shift simulation through all 20 chains. In its
-  brown-out case (power-good falls while aligning) one output beat within 24
-  cycles of the fall carried unknown data. The specification allows up to
-  three, since the clamps close only after power-good has passed its
-  synchronizer (specification, section 13.5).
+  their outputs unknown. On the final netlists of top-r5 and the slice of
+  slice-r4 it passed in a run of 1,105 s, with no always-on storage cell or
+  output unknown. Its result on the final netlists of top-r8 and slice-r5 is
+  listed in the table of runs. In its brown-out case (power-good falls while
+  aligning) one output beat within 24 cycles of the fall carried unknown
+  data on top-r5. The specification allows up to three, since the clamps
+  close only after power-good has passed its synchronizer (specification,
+  section 13.5).
 * Flat timing does not time the slices' registers in the shift mode, because
   the slice clock gate's arc is disabled while ``scan_en`` is held at 1.
 * The clock-tree arcs of the Liberty views have not been compared with the
