@@ -538,12 +538,12 @@ The following have not been run or have not passed:
 * The supply files of the UPF, with the supply network and the power states,
   have been read by no tool, and no power-aware simulation has read either
   level's UPF. The power-cycle simulation models the off slices by forcing
-  their outputs unknown. On the final netlists of top-r5 and the slice of
-  slice-r4 it passed in a run of 1,105 s, with no always-on storage cell or
-  output unknown. Its result on the final netlists of top-r8 and slice-r5 is
-  listed in the table of runs. In its brown-out case (power-good falls while
-  aligning) one output beat within 24 cycles of the fall carried unknown
-  data on top-r5. The specification allows up to three, since the clamps
+  their outputs unknown. On the final netlists of top-r8 and slice-r5 in
+  the release run it passed in 1,453 s, with no always-on storage cell or
+  output unknown, 9,215 of 9,216 output beats equal to the model and
+  power-good 5,121 cycles after each request. In its brown-out case
+  (power-good falls while aligning) the one other beat, within 24 cycles of
+  the fall, carried unknown data. The specification allows up to three, since the clamps
   close only after power-good has passed its synchronizer (specification,
   section 13.5).
 * Flat timing does not time the slices' registers in the shift mode, because

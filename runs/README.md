@@ -44,6 +44,7 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | top-r7 | b2e96d9 | top | GDS, stock finish without the ECO stage, full sign-off (`--record`) | -34.0 (sign-off, SS; +0.05 after global route, flow SDC) | -261.2 (27 endpoints) | -7.2 ps (sign-off, FF, 5 endpoints); 1,705 hold buffers after the tree | 0 | 0 after 7 passes (59.3 min on 10 threads beside other runs); sign-off DRC passes | 567,416 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 | power-r7 | top-r7 (b2e96d9) and slice-r5 (3038b60) | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.8 mW; drop 1.258, 1.601, 1.514% (top), total 1.804% on VDD_SW | [static_drop.rst](static_drop.rst) |
 | top-r8 | flow of 3e65c05, built and signed off at aa523b2 | top | GDS, stock finish without the ECO stage; `make signoff` (`--record`) with slice-r5, the release run | -23.9 (sign-off, SS, 4 endpoints; +0.09 after global route, flow SDC) | -63.1 (align, 4 endpoints) | -5.8 ps (sign-off, FF, 12 endpoints); 645 hold buffers after the tree | 0 | 0 after 7 passes (63.0 min on 12 threads alone; 10,557 after the first) | 567,551 um of wire; 24 checks pass; flat insertion 546.5 ps, flat skew 116.6 ps (SS) | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
+| power-cycle-r8 | top-r8 and slice-r5 final netlists, make signoff of aa523b2 | both | power-cycle simulation (`scripts/power_cycle/power_cycle.sh`, Icarus, four-state) | not timed | not timed | not timed | not run | not run | POWER CYCLE PASS in 1,453 s: 12,568 always-on storage cells never unknown, 9,215 of 9,216 beats as the model (1 in the brown-out window), power-good 5,121 cycles after each request | this table |
 | power-r8 | top-r8 and slice-r5, make signoff of aa523b2 | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.8 mW; drop 1.410, 1.601, 1.862% (top), total 2.045% on VSS and 1.804% on VDD_SW | this table |
 | slice-r5, release | slice-r5 (3038b60), `signoff run --release` | slice | the release bars | +53.3 (sign-off, SS) | 0 | +3.4 ps | 0 | 0 | SIGNOFF FAIL: 27 checks pass, power and ir fail (the command's refusal) | this table |
 | eco-r8 | top-r8's routed database, flow/scripts/eco.tcl of 06e7305 | top | ECO repair and incremental routing, stopped in the third pass with DRT-1231 | -23.9 before, +10.5 after repair (ECO timer, SS) | not recorded | -5.9 before, +3.1 after (ECO timer, FF) | not run | 2,981 after the first pass, 659 after the second, then DRT-1231 on u_issue.u_transform.line_x[25]/SI | 246 cells changed, 485 nets rerouted, no clock net | this table |
