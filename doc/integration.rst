@@ -524,10 +524,11 @@ flat timing        setup -23.9 ps at SS in align and bypass, hold -8.8 ps at
 The ECO stage repairs the routed database and then routes the changes
 incrementally. On top-r8 its own timer read -23.9 ps of setup, -5.9 ps of
 hold and 4 slew pins before its repair, and +10.5 ps, +3.1 ps and no slew pin
-after it. Its incremental routing then stopped with DRT-1231 (a pin without
-an access point next to a placed cell), so the release has no ECO. A second
-attempt, which also reroutes the nets of the neighbouring cells, has not
-finished and is not part of the release.
+after it. Its incremental routing then stopped in the third pass with
+DRT-1231, a scan input of a register that the ECO had not changed without an
+access point. A second attempt, which also rerouted the nets of every cell
+within 1 um of a changed one, stopped the same way on another scan input.
+The release therefore has no ECO.
 
 The following have not been run or have not passed:
 

@@ -655,3 +655,19 @@ pass       top-r7       top-r8
 
 The stock finish (``make top-final``, TOP_ECO=0) wrote the GDS, and
 ``make signoff`` ran on it (run records in ``runs/signoff.csv``).
+
+The ECO stage on top-r8 (``make top-eco``) read -23.9 ps setup, -5.9 ps
+hold and 4 slew pins before its repair, the figures of top-r8's sign-off
+run, and +10.5 ps, +3.1 ps and none after. It changed 246 cells (201 of
+them slice input drivers), kept 9 threshold-voltage swaps on their wires
+and sent 485 nets to the router, none of them a clock net. Its incremental
+routing (six threads) left 2,981 and then 659 violations and stopped in
+the third pass with DRT-1231 (``u_issue.u_transform.line_x[25]/SI`` has no
+access point), before any write-back. A second try (eco.tcl of commit
+2a70976, twelve threads) also rerouted the signal nets of every cell within
+1 um of a new or moved cell, 3,774 nets in all. It left 7,993 and 1,029
+violations and stopped in its third pass the same way, on
+``u_output.g_queue[7].data[137]/SI``. Both pins are scan inputs of
+registers that the ECO did not change. Neither try reached the write-back
+where top-r7's ECO had crashed, so the release has no ECO, and the next try
+has to give those pins access before routing.

@@ -146,8 +146,10 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   read these paths as met on its own parasitics. The ECO stage reads the
   same figures on the routed database and meets all three on its own
   timer (+10.5 ps, +3.1 ps, no slew pin), but its incremental routing on
-  top-r8 stopped in the third pass with DRT-1231, a pin without access
-  point next to a cell that the ECO had placed, before any write-back, so
+  top-r8 stopped in the third pass with DRT-1231, a scan input of an
+  unchanged register without access point, twice (the second time with
+  the nets of every cell within 1 um of a changed one rerouted as well),
+  before any write-back, so
   whether keeping clock nets out of the router's work (the stage's change
   after top-r7's crash with signal 11 while writing the wires back) avoids
   that crash is not shown. `make` finishes the top
