@@ -548,3 +548,25 @@ The read clocks ended about 35 ps after the write clocks, where the
 estimate had them 5 to 13 ps before. Sign-off no longer lists any path
 into the SRAMs among its misses, and the tree step put 645 hold buffers
 after the tree (top-r7: 1,705).
+
+Each SRAM clock pin loads 25 fF (the SRAM's Liberty view), so each buffer
+drives about 107 fF with the wires. Read with sign-off's extraction at the
+slow corner, both buffers switch at 114 ps of slew and take 55.5 ps, and
+their pins see 99 to 101 ps of slew; the read clock's delay stage hangs on
+one of the tree builder's delay nets (``delaynet_0_clk_core``), whose slew
+there is 73 ps:
+
+.. code-block:: text
+
+   clkdelay_sram_rclk_0/A       437.9 ps   slew  73.1 ps
+   clksram_rclk/A               464.2 ps   slew  14.9 ps
+   clksram_rclk/Y               519.7 ps   slew 113.7 ps
+   u_queue_ram0.u_macro/rclk    546.5 ps   slew 101.2 ps
+   clkdelay_sram_wclk_0/A       408.8 ps   slew  29.9 ps
+   clksram_wclk/Y               486.0 ps   slew 113.9 ps
+   u_queue_ram0.u_macro/wclk    510.6 ps   slew  98.7 ps
+
+The placement estimate that picked the feeding nets saw less of both, so
+the read clocks, aimed at the floor, ended as the latest sinks of the flat
+skew (116.6 ps). A buffer for each pair of SRAMs, a stronger buffer, or an
+aim that counts the routed offset, are the next step; none has been tried.
