@@ -66,8 +66,10 @@ the latest sinks at the slow corner (528.8 to 546.5 ps). The tree step aims
 them at the arrival floor of the top's free-running registers, 507.7 ps by
 its estimate, and they routed 20 to 28 ps later. The write clock pins of the
 same SRAMs see the edge at 494.1 to 510.6 ps. Sign-off's clock checks pass
-at every corner, with a clock slew of 56.9 ps against the limit of 60 ps at
-the typical corner.
+at every corner, with a clock slew of 56.9 ps at the register clock pins
+against the limit of 60 ps at the typical corner. The queue SRAMs' clock
+pins, which that check does not read, see 77.8 to 80.7 ps there, so the
+limit is missed at those eight pins.
 
 The ``clk_core`` port drives two trees directly, with no delay stage in front
 of either. The slice trunk passes the slice clock gate and five buffers (a

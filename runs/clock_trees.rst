@@ -570,3 +570,9 @@ The placement estimate that picked the feeding nets saw less of both, so
 the read clocks, aimed at the floor, ended as the latest sinks of the flat
 skew (116.6 ps). A buffer for each pair of SRAMs, a stronger buffer, or an
 aim that counts the routed offset, are the next step; none has been tried.
+
+At the typical corner the same pins see 77.8 to 80.7 ps of slew, over the
+60 ps clock slew limit. Sign-off's clock slew check of top-r8 reads the
+12,497 register clock pins (worst 56.9 ps, met) and not the SRAMs' pins,
+so this miss shows in no check's verdict. Top-r7's SRAM pins were not
+measured at that corner.

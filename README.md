@@ -59,7 +59,7 @@ has finished; the slice's failed only on power and ir.
 | slice setup and hold, routed, every mode and corner | met | +53.3 ps setup (SS), +3.4 ps hold (FF) | slice-r5, make signoff of aa523b2 |
 | top setup and hold, routed, every mode and corner | met | -23.9 ps setup (SS, 4 endpoints), -5.8 ps hold (FF, 12 endpoints): missed (top-r7: -34.0 and -7.2 ps) | top-r8, make signoff of aa523b2 |
 | slew, routed, every corner | at most 0.32 ns | slice met; top 4 pins over at SS, worst 0.3506 ns: missed (top-r7: 17 pins) | make signoff of aa523b2 |
-| clock slew and port skew | 60 ps at TT, within the command's bar | 56.9 ps, port skew 35.9 ps (met) | top-r8, make signoff of aa523b2 |
+| clock slew and port skew | 60 ps at TT, within the command's bar | 56.9 ps at the register clock pins, port skew 35.9 ps (met); 77.8 to 80.7 ps at the queue SRAMs' clock pins (missed, not in the command's check) | top-r8, make signoff of aa523b2; SRAM pins read on its extraction |
 | slice static drop | at most 0.4% of the supply (slice share) | 0.202% VDD, 0.183% VSS | stand-in power and ir of slice-r5, make signoff of aa523b2 |
 | top static drop | at most 2% of the supply (top share) | 1.410% VDD_AON, 1.601% VDD_SW, 1.862% VSS | stand-in power and ir of top-r8, make signoff of aa523b2 |
 | total static drop, top and slice | at most 2.4% at the workload's power | 1.410% VDD_AON, 1.804% VDD_SW, 2.045% VSS | own check (`make check-ir`), make signoff of aa523b2 |
@@ -160,6 +160,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   the tree step's estimate and are now the latest sinks (546.5 ps). Flat
   timing misses on the same paths as sign-off (hold -8.8 ps at FF in
   align).
+- The queue SRAMs' clock pins see 77.8 to 80.7 ps of slew at TT, over the
+  60 ps clock slew limit: each of the two SRAM clock buffers drives four
+  25 fF pins. Sign-off's clock slew check counts the register clock pins
+  only (worst 56.9 ps), so no check's verdict shows it
+  (`runs/clock_trees.rst`).
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of
