@@ -29,7 +29,7 @@ both levels in that run, and its records are in `runs/signoff.csv`.
 | level | `signoff run` (in `make signoff`) | `signoff run --release` | open |
 |---|---|---|---|
 | tau_slice | SIGNOFF OPEN, 26 checks pass | SIGNOFF FAIL, 27 checks pass | power, ir (the command refuses the limits' SRAM power) |
-| tau_top | SIGNOFF OPEN, 24 checks pass | see below | power, ir (the same refusal), slack, electrical, levels |
+| tau_top | SIGNOFF OPEN, 24 checks pass | SIGNOFF FAIL, 25 checks pass | power, ir (the same refusal), slack, electrical, levels |
 
 The signoff command (1.6d) refuses the limits' negative SRAM power offsets
 at both levels, so its power and ir checks cannot run, and with them no
@@ -45,8 +45,10 @@ Of the project's own checks, flat timing (the same paths) and flat skew
 Each miss is listed in [signoff/pending](signoff/pending) with its figure
 and cause.
 
-The top's release run (`--release`) is listed in `runs/README.md` when it
-has finished; the slice's failed only on power and ir.
+The release runs (`signoff run --release`, on the same databases) fail
+exactly on the items that the ordinary runs leave open; the one more check
+that each passes is the comparison with the figures recorded in
+`runs/signoff.csv`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

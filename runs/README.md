@@ -47,6 +47,7 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | power-cycle-r8 | top-r8 and slice-r5 final netlists, make signoff of aa523b2 | both | power-cycle simulation (`scripts/power_cycle/power_cycle.sh`, Icarus, four-state) | not timed | not timed | not timed | not run | not run | POWER CYCLE PASS in 1,453 s: 12,568 always-on storage cells never unknown, 9,215 of 9,216 beats as the model (1 in the brown-out window), power-good 5,121 cycles after each request | this table |
 | power-r8 | top-r8 and slice-r5, make signoff of aa523b2 | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.8 mW; drop 1.410, 1.601, 1.862% (top), total 2.045% on VSS and 1.804% on VDD_SW | this table |
 | slice-r5, release | slice-r5 (3038b60), `signoff run --release` | slice | the release bars | +53.3 (sign-off, SS) | 0 | +3.4 ps | 0 | 0 | SIGNOFF FAIL: 27 checks pass, power and ir fail (the command's refusal) | this table |
+| top-r8, release | top-r8, `signoff run --release` on the databases of the make signoff run of aa523b2 | top | the release bars | -23.9 (sign-off, SS) | -63.1 | -5.8 ps | 0 | 0 | SIGNOFF FAIL: 25 checks pass; power, ir, slack, electrical and levels fail | this table |
 | eco-r8 | top-r8's routed database, flow/scripts/eco.tcl of 06e7305 | top | ECO repair and incremental routing, stopped in the third pass with DRT-1231 | -23.9 before, +10.5 after repair (ECO timer, SS) | not recorded | -5.9 before, +3.1 after (ECO timer, FF) | not run | 2,981 after the first pass, 659 after the second, then DRT-1231 on u_issue.u_transform.line_x[25]/SI | 246 cells changed, 485 nets rerouted, no clock net | this table |
 | eco-r8b | top-r8's routed database, flow/scripts/eco.tcl of 2a70976 (neighbours within 1 um rerouted) | top | ECO repair and incremental routing on 12 threads, stopped in the third pass with DRT-1231 | -23.9 before, +10.5 after repair (ECO timer, SS) | not recorded | -5.9 before, +3.1 after (ECO timer, FF) | not run | 7,993 after the first pass, 1,029 after the second, then DRT-1231 on u_output.g_queue[7].data[137]/SI | 246 cells changed, 3,774 nets rerouted (3,289 of them neighbours' nets) | [routing.rst](routing.rst) |
 
