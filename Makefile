@@ -62,10 +62,6 @@ FORCE:
 # on 6 threads, because the top's full detailed routing on 8 peaked at
 # 26 GB.
 ECO_THREADS = 6
-
-# Cells within this many microns of a new or moved cell get their signal
-# nets rerouted too (eco.tcl).
-ECO_NEIGHBOUR = 1.0
 SLICE_ECO  ?= 0
 AFTER_ECO   = do-6_final.sdc do-6_report elapsed
 
@@ -76,7 +72,7 @@ $(1)/6_1_eco.odb: $(1)/5_route.odb $(STAMPS)/eco
 	$(2) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_parasitics.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_parasitics
 	$(2) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_1_eco TAU_ECO_NEIGHBOUR=$(ECO_NEIGHBOUR)
+	  RUN_LOG_NAME_STEM=6_1_eco
 endef
 
 $(eval $(call eco_rule,$(SLICE),$(SLICE_FLOW)))

@@ -670,4 +670,6 @@ violations and stopped in its third pass the same way, on
 ``u_output.g_queue[7].data[137]/SI``. Both pins are scan inputs of
 registers that the ECO did not change. Neither try reached the write-back
 where top-r7's ECO had crashed, so the release has no ECO, and the next try
-has to give those pins access before routing.
+has to give those pins access before routing. The neighbours' rerouting
+did not help and took the routed nets from 485 to 3,774, so the stage
+dropped it again (eco.tcl is back to commit 06e7305).

@@ -229,40 +229,6 @@ foreach inst [dict values $changed] {
 }
 puts "ECO threshold-voltage swaps that keep their wires: $kept"
 
-# Neighbours' signal nets
-# On top-r8 the incremental router stopped in its third pass with DRT-1231
-# (u_issue.u_transform.line_x[25]/SI had no access point), on a net that the
-# ECO had not touched, next to cells that it had placed. The signal nets of
-# every cell within TAU_ECO_NEIGHBOUR um of a new or moved cell are
-# rerouted too, so that their pins get new access.
-set reach [expr {round($::env(TAU_ECO_NEIGHBOUR) * [$block getDbUnitsPerMicron])}]
-set placed {}
-foreach inst [dict values $changed] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict exists $moved $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend placed [$inst getBBox]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} continue
-  set box [$inst getBBox]
-  foreach area $placed {
-    if {[$box xMax] + $reach < [$area xMin] || [$box xMin] - $reach > [$area xMax] ||
-        [$box yMax] + $reach < [$area yMin] || [$box yMin] - $reach > [$area yMax]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
-      if {![dict exists $reroute [$net getName]]} {
-        dict set reroute [$net getName] 1
-        incr neighbours
-      }
-    }
-    break
-  }
-}
-puts "ECO neighbours' nets rerouted as well: $neighbours"
-
 # Clock nets
 # On top-r7 the incremental router reached no violation after seven passes
 # and then stopped with signal 11 while writing its wires back
