@@ -120,8 +120,9 @@ Closed:
 - The top's detailed routing and DRC: top-r8 routed with no violation after
   seven passes in 63 min (10,557 violations after the first), and sign-off's
   DRC passes (`runs/routing.rst`).
-- The top's clocks: sign-off finds no clock miss at any corner (clock slew
-  56.9 ps at TT, port skew 35.9 ps).
+- The top's clocks at its registers: sign-off finds no clock miss at any
+  corner (clock slew 56.9 ps at TT at the register clock pins, port skew
+  35.9 ps). The queue SRAMs' clock pins miss the slew limit (open, below).
 - OpenROAD's read_upf reads each level's power domains and clamp isolation,
   from `make handoff`.
 - The project's own checks, each seen to fail on a bad input, run from
@@ -166,7 +167,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   60 ps clock slew limit: each of the two SRAM clock buffers drives four
   25 fF pins. Sign-off's clock slew check counts the register clock pins
   only (worst 56.9 ps), so no check's verdict shows it
-  (`runs/clock_trees.rst`).
+  (`runs/clock_trees.rst`, pending row sram_clock_slew).
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of

@@ -43,6 +43,8 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | top-r6 | 3038b60 | top | GDS, stock finish without the ECO stage, full sign-off (not recorded) | -23.7 (sign-off, SS; -10.7 after global route, flow SDC) | -98.5 (16 endpoints) | -21.4 ps (sign-off, FF, 14 endpoints); 1,738 hold buffers after the tree | 0 | 0 after 7 passes (50.0 min for detailed routing on 12 threads); sign-off DRC passes | 565,254 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 | top-r7 | b2e96d9 | top | GDS, stock finish without the ECO stage, full sign-off (`--record`) | -34.0 (sign-off, SS; +0.05 after global route, flow SDC) | -261.2 (27 endpoints) | -7.2 ps (sign-off, FF, 5 endpoints); 1,705 hold buffers after the tree | 0 | 0 after 7 passes (59.3 min on 10 threads beside other runs); sign-off DRC passes | 567,416 um of wire | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 | power-r7 | top-r7 (b2e96d9) and slice-r5 (3038b60) | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.8 mW; drop 1.258, 1.601, 1.514% (top), total 1.804% on VDD_SW | [static_drop.rst](static_drop.rst) |
+| cap-probe-r7 | top-r7's routed database (b2e96d9) | top | wire capacitance of every tenth routed signal net (4,083), sign-off's SS extraction against the placement estimate | not timed | not timed | not timed | not run | not run | routed/estimated 1.25 (median) and 1.72 (90th percentile) on nets estimated at 20 to 40 fF; set the 35% slew aim | [routing.rst](routing.rst) |
+| top-r8a | flow of 3e65c05 with two top delay stages (uncommitted first try) | top | clock tree and global route, stopped in detailed routing | -46.5 after global route (flow SDC, after hold repair) | not recorded | 417 hold buffers at global route | 0 | not run | tree estimate: top's free registers 517.4 to 564.5 ps, slices 417.6 to 496.8 ps (151.7 ps); 64 delay buffers from the tree builder against 46; led to TAU_CLOCK_TOP_STAGES = 0 | [clock_trees.rst](clock_trees.rst) |
 | top-r8 | flow of 3e65c05, built and signed off at aa523b2 | top | GDS, stock finish without the ECO stage; `make signoff` (`--record`) with slice-r5, the release run | -23.9 (sign-off, SS, 4 endpoints; +0.09 after global route, flow SDC) | -63.1 (align, 4 endpoints) | -5.8 ps (sign-off, FF, 12 endpoints); 645 hold buffers after the tree | 0 | 0 after 7 passes (63.0 min on 12 threads alone; 10,557 after the first) | 567,551 um of wire; 24 checks pass; flat insertion 546.5 ps, flat skew 116.6 ps (SS) | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 | power-cycle-r8 | top-r8 and slice-r5 final netlists, make signoff of aa523b2 | both | power-cycle simulation (`scripts/power_cycle/power_cycle.sh`, Icarus, four-state) | not timed | not timed | not timed | not run | not run | POWER CYCLE PASS in 1,453 s: 12,568 always-on storage cells never unknown, 9,215 of 9,216 beats as the model (1 in the brown-out window), power-good 5,121 cycles after each request | this table |
 | power-r8 | top-r8 and slice-r5, make signoff of aa523b2 | both | power and ir at the specified SRAM and slice power (stand-in configurations), and `make check-ir` | not timed | not timed | not timed | not run | not run | 123.8 mW; drop 1.410, 1.601, 1.862% (top), total 2.045% on VSS and 1.804% on VDD_SW | this table |
