@@ -41,8 +41,9 @@ The top's own misses are setup -23.9 ps at SS on 4 endpoints
 12 endpoints (s_axis_tdata into u_stream_in.g_entry[0].data) and the slew
 limit on 4 pins of the issue distribution at SS (0.3506 ns against 0.32 ns).
 Of the project's own checks, flat timing (the same paths) and flat skew
-(116.6 ps against 100 ps, set by the queue SRAMs' read clock pins) fail.
-Each miss is listed in [signoff/pending](signoff/pending) with its figure
+(116.6 ps against 100 ps, set by the queue SRAMs' read clock pins) fail,
+and the queue SRAMs' clock pins see 77.8 to 80.7 ps of slew at TT against
+60 ps, which no sign-off check reads. Each miss is listed in [signoff/pending](signoff/pending) with its figure
 and cause.
 
 The release runs (`signoff run --release`, on the same databases) fail
