@@ -8,7 +8,7 @@ DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the
 # command line. DFFHQx4 has no scan twin.
-ORFS       = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS       = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)'
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tau_slice/config.mk \
              WORK_HOME=$(CURDIR)/build/flow/tau_slice
@@ -382,20 +382,47 @@ OWN_CHECKS += scan-shift four-state power-cycle
 # command on each level, then the project's own checks. The command refuses
 # the limits' negative SRAM power offsets, so power and drop also run with
 # SRAM views at the specification's power. Every part runs even when an
-# earlier one fails, and the target fails if any did. The command runs on
-# SIGNOFF_JOBS cores, so that a routing run can share the machine.
-SIGNOFF_JOBS ?= 8
+# earlier one fails, and the target fails if any did.
+#
+# The slice's sign-off runs beside the top's flow: the inner make takes two
+# jobs, the slice's run on SLICE_SIGNOFF_JOBS cores (3, so that it and the
+# top's 12-thread routing and ECO fit the machine's 15), the top's flow on
+# its own threads; the top's run then waits for the slice's, whose report
+# its levels check reads, and takes SIGNOFF_JOBS cores (8). The flow's own
+# make is kept serial (-j1 in ORFS) whatever the inner make's job count.
+SIGNOFF_JOBS       ?= 8
+SLICE_SIGNOFF_JOBS ?= 3
+SIGNOFF_STATUS      = build/signoff/status
 
-signoff: handoff $(SPEC_VIEWS)
+.PHONY: signoff-slice signoff-top
+
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/*
 	status=0; \
-	signoff run signoff/tau_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/tau_slice_sram_power.toml -j $(SIGNOFF_JOBS) --only power,ir || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	for level in tau_slice tau_top; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null)" = 0 || { echo "signoff: $$level failed or did not run"; status=1; }; \
+	done; \
+	exit $$status
+
+# The slice's part ends with status 0 and leaves its verdict in a file, so
+# that the top's run follows it whatever its result.
+signoff-slice: handoff-slice $(SPEC_VIEWS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	signoff run signoff/tau_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/tau_slice_sram_power.toml -j $(SLICE_SIGNOFF_JOBS) --only power,ir || status=1; \
 	python3 scripts/slice_power.py build/signoff/tau_slice_sram_power/report.json \
 	  build/signoff/slice_power.toml || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/tau_slice
+
+signoff-top: handoff-top $(SPEC_VIEWS) signoff-slice
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
 	signoff run signoff/tau_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/tau_top_sram_power.toml -j $(SIGNOFF_JOBS) --only power,ir || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+	echo $$status > $(SIGNOFF_STATUS)/tau_top
 
 # -----------------------------------------------------------------------------
 # Reports

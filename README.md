@@ -206,7 +206,7 @@ Icarus Verilog, KLayout's Python module and Python 3 with NumPy.
 | `make slice` | the slice from synthesis to GDS, and its timing views for the top |
 | `make top` | the top from synthesis to GDS on the slice's views, with the ECO stage after detailed routing (`TOP_ECO=0` leaves it out) |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, the SDC of each mode and the UPF of both levels, the top's bump map and the slice's bump sites, in `build/handoff/` |
-| `make signoff` | everything above from a clean checkout, the `signoff` run of both levels (recorded in `runs/signoff.csv`) and its power and ir at the specified SRAM power, then the project's own checks; `SIGNOFF_JOBS` sets the command's cores (8) |
+| `make signoff` | everything above from a clean checkout, the `signoff` run of both levels (recorded in `runs/signoff.csv`) and its power and ir at the specified SRAM power, then the project's own checks; the slice's sign-off runs beside the top's flow on `SLICE_SIGNOFF_JOBS` cores (3), the top's on `SIGNOFF_JOBS` (8); `THREADS` sets the flow's threads (8) |
 | `make own-checks` | flat timing in every mode and corner, flat insertion and skew, SLVT share, total IR drop, and the routed floorplan check |
 | `make scan-shift four-state power-cycle` | the scan shift, four-state reset and power-cycle simulations |
 | `make check early` | floorplan and scan targets, and early sign-off of both levels on their placed databases |
