@@ -576,3 +576,82 @@ At the typical corner the same pins see 77.8 to 80.7 ps of slew, over the
 12,497 register clock pins (worst 56.9 ps, met) and not the SRAMs' pins,
 so this miss shows in no check's verdict. Top-r7's SRAM pins were not
 measured at that corner.
+
+Slice trunk and SRAM clock trials on top-r9's placement
+-------------------------------------------------------
+
+Top-r9 (the `make signoff` run of commit 995e1fa) repeats top-r8's tree:
+the tree step printed the same balance lines. Its routed slices' registers
+are the earliest sinks of the flat skew, and slice 2's clock pin, at the
+far end of the east pair's leaf net, sees the most slew. Four trials of the
+tree step ran on top-r9's placement in a separate worktree and build
+folder, each from the same ``3_place.odb``; none was routed. The options of
+the last trial are on main, off by default (``TAU_CLOCK_SLICE_STAGES`` and
+``TAU_CLOCK_SLICE_LEAVES`` in ``flow/tau_top/backend.mk``):
+
+==========  ====================================================================
+trial       change
+==========  ====================================================================
+t1          one BUFx24 stage in front of the slice clock gate; SRAM clock
+            buffers BUFx24 (top-r9: BUFx12)
+t2          a leaf buffer over each slice's clock pin, fed from the pair's
+            buffer (top-r9: one leaf net per pair of slices)
+t3          t1 and t2
+t4          t3 without the SRAM buffer change
+==========  ====================================================================
+
+The tree step's own estimate (``scripts/clock_groups.tcl`` on ``4_cts.odb``,
+placement parasitics; slice registers from the view):
+
+========  ===================  ===============  =================  =================
+trial     slice pins, SS       pin slew, SS     all registers, SS  all registers, FF
+========  ===================  ===============  =================  =================
+top-r9    286.7 to 289.5 ps    106.5 to 110.2   455.6 to 555.5     297.2 to 359.9
+t1        309.3 to 312.1 ps    106.5 to 110.2   478.2 to 557.5     310.4 to 366.0
+t2        295.9 to 297.8 ps    20.1 to 20.3     464.8 to 555.5     296.1 to 359.9
+t3        318.6 to 320.4 ps    20.2 to 20.3     486.8 to 565.8     310.4 to 364.0
+========  ===================  ===============  =================  =================
+
+The estimate does not show slice 2's lateness. The routing stage's global
+route does: the same script, with the parasitics of a global route of the
+database that the routing stage's repair wrote (``5_1_grt.odb``, with
+``GRT=1``: the script routes it again with the stage's layer settings),
+slow corner:
+
+=================  =====================  ======================  ======================
+                   top-r9                 t3                      t4
+=================  =====================  ======================  ======================
+slice clock pins   295.1 to 307.6 ps      339.8 to 343.4 ps       353.2 to 361.6 ps
+their slew         84.8 to 113.5 ps       21.5 to 22.6 ps         22.3 to 25.1 ps
+slice registers    464.0 to 552.9 ps      508.7 to 588.7 ps       522.1 to 606.9 ps
+top registers      508.9 to 592.2 ps      509.9 to 589.2 ps       510.3 to 611.8 ps
+all registers      128.2 ps               80.5 ps                 101.5 ps
+same, FF           114.0 ps               80.4 ps                 99.7 ps
+hold buffers       139                    1,245                   9
+after repair
+=================  =====================  ======================  ======================
+
+At the typical corner t4 spans 93.9 ps and top-r9 119.1 ps. In top-r9 the
+slice 2 pin comes up to 12.5 ps after the others at the slow corner and up
+to 23.0 ps at the fast corner; in t4, up to 8.4 and 8.7 ps.
+
+Two findings decide what is on main:
+
+* The stronger SRAM clock buffer (t1, t3) cut the pins' slew on the tree's
+  estimate (39.4 to 89.1 ps at TT against 58.8 to 99.6 ps), but the two
+  far pins stay slow: the buffer stands at the pins' centre, which lies on
+  the abutted u_queue_ram1 and u_queue_ram2, and legalization moves it
+  into the channel of u_queue_ram2 and u_queue_ram3 (x 269.8 um; pins at
+  x 244.0, 252.0, 268.7 and 276.7 um). With it, the repair after global
+  routing put 1,245 hold buffers on paths into the output queue registers
+  (u_output.g_queue[*] data), fed from the queue SRAMs' read data, against
+  139 without. The change is not on main; the SRAM clock slew stays open
+  (signoff/pending).
+* The slice trunk change (t4) brings the slices' clock pins to about 23 ps
+  of slew and puts the slices' window inside the top's, with the repair
+  after global routing meeting setup (+0.17 ps) and hold (9 buffers). What
+  is left is the top's own spread: its registers span 83.3 ps in top-r9
+  and 101.5 ps in t4, whose stream input gates (entry 0, first beat, next
+  and issue) and prefetch burst gates came about 20 ps later than in t3,
+  a trial that differs only in the SRAM buffer. Those branches, not the
+  slices, now set the flat skew at the global route.

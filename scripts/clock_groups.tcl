@@ -5,7 +5,8 @@
 # The database comes from ODB, the corner from CORNER (slow, typical or fast),
 # the slice's views from VIEWS and the parasitics from SPEF if given. Without
 # SPEF, wires are estimated from placement with the flow's clock wire
-# setting. The sign-off derates of 5% and its driving cell at the clock port
+# setting, or with GRT=1 from a global route of the database with the
+# routing stage's layer settings (M2 to M7, tau_top_pre_grt.tcl). The sign-off derates of 5% and its driving cell at the clock port
 # apply, and times count from the port.
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -43,6 +44,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GRT)] && $::env(GRT)} {
+  set_routing_layers -signal M2-M7
+  source [file join [file dirname [info script]] .. flow scripts tau_top_pre_grt.tcl]
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

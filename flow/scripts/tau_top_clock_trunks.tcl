@@ -44,5 +44,13 @@ foreach iterm $loads {
 # slice trunk, whose tree is built in a session of its own
 set trunk [clock_net clk_core_slices]
 clock_buffer clkroot_slices $root $trunk $start
+
+# Delay stages in front of the slice clock gate (TAU_CLOCK_SLICE_STAGES,
+# backend.mk), where the slices' registers see the edge before the top's.
+for {set index 0} {$index < $::env(TAU_CLOCK_SLICE_STAGES)} {incr index} {
+  set next [clock_net clk_core_slices_delay$index]
+  clock_buffer clkdelay_slices$index $trunk $next $start
+  set trunk $next
+}
 [$::tau_slice_gate findITerm CLK] connect $trunk
 detailed_placement

@@ -53,15 +53,29 @@ foreach pin $pins {
   $pin disconnect
 }
 
+# With TAU_CLOCK_SLICE_LEAVES set (backend.mk), each pair's buffer drives a
+# leaf buffer over each slice's clock pin instead of the two pins, so that
+# no pin hangs at the end of a long leaf net.
 set root [clock_net slice_clock_root]
 clock_buffer clkslice_root $gated $root $centre $y
-foreach {side middle pair} [list west $west [lrange $pins 0 1] east $east [lrange $pins 2 3]] {
+set trunk_nets {}
+foreach {side middle pair pair_xs} [list west $west [lrange $pins 0 1] [lrange $xs 0 1] \
+                                         east $east [lrange $pins 2 3] [lrange $xs 2 3]] {
   set half [clock_net slice_clock_${side}_half]
-  set leaf [clock_net slice_clock_${side}]
+  set mid  [clock_net slice_clock_${side}]
   clock_buffer clkslice_${side}_half $root $half [expr {($centre + $middle) / 2}] $y
-  clock_buffer clkslice_${side} $half $leaf $middle $y
-  foreach pin $pair {
-    $pin connect $leaf
+  clock_buffer clkslice_${side} $half $mid $middle $y
+  lappend trunk_nets $half $mid
+  foreach pin $pair x $pair_xs {
+    if {$::env(TAU_CLOCK_SLICE_LEAVES)} {
+      set slice [[$pin getInst] getName]
+      set leaf  [clock_net slice_clock_$slice]
+      clock_buffer clkslice_$slice $mid $leaf $x $y
+      lappend trunk_nets $leaf
+      $pin connect $leaf
+    } else {
+      $pin connect $mid
+    }
   }
 }
 
@@ -80,8 +94,7 @@ foreach layer [$tech getLayers] {
   $layer_rule setWidth   [$layer getWidth]
   $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
-foreach net [list [$block findNet clk_core_slices] $gated $root \
-               {*}[lmap name {west_half west east_half east} {$block findNet slice_clock_$name}]] {
+foreach net [list [$block findNet clk_core_slices] $gated $root {*}$trunk_nets] {
   $net setNonDefaultRule $rule
 }
 

@@ -45,6 +45,21 @@ export TAU_SDC                = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
 # than top-r5's tree put them beside the slices once its third stage is
 # counted out. Both stages (about 23 ps each) go.
 export TAU_CLOCK_TOP_STAGES   = 0
+
+# Slice trunk options, both off in the built flow; neither has been routed.
+# On routed top-r8 and top-r9 the slices' registers came first (429.9 ps,
+# the latest top sink at 546.2 ps, slow corner, scripts/clock_insertion.tcl),
+# and on top-r8 slice 2's clock pin saw 103.5 ps of slew behind a leaf net
+# shared with slice 3. On top-r9's placement with both options on (one stage, a leaf
+# buffer over each slice's pin), the routing stage's global route gave
+# slice clock pin slews of 22 to 25 ps at the slow corner (85 to 114 ps
+# off) and the pins 54 to 60 ps later, the repair after global routing met
+# setup and hold with 9 hold buffers (139 off), and all registers spanned
+# 101.5 ps at the slow corner against 128.2 ps off (scripts/clock_groups.tcl
+# with GRT=1), the rest set by the top's own branches (runs/clock_trees.rst).
+# With both off, the tree step prints what it printed for top-r9.
+export TAU_CLOCK_SLICE_STAGES ?= 0
+export TAU_CLOCK_SLICE_LEAVES ?= 0
 export TAU_CLOCK_BUFFER       = BUFx24_ASAP7_75t_SL
 export TAU_CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_SL
 
