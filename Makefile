@@ -360,11 +360,16 @@ clean:
 
 scan-shift: scan-shift-slice scan-shift-top
 
-scan-shift-slice: $(SLICE)/6_final.odb
-	scripts/scan_shift/scan_shift.sh LEVEL=tau_slice ODB=$<
+# Like the checks of flow/checks.mk, the simulations have no file
+# prerequisites: a missing database fails the simulation instead of starting
+# the flow. Through the databases' prerequisites and content stamps, a
+# working-copy change to a stage's script made the power-cycle target of
+# the make signoff run of 995e1fa start the top's tree step again.
+scan-shift-slice:
+	scripts/scan_shift/scan_shift.sh LEVEL=tau_slice ODB=$(SLICE)/6_final.odb
 
-scan-shift-top: $(TOP)/6_final.odb $(SLICE)/6_final.odb
-	scripts/scan_shift/scan_shift.sh LEVEL=tau_top ODB=$< SLICE_ODB=$(SLICE)/6_final.odb
+scan-shift-top:
+	scripts/scan_shift/scan_shift.sh LEVEL=tau_top ODB=$(TOP)/6_final.odb SLICE_ODB=$(SLICE)/6_final.odb
 
 four-state:
 	scripts/four_state/four_state.sh

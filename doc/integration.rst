@@ -431,7 +431,12 @@ written by ``make handoff`` within the ``make signoff`` run of aa523b2, from
 top-r8 and slice-r5, built without the ECO stage, so the release has no
 ECO. From commit aac8604 the default build runs the ECO stage on the top
 (``TOP_ECO=0`` leaves it out); a build of a later commit therefore differs
-from the release views.
+from the release views. In the ``make signoff`` run of 995e1fa (top-r9,
+not a release) the top built with the ECO stage met setup (+8.7 ps at SS),
+hold (+3.7 ps at FF) and the slew limit at sign-off, with 566,441 um of
+wire against the release's 567,551 um; its flat timing missed hold by
+0.9 ps at FF in align (``m_axi_rdata[75]``) and its flat skew read 116.4 ps
+at SS.
 
 ==========  ==============================================================
 View        Content
@@ -532,7 +537,9 @@ after it. Its incremental routing then stopped in the third pass with
 DRT-1231, a scan input of a register that the ECO had not changed without an
 access point. A second attempt, which also rerouted the nets of every cell
 within 1 um of a changed one, stopped the same way on another scan input.
-The release therefore has no ECO.
+The release therefore has no ECO. From commit aac8604 the stage routes the
+whole top again on its guides after the repair, which routed with no
+violation (top-r9).
 
 The following have not been run or have not passed:
 

@@ -12,6 +12,8 @@ POWER_CYCLE_PLUSARGS =
 # One four-state Icarus run of both final netlists: align, a brown-out of
 # VDD_SW while aligning, one bypass frame with the slices off, align again.
 # POWER_CYCLE_TOP=rtl runs the top's RTL, whose storage is then not watched.
-power-cycle: $(POWER_CYCLE_SLICE) $(filter-out rtl,$(POWER_CYCLE_TOP))
+# A missing netlist fails the run: the target has no file prerequisites,
+# like the scan shift's (Makefile).
+power-cycle:
 	scripts/power_cycle/power_cycle.sh SLICE=$(POWER_CYCLE_SLICE) TOP=$(POWER_CYCLE_TOP) \
 	  OUT=$(POWER_CYCLE_OUT) PLUSARGS='$(POWER_CYCLE_PLUSARGS)'

@@ -718,3 +718,80 @@ channel, the tree step's trial global route then overflowed by 3 (GRT-0116,
 2 on M4 and 1 on M6); the stages were moved to the feeding tree buffer,
 and that version was not run.
 
+
+Sign-off of the ECO stage (top-r9)
+----------------------------------
+
+Top-r9 is the top of the ``make signoff THREADS=12`` run of commit 995e1fa
+on a replaced machine, from an empty build folder (the slice was built
+first by ``make slice THREADS=12`` of the same commit, in the same folder,
+33 min). The flow is top-r8's, and its results repeat: the tree step
+printed the same lines, the routing stage wrote the same 567,551 um, and
+the ECO stage read the same -23.9 and -5.9 ps before its repair and
++10.5 and +5.0 ps after it, passed 17,317, 2,049, 1,317, 61, 3, 3 and 0
+violations and wrote 566,441 um and 497,133 vias, as eco-r8c. The slice's
+sign-off ran beside the top's flow (commit 995e1fa). Times: the top's
+synthesis to its tree 9 min, the tree step 10 min, the routing stage
+45.9 min, the ECO stage 50 min, the finish 1 min, the top's sign-off
+36 min, each on 12 threads or the command's 8 cores.
+
+Sign-off's figures (``signoff run signoff/tau_top.toml --record``):
+
+=========================================  ===================  ===================
+                                           top-r8, no ECO       top-r9, ECO stage
+=========================================  ===================  ===================
+setup, SS (align, bypass)                  -23.9 ps, 4 ends     +8.7 ps
+hold, FF (every mode)                      -5.8 ps, 12 ends     +3.7 ps
+slew over 0.32 ns, SS                      4 pins (0.3506 ns)   none
+port skew                                  35.9 ps              34.8 ps
+clock slew at the register pins, TT        56.9 ps              56.9 ps
+checks passed                              24                   24, slack and
+                                                                electrical failing
+                                                                only on their
+                                                                pending rows
+=========================================  ===================  ===================
+
+Sign-off said of slack and electrical "nothing fails under the pending
+row: remove the row"; both rows are removed (498ecbb), and the top's run
+repeated on the same databases then leaves only power, ir (the command's
+refusal) and levels (the slice's run is open) open.
+
+The project's own checks on top-r9 with the slice:
+
+=========================  ===============================  ==========
+check                      figure                           verdict
+=========================  ===============================  ==========
+flat timing                setup +8.4 ps (SS, bypass);      fail
+                           hold -0.9 ps (FF, align)
+flat insertion and skew    546.2 ps, skew 116.4 ps (SS);    fail
+                           365.7 ps, 86.9 ps (FF)
+SLVT share                 9.7% (slice 9.3%, top 10.4%)     pass
+total drop                 2.044% on VSS                    pass
+routed floorplan           both levels                      pass
+scan shift                 20 chains, 0 bits wrong          pass
+four-state reset           0 unknown control outputs        pass
+power cycle                9,215 of 9,216 beats as the      pass
+                           model, the other in the
+                           brown-out window (602 s)
+=========================  ===============================  ==========
+
+The one flat hold miss is m_axi_rdata[75] into u_prefetch.head_data[75]
+at FF in align: the AXI read data registers see the edge at 338.9 ps
+behind the prefetch data gate's branch, and the flat run counts the input
+from its own mean clock arrival (276.8 ps), which the slices' registers,
+the earliest sinks, pull down; the top's own run counts from the top's
+mean and reads +3.7 ps there. Later slice registers (the slice trunk
+options of 6db560d, runs/clock_trees.rst) raise that mean; they have not
+been routed.
+
+The power-cycle simulation did not run inside the ``make signoff`` run:
+the tree step's scripts in the working copy had changed for a trial after
+the flow had passed them, the power-cycle target's prerequisites reach
+the top's databases through their content stamps, and the make started
+the tree step again; it was stopped, and with it the ``make signoff``
+run, whose other checks had all ended. The simulation was then run by
+its own command on the same final netlists
+(``scripts/power_cycle/power_cycle.sh``, the target's recipe). The
+simulations' targets (power cycle, scan shift) have since lost their file
+prerequisites, like the checks of ``flow/checks.mk``, so that a missing
+database fails them instead of starting the flow.

@@ -15,6 +15,40 @@ switched supply. The design holds 36 SRAMs. The specification is
 |---|---|
 | ![The top: four slices in a row, the band with the four queue SRAMs above them, and the bumps](runs/img/tau_top_release.png) | ![The slice: eight bank SRAMs along the south edge, the lanes and write queues above them](runs/img/tau_slice_release.png) |
 
+## Latest sign-off run
+
+The `make signoff THREADS=12` run of commit 995e1fa, from an empty build
+folder on this machine (slice-r5 built a third time with the same result,
+and top-r9, the flow of top-r8 with the ECO stage), is the latest judge of
+the design; `runs/signoff.csv` holds its figures. The design is still **not
+signed off**:
+
+| level | `signoff run` | open |
+|---|---|---|
+| tau_slice | SIGNOFF OPEN, 26 checks pass | power, ir (the command refuses the limits' SRAM power) |
+| tau_top | SIGNOFF OPEN after the ECO stage's slack and electrical rows left signoff/pending (the same databases run again at 498ecbb); in the make run, slack and electrical failed only on those stale rows | power, ir (the same refusal), levels (the slice's run is open) |
+
+What changed against release 1.0 (the other figures below repeat, to the
+last digit shown, except where a row names top-r9):
+
+| target | specification | measured on top-r9 | run, commit |
+|---|---|---|---|
+| top setup and hold, routed, every mode and corner | met | +8.7 ps setup (SS), +3.7 ps hold (FF): met | top-r9, make signoff of 995e1fa |
+| slew, routed, every corner | at most 0.32 ns | met at both levels | top-r9, make signoff of 995e1fa |
+| port skew, clock slew at the register pins | within the command's bar, 60 ps at TT | 34.8 ps, 56.9 ps: met | top-r9, make signoff of 995e1fa |
+| queue SRAM clock pins' slew | 60 ps at TT | 61.9 to 80.6 ps: missed | `scripts/clock_groups.tcl` on top-r9's extraction |
+| flat timing, every mode | met | setup +8.4 ps (SS); hold -0.9 ps at FF in align on one endpoint (m_axi_rdata[75]): missed; shift met | own check, make signoff of 995e1fa |
+| flat insertion and skew | at most 595 ps and 100 ps | 546.2 ps and 116.4 ps at SS (skew missed); 365.7 ps and 86.9 ps at FF | own check, make signoff of 995e1fa |
+| static drop, total | at most 2.4% | 2.044% on VSS (top 1.409%, 1.601%, 1.862%; slice 0.202%, 0.183%) | stand-in runs and own check, make signoff of 995e1fa |
+
+In that run the SLVT share (9.7%), the routed floorplan, the scan shift
+and the four-state checks pass. The power-cycle simulation of both final
+netlists ran by its target's own command after the make run was stopped,
+and passed (602 s; 9,215 of 9,216 beats equal to the model, the other in
+the brown-out window; `runs/routing.rst`, section on top-r9). From the slice's synthesis to the end of the top's sign-off and
+stand-in power runs it took about 3 h 16 min, with the slice's sign-off
+beside the top's flow.
+
 ## Release 1.0
 
 Release 1.0 is the hand-off of commit aa523b2. Every figure in this section
@@ -121,6 +155,13 @@ Closed:
 - The top's detailed routing and DRC: top-r8 routed with no violation after
   seven passes in 63 min (10,557 violations after the first), and sign-off's
   DRC passes (`runs/routing.rst`).
+- The top's setup, hold and slew after routing: the ECO stage (repair on
+  the routed database's extraction, then the whole top routed again on its
+  guides, `flow/scripts/eco.tcl`) took top-r8's -23.9 ps setup, -5.8 ps hold
+  and 4 slew pins to +8.7 ps, +3.7 ps and none at sign-off on top-r9
+  (`runs/routing.rst`). `make` runs it by default (TOP_ECO=0 leaves it
+  out); release 1.0's views come from the build of aa523b2, which had none
+  of its repairs.
 - The top's clocks at its registers: sign-off finds no clock miss at any
   corner (clock slew 56.9 ps at TT at the register clock pins, port skew
   35.9 ps). The queue SRAMs' clock pins miss the slew limit (open, below).
@@ -142,37 +183,27 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   with SRAM views whose clock energy gives the specification's figures
   (`scripts/sram_power_view.py`), and `make signoff` runs them. Because the
   slice's own run stays open on it, the top's levels check stays open too.
-- The top's timing without the ECO stage (top-r8): setup -23.9 ps at SS
-  on 4 endpoints (u_issue.u_frame.frame_take into u_clamp0/open_q, through
-  a repeater net across the band), hold -5.8 ps at FF on 12 endpoints
-  (s_axis_tdata into u_stream_in.g_entry[0].data) and the slew limit on 4
-  pins of the issue distribution. The flow's repair after global routing
-  read these paths as met on its own parasitics. The ECO stage reads the
-  same figures on the routed database and meets all three on its own
-  timer. Its incremental routing of the changed nets stopped twice on
-  top-r8 with DRT-1231 (a scan input of an unchanged register without
-  access point), so from commit aac8604 it destroys every wire and routes
-  the whole top again on its guides: on top-r8 (eco-r8c, runs/routing.rst)
-  that route reached no violation in 53 min after a repair to +10.5 ps
-  setup, +5.0 ps hold and no slew pin on its timer. No sign-off run has
-  judged that database yet. `make` now runs the ECO stage by default
-  (TOP_ECO=0 leaves it out); the release 1.0 figures and views come from
-  the build of aa523b2, which had none of its repairs.
-- Flat skew 116.6 ps at SS against 100 ps (top-r8). The queue SRAMs' read
-  clock pins are the latest sinks (546.5 ps), but the top's own registers
-  reach 546.2 ps (the stream input's beat, issue and next-entry gated
-  branches and the prefetch burst gates) against the slices' earliest at
-  429.9 ps, so the SRAM clocks alone do not set it. Slice 2's registers
-  come about 20 ps after the other slices', behind 103.5 ps of slew at its
-  clock pin (SS, own STA session on sign-off's extraction), where the
-  slice trunk's east net runs 29 um on M2 while its branch to slice 3 runs
-  on M4. Flat timing misses on the same paths as sign-off
-  (hold -8.8 ps at FF in align).
-- The queue SRAMs' clock pins see 77.8 to 80.7 ps of slew at TT, over the
-  60 ps clock slew limit: each of the two SRAM clock buffers drives four
-  25 fF pins. Sign-off's clock slew check counts the register clock pins
-  only (worst 56.9 ps), so no check's verdict shows it
-  (`runs/clock_trees.rst`, pending row sram_clock_slew).
+- Flat skew 116.4 ps at SS against 100 ps (top-r9; top-r8 116.6 ps). The
+  slices' registers are the earliest sinks (429.9 ps) and the top's own
+  gated registers and the queue SRAMs' read clocks the latest (546.2 ps).
+  The slice trunk options of 6db560d (a delay stage in front of the slice
+  clock gate and a leaf buffer over each slice's clock pin, off by default)
+  took the span from 128.2 to 101.5 ps at the slow corner on a global route
+  of top-r9's placement, and the slice pins' slew from up to 114 ps to
+  25 ps; they have not been routed, and the top's own gated branches
+  (stream input and prefetch burst gates, 83 to 101 ps among themselves
+  there) come next (`runs/clock_trees.rst`).
+- Flat timing: hold -0.9 ps at FF in align on m_axi_rdata[75] into
+  u_prefetch.head_data[75], which the top's own sign-off meets (+3.7 ps):
+  the flat run counts the input from the mean clock arrival of all
+  registers, which the early slice registers pull down.
+- The queue SRAMs' clock pins see 61.9 to 80.6 ps of slew at TT on top-r9,
+  over the 60 ps clock slew limit: each of the two SRAM clock buffers drives
+  four 25 fF pins, and stands in the eastern pair's channel. Sign-off's
+  clock slew check counts the register clock pins only (worst 56.9 ps), so
+  no check's verdict shows it. A stronger buffer was tried on top-r9's
+  placement and put 1,245 hold buffers on the read data paths at the
+  global route (`runs/clock_trees.rst`, pending row sram_clock_slew).
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of
@@ -208,7 +239,7 @@ Icarus Verilog, KLayout's Python module and Python 3 with NumPy.
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist, the SDC of each mode and the UPF of both levels, the top's bump map and the slice's bump sites, in `build/handoff/` |
 | `make signoff` | everything above from a clean checkout, the `signoff` run of both levels (recorded in `runs/signoff.csv`) and its power and ir at the specified SRAM power, then the project's own checks; the slice's sign-off runs beside the top's flow on `SLICE_SIGNOFF_JOBS` cores (3), the top's on `SIGNOFF_JOBS` (8); `THREADS` sets the flow's threads (8) |
 | `make own-checks` | flat timing in every mode and corner, flat insertion and skew, SLVT share, total IR drop, and the routed floorplan check |
-| `make scan-shift four-state power-cycle` | the scan shift, four-state reset and power-cycle simulations |
+| `make scan-shift four-state power-cycle` | the scan shift, four-state reset and power-cycle simulations, on databases already built (like `make own-checks`, they build nothing and fail on a missing one) |
 | `make check early` | floorplan and scan targets, and early sign-off of both levels on their placed databases |
 | `make report` | placed timing, size and threshold-voltage mix of both levels |
 | `make bumps` | the bump map, its sign-off sources and the M8 and M9 straps |
