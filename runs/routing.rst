@@ -753,8 +753,9 @@ checks passed                              24                   24, slack and
 
 Sign-off said of slack and electrical "nothing fails under the pending
 row: remove the row"; both rows are removed (498ecbb), and the top's run
-repeated on the same databases then leaves only power, ir (the command's
-refusal) and levels (the slice's run is open) open.
+repeated on the same databases at that commit (``--record``, 25 min, the
+same figures) read SIGNOFF OPEN with 26 checks passing, leaving only
+power, ir (the command's refusal) and levels (the slice's run is open).
 
 The project's own checks on top-r9 with the slice:
 

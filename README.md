@@ -26,7 +26,7 @@ signed off**:
 | level | `signoff run` | open |
 |---|---|---|
 | tau_slice | SIGNOFF OPEN, 26 checks pass | power, ir (the command refuses the limits' SRAM power) |
-| tau_top | SIGNOFF OPEN after the ECO stage's slack and electrical rows left signoff/pending (the same databases run again at 498ecbb); in the make run, slack and electrical failed only on those stale rows | power, ir (the same refusal), levels (the slice's run is open) |
+| tau_top | SIGNOFF OPEN, 26 checks pass (`signoff run --record` on the same databases at 498ecbb, after the slack and electrical rows left signoff/pending; in the make run, 24 passed and slack and electrical failed only on those stale rows) | power, ir (the same refusal), levels (the slice's run is open) |
 
 What changed against release 1.0 (the other figures below repeat, to the
 last digit shown, except where a row names top-r9):
