@@ -655,3 +655,25 @@ Two findings decide what is on main:
   and issue) and prefetch burst gates came about 20 ps later than in t3,
   a trial that differs only in the SRAM buffer. Those branches, not the
   slices, now set the flat skew at the global route.
+
+Trial t4 was then taken through the stock routing stage without the ECO
+stage (``TOP_ECO=0``, 6 threads, beside continuous integration): its
+detailed route passed 17,054, 2,075, 1,219, 51, 8, 7, 4, 3, 3 and then
+0 violations (76 min), 567,143 um of wire. No sign-off run has read it.
+The project's own flat checks on its finish (``make check-insertion
+check-flat``, with slice-r5):
+
+======================  ========================  ========================
+                        top-r9 (ECO stage)        t4, routed, no ECO
+======================  ========================  ========================
+flat insertion, SS      429.9 to 546.2 ps         455.8 to 548.6 ps
+flat skew, SS           116.4 ps (fail)           92.9 ps (pass)
+flat skew, FF           86.9 ps                   66.2 ps
+flat setup, SS          +8.4 ps                   -31.2 ps (align)
+flat hold, FF           -0.9 ps (align)           -9.3 ps (bypass)
+======================  ========================  ========================
+
+The slice trunk options close the flat skew on a routed top; the timing
+misses of t4 are those that the ECO stage repairs (top-r8 without it read
+-23.9 and -8.8 ps), and the ECO stage has not run on it.
+

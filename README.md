@@ -190,9 +190,10 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   clock gate and a leaf buffer over each slice's clock pin, off by default)
   took the span from 128.2 to 101.5 ps at the slow corner on a global route
   of top-r9's placement, and the slice pins' slew from up to 114 ps to
-  25 ps; they have not been routed, and the top's own gated branches
-  (stream input and prefetch burst gates, 83 to 101 ps among themselves
-  there) come next (`runs/clock_trees.rst`).
+  25 ps. A trial routed with them by the stock flow, without the ECO
+  stage, read 92.9 ps at SS and 66.2 ps at FF (`runs/clock_trees.rst`);
+  they stay off in the built flow until a `make signoff` with them and the
+  ECO stage has run.
 - Flat timing: hold -0.9 ps at FF in align on m_axi_rdata[75] into
   u_prefetch.head_data[75], which the top's own sign-off meets (+3.7 ps):
   the flat run counts the input from the mean clock arrival of all

@@ -55,7 +55,7 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | eco-r8c | top-r8's routed database, flow/scripts/eco.tcl of aac8604 (every wire destroyed and the level routed again on its guides, 5 ps hold margin) | top | ECO repair and full detailed route on 12 threads, written as 6_1_eco.odb; stock report and GDS on it (`make top-final`); no sign-off run judged it | -23.9 before, +10.5 after repair (ECO timer, SS) | -62.3 before, 0 after | -5.9 before, +5.0 after (ECO timer, FF); 39 hold buffers | not run | 17,317 after the first pass, 2,049, 1,317, 61, 3, 3, then 0 (53.2 min, peak 26.9 GB) | 261 cells changed (201 slice input drivers), 97 nets with changed pins, 42,354 wires destroyed; 566,441 um of wire, 497,133 vias | [routing.rst](routing.rst) |
 | slice-r5, third build | 995e1fa (`make signoff`) | slice | GDS on a replaced machine in an empty build folder, full sign-off (`--record`), run beside the top's flow on 3 cores | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 101,775 um of wire, as slice-r4 and slice-r5; 26 checks pass, power and ir open (the command's refusal) | this table |
 | top-r9 | 995e1fa (`make signoff` from an empty build folder, THREADS=12; flow of 3e65c05, ECO stage of aac8604) | top | GDS with the ECO stage, full sign-off (`--record`), own checks | +8.7 (sign-off, SS, align and bypass) | 0 | +3.7 ps (sign-off, FF); 645 hold buffers after the tree, 39 in the ECO | 0 | 0 after the ECO stage's full reroute (17,317 after its first pass, as eco-r8c; routing stage 45.9 min, ECO stage 50 min, both on 12 threads) | 566,441 um of wire, 497,133 vias, as eco-r8c; slack and electrical pass (no slew pin); flat timing -0.9 ps hold (FF, align), flat skew 116.4 ps (SS) | [clock_trees.rst](clock_trees.rst), this table |
-| top-t1 to t4 | 995e1fa and worktree changes (options of 6db560d) | top | tree step trials on top-r9's placement; t3 and t4 also through the routing stage's global route and repair | t4: +0.17 after global route (flow SDC) | not recorded | t3: 1,245 hold buffers after global route; t4: 9 (top-r9: 139) | 0 | not run | registers' span at the global route, SS: 80.5 ps (t3), 101.5 ps (t4), 128.2 ps (top-r9) | [clock_trees.rst](clock_trees.rst) |
+| top-t1 to t4 | 995e1fa and worktree changes (options of 6db560d) | top | tree step trials on top-r9's placement; t3 and t4 also through the routing stage's global route and repair | t4: +0.17 after global route (flow SDC) | not recorded | t3: 1,245 hold buffers after global route; t4: 9 (top-r9: 139) | 0 | not run | registers' span at the global route, SS: 80.5 ps (t3), 101.5 ps (t4), 128.2 ps (top-r9); t4 through the stock detailed route and finish without the ECO stage: 0 violations after ten passes (17,054 after the first); flat skew 92.9 ps at SS, 66.2 ps at FF (pass), flat timing -31.2 ps setup, -9.3 ps hold; not signed off | [clock_trees.rst](clock_trees.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
