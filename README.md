@@ -94,8 +94,8 @@ that each passes is the comparison with the figures recorded in
 | slice outline | about 1.4:1 at 54% | 120.096 x 86.4 um (1.39:1), 10,376 um2 against the 10,380 um2 goal | slice-r5, make signoff of aa523b2 |
 | top outline | slices in a row, channels at most 12 um | 520.668 x 140.4 um, 73,102 um2 against the 73,110 um2 goal, channels 9.98 to 10.03 um | top-r8, make signoff of aa523b2 |
 | slice setup and hold, routed, every mode and corner | met | +53.3 ps setup (SS), +3.4 ps hold (FF) | slice-r5, make signoff of aa523b2 |
-| top setup and hold, routed, every mode and corner | met | -23.9 ps setup (SS, 4 endpoints), -5.8 ps hold (FF, 12 endpoints): missed (top-r7: -34.0 and -7.2 ps); the ECO stage on that database read +10.5 ps and +5.0 ps on its own timer and routed with no violation, not yet signed off | top-r8, make signoff of aa523b2; ECO eco-r8c, aac8604 |
-| slew, routed, every corner | at most 0.32 ns | slice met; top 4 pins over at SS, worst 0.3506 ns: missed (top-r7: 17 pins); none left on the ECO stage's timer, not yet signed off | make signoff of aa523b2; ECO eco-r8c, aac8604 |
+| top setup and hold, routed, every mode and corner | met | -23.9 ps setup (SS, 4 endpoints), -5.8 ps hold (FF, 12 endpoints): missed (top-r7: -34.0 and -7.2 ps); met after the ECO stage on top-r9 (+8.7 ps, +3.7 ps, section above) | top-r8, make signoff of aa523b2; top-r9, make signoff of 995e1fa |
+| slew, routed, every corner | at most 0.32 ns | slice met; top 4 pins over at SS, worst 0.3506 ns: missed (top-r7: 17 pins); none on top-r9 with the ECO stage (section above) | make signoff of aa523b2; top-r9, make signoff of 995e1fa |
 | clock slew and port skew | 60 ps at TT, within the command's bar | 56.9 ps at the register clock pins, port skew 35.9 ps (met); 77.8 to 80.7 ps at the queue SRAMs' clock pins (missed, not in the command's check) | top-r8, make signoff of aa523b2; SRAM pins read on its extraction |
 | slice static drop | at most 0.4% of the supply (slice share) | 0.202% VDD, 0.183% VSS | stand-in power and ir of slice-r5, make signoff of aa523b2 |
 | top static drop | at most 2% of the supply (top share) | 1.410% VDD_AON, 1.601% VDD_SW, 1.862% VSS | stand-in power and ir of top-r8, make signoff of aa523b2 |
