@@ -28,14 +28,21 @@ proc clock_net {name} {
   return $net
 }
 
+# A chain of count delay buffers behind net (buffers clkdelay_NAME0..., nets
+# NET_delay0...); returns the chain's last net, or net when count is 0.
+proc delay_chain {net name count location} {
+  set base [$net getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set next [clock_net ${base}_delay$index]
+    clock_buffer clkdelay_$name$index $net $next $location
+    set net $next
+  }
+  return $net
+}
+
 # top delay chain
 set loads [$root getITerms]
-set net $root
-for {set index 0} {$index < $::env(TAU_CLOCK_TOP_STAGES)} {incr index} {
-  set next [clock_net clk_core_delay$index]
-  clock_buffer clkdelay_top$index $net $next $start
-  set net $next
-}
+set net [delay_chain $root top $::env(TAU_CLOCK_TOP_STAGES) $start]
 foreach iterm $loads {
   $iterm disconnect
   $iterm connect $net
@@ -47,10 +54,6 @@ clock_buffer clkroot_slices $root $trunk $start
 
 # Delay stages in front of the slice clock gate (TAU_CLOCK_SLICE_STAGES,
 # backend.mk), where the slices' registers see the edge before the top's.
-for {set index 0} {$index < $::env(TAU_CLOCK_SLICE_STAGES)} {incr index} {
-  set next [clock_net clk_core_slices_delay$index]
-  clock_buffer clkdelay_slices$index $trunk $next $start
-  set trunk $next
-}
+set trunk [delay_chain $trunk slices $::env(TAU_CLOCK_SLICE_STAGES) $start]
 [$::tau_slice_gate findITerm CLK] connect $trunk
 detailed_placement
