@@ -46,7 +46,8 @@ export TAU_SDC                = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
 # counted out. Both stages (about 23 ps each) go.
 export TAU_CLOCK_TOP_STAGES   = 0
 
-# Slice trunk options, both off in the built flow; neither has been routed.
+# Slice trunk options, both off in the built flow until a make signoff with
+# them and the ECO stage has run.
 # On routed top-r8 and top-r9 the slices' registers came first (429.9 ps,
 # the latest top sink at 546.2 ps, slow corner, scripts/clock_insertion.tcl),
 # and on top-r8 slice 2's clock pin saw 103.5 ps of slew behind a leaf net
@@ -56,7 +57,9 @@ export TAU_CLOCK_TOP_STAGES   = 0
 # off) and the pins 54 to 60 ps later, the repair after global routing met
 # setup and hold with 9 hold buffers (139 off), and all registers spanned
 # 101.5 ps at the slow corner against 128.2 ps off (scripts/clock_groups.tcl
-# with GRT=1), the rest set by the top's own branches (runs/clock_trees.rst).
+# with GRT=1), the rest set by the top's own branches. Routed by the stock
+# flow without the ECO stage (trial t4), flat skew read 92.9 ps at the slow
+# corner and 66.2 ps at the fast corner (runs/clock_trees.rst).
 # With both off, the tree step prints what it printed for top-r9.
 export TAU_CLOCK_SLICE_STAGES ?= 0
 export TAU_CLOCK_SLICE_LEAVES ?= 0
