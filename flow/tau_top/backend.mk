@@ -46,23 +46,24 @@ export TAU_SDC                = $(PROJECT_DIR)/constraints/tau_top_flow.sdc
 # counted out. Both stages (about 23 ps each) go.
 export TAU_CLOCK_TOP_STAGES   = 0
 
-# Slice trunk options, both off in the built flow until a make signoff with
-# them and the ECO stage has run.
-# On routed top-r8 and top-r9 the slices' registers came first (429.9 ps,
-# the latest top sink at 546.2 ps, slow corner, scripts/clock_insertion.tcl),
-# and on top-r8 slice 2's clock pin saw 103.5 ps of slew behind a leaf net
-# shared with slice 3. On top-r9's placement with both options on (one stage, a leaf
-# buffer over each slice's pin), the routing stage's global route gave
-# slice clock pin slews of 22 to 25 ps at the slow corner (85 to 114 ps
-# off) and the pins 54 to 60 ps later, the repair after global routing met
-# setup and hold with 9 hold buffers (139 off), and all registers spanned
-# 101.5 ps at the slow corner against 128.2 ps off (scripts/clock_groups.tcl
-# with GRT=1), the rest set by the top's own branches. Routed by the stock
-# flow without the ECO stage (trial t4), flat skew read 92.9 ps at the slow
-# corner and 66.2 ps at the fast corner (runs/clock_trees.rst).
-# With both off, the tree step prints what it printed for top-r9.
-export TAU_CLOCK_SLICE_STAGES ?= 0
-export TAU_CLOCK_SLICE_LEAVES ?= 0
+# Slice trunk options: one delay stage in front of the slice clock gate and a
+# leaf buffer over each slice's clock pin.
+# On routed top-r8 and top-r9 (both off) the slices' registers came first
+# (429.9 ps, the latest top sink at 546.2 ps, slow corner,
+# scripts/clock_insertion.tcl), and on top-r8 slice 2's clock pin saw
+# 103.5 ps of slew behind a leaf net shared with slice 3. On top-r9's
+# placement with both on, the routing stage's global route gave slice clock
+# pin slews of 22 to 25 ps at the slow corner (85 to 114 ps off) and the
+# pins 54 to 60 ps later, the repair after global routing met setup and hold
+# with 9 hold buffers (139 off), and all registers spanned 101.5 ps at the
+# slow corner against 128.2 ps off (scripts/clock_groups.tcl with GRT=1),
+# the rest set by the top's own branches. Routed by the stock flow without
+# the ECO stage (trial t4), flat skew read 92.9 ps at the slow corner and
+# 66.2 ps at the fast corner, with the slices' registers at 467.8 to
+# 548.6 ps and the top's at 455.8 to 539.1 ps (runs/clock_trees.rst).
+# Set either to 0 for the tree of top-r9.
+export TAU_CLOCK_SLICE_STAGES ?= 1
+export TAU_CLOCK_SLICE_LEAVES ?= 1
 export TAU_CLOCK_BUFFER       = BUFx24_ASAP7_75t_SL
 export TAU_CLOCK_TREE_BUFFERS = BUFx12_ASAP7_75t_SL
 
