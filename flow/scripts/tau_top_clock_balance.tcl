@@ -205,6 +205,15 @@ puts [format "clock balance: %d free registers, %.1f to %.1f ps, floor %.1f ps" 
 # corner and its address inputs need hold. The buffer's own delay is read
 # from a first connection, and the choice made again with it; delay stages
 # follow where no net is late enough.
+#
+# With TAU_CLOCK_SRAM_SPLIT set (backend.mk), the pins of each kind split
+# into the groups that face one channel (pins less than TAU_CLOCK_SRAM_GAP
+# apart in x), each on a buffer of its own at the group's centre. The net is
+# then the nearest to the aim among those no later than the aim and the
+# tolerance (TAU_CLOCK_DELAY_TOLERANCE), and the delay stages stand
+# beside the tree buffer that feeds the branch, not in the channel; a stage
+# that leaves the pins further from the target than before is taken out
+# again.
 proc sram_tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -257,6 +266,45 @@ foreach net [sram_tree_nets [$block findNet clk_core]] {
 }
 set sram_master [[ord::get_db] findMaster $::env(TAU_CLOCK_TREE_BUFFERS)]
 set stage       [[ord::get_db] findMaster $::env(TAU_CLOCK_DELAY_BUFFER)]
+set sram_split  $::env(TAU_CLOCK_SRAM_SPLIT)
+
+# the net nearest the goal among those no later than the goal and the
+# tolerance, else the earliest
+proc sram_pick_early {candidates goal} {
+  set limit [expr {$goal + $::env(TAU_CLOCK_DELAY_TOLERANCE)}]
+  set best ""
+  set first ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival
+    if {$arrival <= $limit && ($best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal))} {
+      set best $candidate
+    }
+    if {$first eq "" || $arrival < [lindex $first 1]} {
+      set first $candidate
+    }
+  }
+  return [expr {$best ne "" ? $best : $first}]
+}
+
+# pins sorted by x, with a new group after a gap wider than gap (DBU)
+proc sram_groups {pins gap} {
+  set sorted [lsort -real -index 0 [lmap pin $pins {list [lindex [$pin getAvgXY] 1] $pin}]]
+  set groups {}
+  set group {}
+  set last ""
+  foreach item $sorted {
+    lassign $item x pin
+    if {$last ne "" && $x - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $pin
+    set last $x
+  }
+  lappend groups $group
+  return $groups
+}
+
 foreach {kind target} [list wclk $free_mean rclk $floor] {
   set pins {}
   foreach inst [$block getInsts] {
@@ -269,54 +317,84 @@ foreach {kind target} [list wclk $free_mean rclk $floor] {
   if {![llength $pins]} {
     utl::error FLW 916 "clock balance: no unconnected SRAM $kind pin"
   }
-  lassign [balance_centre [balance_points $pins]] x y
-  set reach [expr {$::env(TAU_CLOCK_SRAM_REACH) * $dbu}]
-  set candidates {}
-  foreach item $tree_nets {
-    lassign $item net arrival nx ny
-    if {abs($nx - $x) + abs($ny - $y) <= $reach} {
-      lappend candidates [list $net $arrival]
+  if {$sram_split} {
+    set groups [sram_groups $pins [expr {$::env(TAU_CLOCK_SRAM_GAP) * $dbu}]]
+    set pick   sram_pick_early
+  } else {
+    set groups [list $pins]
+    set pick   sram_pick
+  }
+  set index 0
+  foreach group $groups {
+    set suffix [expr {$sram_split ? "${kind}_$index" : $kind}]
+    lassign [balance_centre [balance_points $group]] x y
+    set reach [expr {$::env(TAU_CLOCK_SRAM_REACH) * $dbu}]
+    set candidates {}
+    foreach item $tree_nets {
+      lassign $item net arrival nx ny
+      if {abs($nx - $x) + abs($ny - $y) <= $reach} {
+        lappend candidates [list $net $arrival]
+      }
     }
-  }
-  if {![llength $candidates]} {
-    utl::error FLW 917 "clock balance: no tree net within reach of the SRAMs' $kind pins"
-  }
+    if {![llength $candidates]} {
+      utl::error FLW 917 "clock balance: no tree net within reach of the SRAMs' $kind pins"
+    }
 
-  # first connection, for the buffer's delay
-  set delay 40.0
-  lassign [sram_pick $candidates [expr {$target - $delay}]] net arrival
-  set output [balance_buffer clksram_$kind $sram_master $net $x $y]
-  set buffer [$block findInst clksram_$kind]
-  foreach pin $pins {
-    $pin connect $output
-  }
-  sram_update
-  set mean  [balance_mean $pins]
-  set delay [expr {$mean - $arrival}]
-
-  # second choice, with the measured delay
-  lassign [sram_pick $candidates [expr {$target - $delay}]] best best_arrival
-  if {$best ne $net} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
+    # first connection, for the buffer's delay
+    set delay 40.0
+    lassign [$pick $candidates [expr {$target - $delay}]] net arrival
+    set output [balance_buffer clksram_$suffix $sram_master $net $x $y]
+    set buffer [$block findInst clksram_$suffix]
+    foreach pin $group {
+      $pin connect $output
+    }
     sram_update
-    set mean [balance_mean $pins]
-  }
+    set mean  [balance_mean $group]
+    set delay [expr {$mean - $arrival}]
 
-  # delay stages while short
-  set stages 0
-  while {$mean < $target - $::env(TAU_CLOCK_DELAY_TOLERANCE) && $stages < $::env(TAU_CLOCK_DELAY_ROUNDS)} {
-    set input [$buffer findITerm A]
-    set net   [balance_buffer clkdelay_sram_${kind}_$stages $stage [$input getNet] $x $y]
-    $input disconnect
-    $input connect $net
-    incr stages
-    sram_update
-    set mean [balance_mean $pins]
+    # second choice, with the measured delay
+    lassign [$pick $candidates [expr {$target - $delay}]] best best_arrival
+    if {$best ne $net} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      sram_update
+      set mean [balance_mean $group]
+    }
+
+    # delay stages while short
+    set stages 0
+    while {$mean < $target - $::env(TAU_CLOCK_DELAY_TOLERANCE) && $stages < $::env(TAU_CLOCK_DELAY_ROUNDS)} {
+      set input [$buffer findITerm A]
+      set feed  [$input getNet]
+      if {$sram_split} {
+        lassign [[[balance_driver $feed] getInst] getLocation] sx sy
+      } else {
+        lassign [list $x $y] sx sy
+      }
+      set name clkdelay_sram_${suffix}_$stages
+      set net  [balance_buffer $name $stage $feed $sx $sy]
+      $input disconnect
+      $input connect $net
+      sram_update
+      set before $mean
+      set mean [balance_mean $group]
+      if {$sram_split && abs($mean - $target) > abs($before - $target)} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+        sram_update
+        set mean [balance_mean $group]
+        puts [format "clock balance: SRAM %s, a delay stage would end at %.1f ps, taken out" $suffix $before]
+        break
+      }
+      incr stages
+    }
+    lassign [balance_range $group] low high
+    puts [format "clock balance: SRAM %s, %d pins on %s, %.1f to %.1f ps (target %.1f ps), %d delay stages" \
+            $suffix [llength $group] [[[$buffer findITerm A] getNet] getName] $low $high $target $stages]
+    incr index
   }
-  lassign [balance_range $pins] low high
-  puts [format "clock balance: SRAM %s, %d pins on %s, %.1f to %.1f ps (target %.1f ps), %d delay stages" \
-          $kind [llength $pins] [[[$buffer findITerm A] getNet] getName] $low $high $target $stages]
 }
 
 # -----------------------------------------------------------------------------

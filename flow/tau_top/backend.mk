@@ -94,6 +94,21 @@ export TAU_CLOCK_DELAY_ROUNDS    = 8
 # centre, so that the buffer's input wire stays short.
 export TAU_CLOCK_SRAM_REACH = 60
 
+# With TAU_CLOCK_SRAM_SPLIT = 1, each kind of queue SRAM clock pin gets one
+# buffer for the pins that face one channel (pins under TAU_CLOCK_SRAM_GAP
+# um apart in x) instead of one buffer for all four, with its delay stages
+# beside the tree buffer that feeds it (tau_top_clock_balance.tcl). On
+# top-r10's routed extraction the pins see 62.0 to 80.9 ps of slew at the
+# typical corner with one buffer for all four. On top-r10's placement with
+# the split (trial t5), the routing stage's global route gave 34.3 to
+# 35.8 ps (64.1 to 82.3 ps without, both read with scripts/clock_groups.tcl
+# and GRT=1), without overflow, and its repair left -20.4 ps of setup on 6
+# endpoints of the class that the ECO stage repairs, with 151 hold buffers
+# against 9 (runs/clock_trees.rst). It has not been routed; with it off,
+# the tree step builds what it built for top-r10.
+export TAU_CLOCK_SRAM_SPLIT ?= 0
+export TAU_CLOCK_SRAM_GAP    = 12
+
 # -----------------------------------------------------------------------------
 # Routing and finish
 # -----------------------------------------------------------------------------
