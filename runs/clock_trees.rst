@@ -677,3 +677,110 @@ The slice trunk options close the flat skew on a routed top; the timing
 misses of t4 are those that the ECO stage repairs (top-r8 without it read
 -23.9 and -8.8 ps), and the ECO stage has not run on it.
 
+
+
+Top-r10: the slice trunk options with the ECO stage
+---------------------------------------------------
+
+Top-r10 is the top of the ``make signoff THREADS=12`` run of commit
+0222e38, which turned both slice trunk options on (one BUFx24 stage in
+front of the slice clock gate, ``clkdelay_slices0``, and a leaf buffer over
+each slice's clock pin, ``clkslice_u_slice0`` to ``clkslice_u_slice3``).
+The run reused the build folder of top-r9 up to the top's placement, which
+no input of those stages had changed, and rebuilt the top from its tree
+step. The tree step printed the SRAM balance lines of t4, and the routing
+stage's global route and repair repeated t4's figures (setup +0.174 ps
+after repair, 9 hold buffers, no overflow), as did its detailed route
+(17,054, 2,075, 1,219, 51, 8, 7, 4, 3, 3 and 0 violations). The ECO stage
+then read -18.0 ps setup and -9.2 ps hold before its repair and +5.0 and
++5.0 ps after it, with 112 hold buffers.
+
+The project's flat checks on the finished top with slice-r5
+(``make own-checks`` in that run):
+
+======================  ========================  ========================
+                        top-r9                    top-r10
+======================  ========================  ========================
+flat insertion, SS      546.2 ps                  549.1 ps
+flat skew, SS           116.4 ps (fail)           93.1 ps (pass)
+flat insertion, FF      365.7 ps                  364.4 ps
+flat skew, FF           86.9 ps                   67.5 ps
+flat setup, SS          +8.4 ps                   -39.3 ps (align),
+                                                  -28.9 ps (bypass)
+flat hold, FF           -0.9 ps (align)           +1.0 ps
+======================  ========================  ========================
+
+Flat skew and flat hold pass. The setup miss is the one that the top's own
+sign-off reads (``runs/routing.rst``, top-r10), from rst_n into the
+prefetch's address registers; in align the flat run counts the input from
+a mean that the slices' registers now raise by about 10 ps.
+
+The queue SRAMs' clock pins did not change: on top-r10's typical
+extraction from sign-off (``scripts/clock_groups.tcl`` with ``SPEF``), the
+write clock pins see 62.0 to 77.8 ps of slew and the read clock pins 62.3
+to 80.9 ps, at the far end of the two BUFx12 buffers' nets (80.2 and
+80.4 ps at the buffers' outputs).
+
+
+Queue SRAM clock split (trial t5)
+---------------------------------
+
+The queue SRAMs stand in one row at the band's north edge, mirrored in
+pairs so that u_queue_ram0 and u_queue_ram1 face each other across an 8 um
+channel (pins at x 244.0 and 252.0 um) and u_queue_ram2 and u_queue_ram3
+across a second one (x 268.7 and 276.7 um), with every clock pin near the
+channel's north end (y 137.3 to 137.5 um). Each of the two SRAM clock
+buffers stands in the eastern channel, so its net reaches the western
+pins over the abutted u_queue_ram1 and u_queue_ram2. With
+``TAU_CLOCK_SRAM_SPLIT = 1`` (``flow/tau_top/backend.mk``, off by default)
+each kind gets one buffer for the two pins of each channel, the net that
+feeds it is the nearest to the aim among those no later than the aim and
+the tolerance, and its delay stages stand beside the feeding tree buffer
+instead of in the channel. The earlier pair trial of top-r8 had put its
+stages in the channel, and its trial global route overflowed by 3 there.
+
+Trial t5 ran the tree step with the option on top-r10's placement in a
+separate worktree and build folder (3 or 4 threads, against 12 in the
+built flow), then the routing stage's global route and repair. Its tree
+step printed the same lines as top-r10's except for the SRAMs:
+
+=========  ================  ================  ===========================
+group      pins, SS          aim, SS           feed
+=========  ================  ================  ===========================
+wclk, W    521.2 to 521.8    519.0             one delay stage
+wclk, E    519.2 to 519.8    519.0             one delay stage
+rclk, W    521.4 to 522.4    507.6             one delay stage
+rclk, E    519.3 to 520.4    507.6             one delay stage
+=========  ================  ================  ===========================
+
+The read clock groups end 12 to 15 ps after their aim: no tree net within
+reach lies between the one that leaves them short by more than the
+tolerance and the one that a delay stage reaches. A version that takes a
+stage out again when it leaves the pins further from the aim built the
+same tree.
+
+At the global route (``scripts/clock_groups.tcl`` with ``GRT=1`` at the
+typical corner, against top-r10's own routing stage database read the same
+way):
+
+=======================  ==========================  ========================
+                         top-r10                     t5
+=======================  ==========================  ========================
+SRAM clock pin slew, TT  64.1 to 82.3 ps             34.3 to 35.8 ps
+global route overflow    0 (665,021 um)              0 (666,342 um)
+setup after repair       +0.17 ps                    -20.4 ps, 6 endpoints
+                                                     (m_axis_tready into
+                                                     u_output.g_queue[15]'s
+                                                     gate enable)
+hold buffers in repair   9                           151
+=======================  ==========================  ========================
+
+The split takes the pins' slew well under the 60 ps limit at the global
+route. The setup miss after the repair is of the class that the ECO stage
+repaired on top-r8 (m_axis_tready into the output queue gates' enables);
+the tree step's own repair left that endpoint at -20.2 ps in top-r10 and
+-3.4 ps in t5, so the difference lies in the repair's course, not in the
+SRAM branch. The detailed route of t5 was stopped in its first pass to
+free the machine for the ECO trial of ``runs/routing.rst``, so t5 has no
+routed figure, and the option stays off until a ``make signoff`` with it
+has run.

@@ -796,3 +796,66 @@ its own command on the same final netlists
 simulations' targets (power cycle, scan shift) have since lost their file
 prerequisites, like the checks of ``flow/checks.mk``, so that a missing
 database fails them instead of starting the flow.
+
+
+Sign-off of top-r10 (slice trunk options on)
+--------------------------------------------
+
+Top-r10 is the top of the ``make signoff THREADS=12`` run of commit
+0222e38, which turned the slice trunk options on (``runs/clock_trees.rst``).
+The run reused the build folder of the make signoff run of 995e1fa: the
+slice (slice-r5) and the top's synthesis, floorplan and placement were
+current by their content stamps, and the top was rebuilt from its tree
+step. The slice's sign-off ran again beside the top's flow and read the
+same as before (SIGNOFF OPEN, 26 checks pass, power and ir refused; setup
++53.3 ps, hold +3.4 ps). Times, from the databases' and reports' dates:
+the tree step 9.5 min, the routing stage 66 min (detailed route 50.1 min),
+the ECO stage 51 min (detailed route 45.6 min, peak 25.9 GB), the finish
+1 min, the top's sign-off 29.5 min, all on 12 threads or the command's 8
+cores; from the start of the run to the end of the top's sign-off 2 h
+37 min, and to the end of the stand-in power runs 2 h 43 min.
+
+The ECO stage read -18.0 ps setup (12 endpoints) and -9.2 ps hold (22
+endpoints) on the routing stage's extraction, repaired to +5.0 and
++5.0 ps by its own timer (342 cells changed, 112 hold buffers), and its
+full reroute passed 16,760 violations in its first pass and none after
+its last, with 566,477 um of wire and 495,418 vias.
+
+=========================================  ===================  =====================
+sign-off (``signoff run`` in the make run) top-r9               top-r10
+=========================================  ===================  =====================
+setup, SS (align, bypass)                  +8.7 ps              -28.9 ps, 12 of
+                                                                26,317 endpoints
+hold, FF (every mode)                      +3.7 ps              +1.0 ps
+slew, capacitance, fanout                  met                  met (electrical
+                                                                passes)
+checks passed                              26 (at 498ecbb)      25; slack fails;
+                                                                power, ir, levels
+                                                                open
+verdict                                    SIGNOFF OPEN         SIGNOFF FAIL
+=========================================  ===================  =====================
+
+The setup miss, from sign-off's report (``timing/align/SS/setup.rpt``)::
+
+    rst_n (in), input external delay 500 ps from u_output.current[525]/CLK (493.1 ps)
+    input554/Y (BUFx6f)             18.7   1014.8
+    _44042_/Y (AND2x4)              20.9   1035.7
+    place7686/Y (BUFx12f)           18.8   1054.5
+    place7684/Y (BUFx12f)           83.1   1137.7
+    clone12189/Y (BUFx4, RVT)      101.7   1239.3
+    _44227_/Y (OA211x2)             67.4   1306.8   u_prefetch.m_axi_araddr[0]/D
+    capture clock at the register  421.8 ps after the edge (behind u_prefetch.u_address_gate)
+    slack                          -28.9 ps
+
+The path is rst_n's direct reset of the AXI address port registers
+(port_rst_n, by design), across the band from the port at x 294.8 um to
+the prefetch at x 145 um, into registers behind the address gate that see
+the edge 71 ps before the reference register. The ECO's setup repair
+started from u_prefetch.u_address_gate.u_icg/ENA (-18.0 ps, the same
+reset net) and, in its seventh iteration, cloned the reset buffer
+place7684 (x 217.2 um) into clone12189, placed at x 149.9 um among the
+seven loads that it took over. The new net from place7684 to the clone
+had no extracted parasitics, and the resizer timed it by wire load model
+(EST-0027 in the ECO's log), so the ECO read +5.0 ps; routed, that 67 um
+input wire and the RVT BUFx4 took 101.7 ps. The twelve endpoints are the
+address registers behind the clone. No other sign-off check failed.

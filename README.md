@@ -17,37 +17,42 @@ switched supply. The design holds 36 SRAMs. The specification is
 
 ## Latest sign-off run
 
-The `make signoff THREADS=12` run of commit 995e1fa, from an empty build
-folder on this machine (slice-r5 built a third time with the same result,
-and top-r9, the flow of top-r8 with the ECO stage), is the latest judge of
-the design; `runs/signoff.csv` holds its figures. The design is still **not
-signed off**:
+The `make signoff THREADS=12` run of commit 0222e38 is the latest judge of
+the design; `runs/signoff.csv` holds its figures. It turned the slice trunk
+options on and reused the build folder of the make signoff run of 995e1fa,
+whose slice (slice-r5) and top placement no changed input touched, so the
+top was rebuilt from its tree step (top-r10: the flow of top-r9 with the
+slice trunk options and the ECO stage); the slice's sign-off ran again. The
+design is still **not signed off**:
 
-| level | `signoff run` | open |
+| level | `signoff run` | open or failed |
 |---|---|---|
 | tau_slice | SIGNOFF OPEN, 26 checks pass | power, ir (the command refuses the limits' SRAM power) |
-| tau_top | SIGNOFF OPEN, 26 checks pass (`signoff run --record` on the same databases at 498ecbb, after the slack and electrical rows left signoff/pending; in the make run, 24 passed and slack and electrical failed only on those stale rows) | power, ir (the same refusal), levels (the slice's run is open) |
+| tau_top | SIGNOFF FAIL, 25 checks pass | slack fails (setup -28.9 ps at SS, below); power, ir (the same refusal) and levels (the slice's run is open) are open |
 
 What changed against release 1.0 (the other figures below repeat, to the
-last digit shown, except where a row names top-r9):
+last digit shown, except where a row names top-r9 or top-r10):
 
-| target | specification | measured on top-r9 | run, commit |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| top setup and hold, routed, every mode and corner | met | +8.7 ps setup (SS), +3.7 ps hold (FF): met | top-r9, make signoff of 995e1fa |
-| slew, routed, every corner | at most 0.32 ns | met at both levels | top-r9, make signoff of 995e1fa |
-| port skew, clock slew at the register pins | within the command's bar, 60 ps at TT | 34.8 ps, 56.9 ps: met | top-r9, make signoff of 995e1fa |
-| queue SRAM clock pins' slew | 60 ps at TT | 61.9 to 80.6 ps: missed | `scripts/clock_groups.tcl` on top-r9's extraction |
-| flat timing, every mode | met | setup +8.4 ps (SS); hold -0.9 ps at FF in align on one endpoint (m_axi_rdata[75]): missed; shift met | own check, make signoff of 995e1fa |
-| flat insertion and skew | at most 595 ps and 100 ps | 546.2 ps and 116.4 ps at SS (skew missed); 365.7 ps and 86.9 ps at FF | own check, make signoff of 995e1fa |
-| static drop, total | at most 2.4% | 2.044% on VSS (top 1.409%, 1.601%, 1.862%; slice 0.202%, 0.183%) | stand-in runs and own check, make signoff of 995e1fa |
+| top setup and hold, routed, every mode and corner | met | top-r10: setup -28.9 ps at SS in align and bypass on 12 endpoints (rst_n into u_prefetch.m_axi_araddr): missed; hold +1.0 ps at FF: met. Top-r9 met both (+8.7 ps, +3.7 ps) | top-r10, make signoff of 0222e38; top-r9, make signoff of 995e1fa |
+| slew, routed, every corner | at most 0.32 ns | met at both levels (top's worst 0.2882 ns at SS) | top-r10, make signoff of 0222e38 |
+| port skew, clock slew at the register pins | within the command's bar (45.45 ps), 60 ps at TT | 41.9 ps at SS (top-r9: 34.8 ps), 57.1 ps: met | top-r10, make signoff of 0222e38 |
+| queue SRAM clock pins' slew | 60 ps at TT | 62.0 to 80.9 ps: missed | `scripts/clock_groups.tcl` on top-r10's typical extraction |
+| flat timing, every mode | met | setup -39.3 ps at SS in align, -28.9 ps in bypass (the same paths): missed; hold +1.0 ps at FF and shift: met | own check, make signoff of 0222e38 |
+| flat insertion and skew | at most 595 ps and 100 ps | 549.1 ps and 93.1 ps at SS, 364.4 ps and 67.5 ps at FF: met | own check, make signoff of 0222e38 |
+| static drop, total | at most 2.4% | 2.056% on VSS (top 1.412%, 1.601%, 1.874%; slice 0.202%, 0.183%) | stand-in runs and own check, make signoff of 0222e38 |
 
-In that run the SLVT share (9.7%), the routed floorplan, the scan shift
-and the four-state checks pass. The power-cycle simulation of both final
-netlists ran by its target's own command after the make run was stopped,
-and passed (602 s; 9,215 of 9,216 beats equal to the model, the other in
-the brown-out window; `runs/routing.rst`, section on top-r9). From the slice's synthesis to the end of the top's sign-off and
-stand-in power runs it took about 3 h 16 min, with the slice's sign-off
-beside the top's flow.
+The setup miss is new in top-r10. The ECO stage's setup repair cloned a
+buffer of the rst_n net, and the clone's new 67 um input wire was timed by
+wire load model until it was routed: the ECO read +5.0 ps, sign-off -28.9
+ps (`runs/routing.rst`, section on top-r10). In that run the SLVT share
+(9.7%), the total drop, the routed floorplan, the scan shift, the
+four-state and the power-cycle checks pass (881 s; 9,215 of 9,216 beats
+equal to the model, the other in the brown-out window). The run took 3 h
+10 min from its start, on a build folder that held the slice and the top's
+placement; from an empty build folder the run of 995e1fa took about 3 h
+16 min to the end of the top's sign-off and stand-in power runs.
 
 ## Release 1.0
 
@@ -155,16 +160,23 @@ Closed:
 - The top's detailed routing and DRC: top-r8 routed with no violation after
   seven passes in 63 min (10,557 violations after the first), and sign-off's
   DRC passes (`runs/routing.rst`).
-- The top's setup, hold and slew after routing: the ECO stage (repair on
-  the routed database's extraction, then the whole top routed again on its
-  guides, `flow/scripts/eco.tcl`) took top-r8's -23.9 ps setup, -5.8 ps hold
-  and 4 slew pins to +8.7 ps, +3.7 ps and none at sign-off on top-r9
-  (`runs/routing.rst`). `make` runs it by default (TOP_ECO=0 leaves it
-  out); release 1.0's views come from the build of aa523b2, which had none
-  of its repairs.
+- The top's hold and slew after routing: the ECO stage (repair on the
+  routed database's extraction, then the whole top routed again on its
+  guides, `flow/scripts/eco.tcl`) took top-r8's -5.8 ps hold and 4 slew
+  pins to +3.7 ps and none at sign-off on top-r9, and top-r10 reads +1.0 ps
+  and none (`runs/routing.rst`). `make` runs it by default (TOP_ECO=0
+  leaves it out); release 1.0's views come from the build of aa523b2, which
+  had none of its repairs. Its setup repair met setup on top-r9 (+8.7 ps)
+  but not on top-r10 (open, below).
+- Flat skew and flat insertion: the slice trunk options (a delay stage in
+  front of the slice clock gate and a leaf buffer over each slice's clock
+  pin, on since 0222e38) put the slices' registers inside the top's window;
+  top-r10 reads 93.1 ps of skew and 549.1 ps of insertion at SS, 67.5 and
+  364.4 ps at FF (top-r9: 116.4 ps of skew at SS), and flat hold is met
+  (+1.0 ps at FF; `runs/clock_trees.rst`).
 - The top's clocks at its registers: sign-off finds no clock miss at any
-  corner (clock slew 56.9 ps at TT at the register clock pins, port skew
-  35.9 ps). The queue SRAMs' clock pins miss the slew limit (open, below).
+  corner (top-r10: clock slew 57.1 ps at TT at the register clock pins,
+  port skew 41.9 ps at SS against 45.45 ps). The queue SRAMs' clock pins miss the slew limit (open, below).
 - OpenROAD's read_upf reads each level's power domains and clamp isolation,
   from `make handoff`.
 - The project's own checks, each seen to fail on a bad input, run from
@@ -183,28 +195,24 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   with SRAM views whose clock energy gives the specification's figures
   (`scripts/sram_power_view.py`), and `make signoff` runs them. Because the
   slice's own run stays open on it, the top's levels check stays open too.
-- Flat skew 116.4 ps at SS against 100 ps (top-r9; top-r8 116.6 ps). The
-  slices' registers are the earliest sinks (429.9 ps) and the top's own
-  gated registers and the queue SRAMs' read clocks the latest (546.2 ps).
-  The slice trunk options of 6db560d (a delay stage in front of the slice
-  clock gate and a leaf buffer over each slice's clock pin, off by default)
-  took the span from 128.2 to 101.5 ps at the slow corner on a global route
-  of top-r9's placement, and the slice pins' slew from up to 114 ps to
-  25 ps. A trial routed with them by the stock flow, without the ECO
-  stage, read 92.9 ps at SS and 66.2 ps at FF (`runs/clock_trees.rst`);
-  they stay off in the built flow until a `make signoff` with them and the
-  ECO stage has run.
-- Flat timing: hold -0.9 ps at FF in align on m_axi_rdata[75] into
-  u_prefetch.head_data[75], which the top's own sign-off meets (+3.7 ps):
-  the flat run counts the input from the mean clock arrival of all
-  registers, which the early slice registers pull down.
-- The queue SRAMs' clock pins see 61.9 to 80.6 ps of slew at TT on top-r9,
-  over the 60 ps clock slew limit: each of the two SRAM clock buffers drives
-  four 25 fF pins, and stands in the eastern pair's channel. Sign-off's
-  clock slew check counts the register clock pins only (worst 56.9 ps), so
-  no check's verdict shows it. A stronger buffer was tried on top-r9's
-  placement and put 1,245 hold buffers on the read data paths at the
-  global route (`runs/clock_trees.rst`, pending row sram_clock_slew).
+- The top's setup at SS: -28.9 ps in align and bypass on 12 endpoints on
+  top-r10, from rst_n into u_prefetch.m_axi_araddr (the address port
+  registers, reset by rst_n directly) through clone12189, a buffer that the
+  ECO stage's setup repair cloned from the reset buffer place7684. The
+  clone's new input wire, 67 um, was timed by wire load model until it was
+  routed, so the ECO read +5.0 ps where sign-off reads -28.9 ps
+  (`runs/routing.rst`). Flat timing reads the same paths (-39.3 ps in
+  align, -28.9 ps in bypass). Hold is met in both.
+- The queue SRAMs' clock pins see 62.0 to 80.9 ps of slew at TT on
+  top-r10, over the 60 ps clock slew limit: each of the two SRAM clock
+  buffers drives four 25 fF pins, and stands in the eastern pair's channel.
+  Sign-off's clock slew check counts the register clock pins only (worst
+  57.1 ps), so no check's verdict shows it. A stronger buffer (top-r9's
+  placement) and a buffer for each pair with its stages in the channel
+  (top-r8) did not close it; a buffer for each pair with its stages beside
+  the feeding tree buffer (`TAU_CLOCK_SRAM_SPLIT`, off by default) read 34.3
+  to 35.8 ps at the global route of top-r10's placement and has not been
+  routed (`runs/clock_trees.rst`, pending row sram_clock_slew).
 - Three mutants of the top's first draw and three of its control draw
   survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of

@@ -56,13 +56,15 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | slice-r5, third build | 995e1fa (`make signoff`) | slice | GDS on a replaced machine in an empty build folder, full sign-off (`--record`), run beside the top's flow on 3 cores | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 101,775 um of wire, as slice-r4 and slice-r5; 26 checks pass, power and ir open (the command's refusal) | this table |
 | top-r9 | 995e1fa (`make signoff` from an empty build folder, THREADS=12; flow of 3e65c05, ECO stage of aac8604) | top | GDS with the ECO stage, full sign-off (`--record`), own checks | +8.7 (sign-off, SS, align and bypass) | 0 | +3.7 ps (sign-off, FF); 645 hold buffers after the tree, 39 in the ECO | 0 | 0 after the ECO stage's full reroute (17,317 after its first pass, as eco-r8c; routing stage 45.9 min, ECO stage 50 min, both on 12 threads) | 566,441 um of wire, 497,133 vias, as eco-r8c; slack and electrical pass (no slew pin); flat timing -0.9 ps hold (FF, align), flat skew 116.4 ps (SS) | [clock_trees.rst](clock_trees.rst), this table |
 | top-t1 to t4 | 995e1fa and worktree changes (options of 6db560d) | top | tree step trials on top-r9's placement; t3 and t4 also through the routing stage's global route and repair | t4: +0.17 after global route (flow SDC) | not recorded | t3: 1,245 hold buffers after global route; t4: 9 (top-r9: 139) | 0 | not run | registers' span at the global route, SS: 80.5 ps (t3), 101.5 ps (t4), 128.2 ps (top-r9); t4 through the stock detailed route and finish without the ECO stage: 0 violations after ten passes (17,054 after the first); flat skew 92.9 ps at SS, 66.2 ps at FF (pass), flat timing -31.2 ps setup, -9.3 ps hold; not signed off | [clock_trees.rst](clock_trees.rst) |
+| slice-r5, fourth sign-off | 0222e38 (`make signoff`, build folder of 995e1fa) | slice | full sign-off (`--record`) of slice-r5's databases, beside the top's flow on 3 cores | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 26 checks pass, power and ir open (the command's refusal, tried again by `--only power` too) | this table |
+| top-r10 | 0222e38 (`make signoff` THREADS=12, build folder of 995e1fa, top rebuilt from its tree step; slice trunk options on, ECO stage of aac8604) | top | GDS with the ECO stage, full sign-off (`--record`), own checks | -28.9 (sign-off, SS, 12 endpoints, rst_n into u_prefetch.m_axi_araddr through an ECO clone); +0.17 after global route (flow SDC); ECO timer -18.0 before, +5.0 after repair | -171.7 ps in all | +1.0 ps (sign-off, FF); 9 hold buffers at global route, 112 in the ECO | 0 | 0 after the routing stage's ten passes (17,054 after the first, 50.1 min) and after the ECO stage's full reroute (16,760 after its first, 45.6 min) | 566,477 um of wire, 495,418 vias; SIGNOFF FAIL (25 pass, slack fails); flat skew 93.1 ps (SS) and 67.5 ps (FF), flat insertion 549.1 ps, flat setup -39.3 ps, flat hold +1.0 ps; SRAM clock pins 62.0 to 80.9 ps at TT; power cycle, scan shift, four-state pass | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
+| top-t5 | 0222e38 and worktree changes (TAU_CLOCK_SRAM_SPLIT of 0066a67, on) | top | tree step on top-r10's placement (3 and 4 threads), routing stage's global route and repair; detailed route stopped in its first pass | -20.4 after global route (flow SDC, 6 endpoints) | -49.9 after global route | 151 hold buffers at global route | 0 | not run | SRAM clock pins 34.3 to 35.8 ps of slew at TT at the global route (top-r10: 64.1 to 82.3 ps); 666,342 um at the global route | [clock_trees.rst](clock_trees.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
 `img/tau_slice_route.png` and `img/tau_slice_release.png` from slice-r4,
 `img/tau_top_place.png` from top-r2, `img/tau_top_release.png` from top-r8
 (stock finish, make signoff of aa523b2), and `img/tau_top_route.png` from
-eco-r8c (top-r8 after the ECO stage of aac8604, `make top-final`), which
-top-r9 repeats (the same 566,441 um of wire and 497,133 vias);
+top-r10 (make signoff of 0222e38);
 `img/tau_slice_release.png` drawn again from slice-r5 came out the same. The routed top's picture draws the
 slices as blocks.
