@@ -436,7 +436,11 @@ not a release) the top built with the ECO stage met setup (+8.7 ps at SS),
 hold (+3.7 ps at FF) and the slew limit at sign-off, with 566,441 um of
 wire against the release's 567,551 um; its flat timing missed hold by
 0.9 ps at FF in align (``m_axi_rdata[75]``) and its flat skew read 116.4 ps
-at SS.
+at SS. In the ``make signoff`` run of 0222e38 (top-r10, with the slice trunk
+options on, not a release) flat skew read 93.1 ps at SS and flat hold was
+met, but sign-off read -28.9 ps of setup at SS on 12 endpoints, from
+``rst_n`` into the AXI address registers ``u_prefetch.m_axi_araddr``,
+through a buffer that the ECO stage's repair had cloned on the reset net.
 
 ==========  ==============================================================
 View        Content
