@@ -6,8 +6,10 @@
 # the slice's views from VIEWS and the parasitics from SPEF if given. Without
 # SPEF, wires are estimated from placement with the flow's clock wire
 # setting, or with GRT=1 from a global route of the database with the
-# routing stage's layer settings (M2 to M7, tau_top_pre_grt.tcl). The sign-off derates of 5% and its driving cell at the clock port
-# apply, and times count from the port.
+# routing stage's layer settings (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER of
+# flow/tau_top/config.mk, and tau_top_pre_grt.tcl). The sign-off derates of
+# 5% and its driving cell at the clock port apply, and times count from the
+# port.
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set library   $flow_home/platforms/asap7/lib/NLDM
@@ -45,7 +47,14 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(GRT)] && $::env(GRT)} {
-  set_routing_layers -signal M2-M7
+  set config [read [set stream [open [file join [file dirname [info script]] .. flow tau_top config.mk]]]]
+  close $stream
+  foreach end {MIN MAX} {
+    if {![regexp -line "^export\\s+${end}_ROUTING_LAYER\\s*=\\s*(\\S+)\\s*$" $config -> layer($end)]} {
+      error "${end}_ROUTING_LAYER is not set in flow/tau_top/config.mk"
+    }
+  }
+  set_routing_layers -signal $layer(MIN)-$layer(MAX)
   source [file join [file dirname [info script]] .. flow scripts tau_top_pre_grt.tcl]
   global_route -congestion_iterations 30 -allow_congestion
   estimate_parasitics -global_routing
