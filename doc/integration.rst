@@ -441,6 +441,9 @@ options on, not a release) flat skew read 93.1 ps at SS and flat hold was
 met, but sign-off read -28.9 ps of setup at SS on 12 endpoints, from
 ``rst_n`` into the AXI address registers ``u_prefetch.m_axi_araddr``,
 through a buffer that the ECO stage's repair had cloned on the reset net.
+The ECO stage now clones no gate; on top-r10's routing stage (trial
+eco-r10b, not a release) sign-off then read -15.5 ps on 6 endpoints of
+the same path.
 
 ==========  ==============================================================
 View        Content

@@ -129,7 +129,18 @@ puts "ECO slice input drivers over $slice_slew ps: [dict size $slice_drivers], u
 # buffers for 28 endpoints that sign-off failed. The margin is 5 ps, to
 # cover the difference between the repair's routes and the new routes
 # (see Wires).
-log_cmd repair_timing -setup -setup_margin 10 -verbose
+#
+# No gate is cloned. A clone takes part of a net's loads on a new net,
+# which has no extracted parasitics and is timed by wire load model until
+# it is routed: on top-r10 the ECO's setup repair cloned the reset buffer
+# place7684 into clone12189, 67 um away among its new loads, and read
+# +5.0 ps; sign-off read -28.9 ps on the clone's path from rst_n into
+# u_prefetch.m_axi_araddr[0], 101.7 ps through the clone and its input
+# wire. Without cloning (trial eco-r10b on top-r10's routing stage) the
+# repair split the same loads onto a new BUFx2 net instead, again timed by
+# wire load model, and sign-off read -15.5 ps on 6 endpoints of the same
+# path, 39.6 ps through the new buffer (runs/routing.rst).
+log_cmd repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
 log_cmd repair_timing -hold -setup_margin 10 -hold_margin 5 -verbose
 report_eco "after repair"
 

@@ -35,7 +35,7 @@ last digit shown, except where a row names top-r9 or top-r10):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| top setup and hold, routed, every mode and corner | met | top-r10: setup -28.9 ps at SS in align and bypass on 12 endpoints (rst_n into u_prefetch.m_axi_araddr): missed; hold +1.0 ps at FF: met. Top-r9 met both (+8.7 ps, +3.7 ps) | top-r10, make signoff of 0222e38; top-r9, make signoff of 995e1fa |
+| top setup and hold, routed, every mode and corner | met | top-r10: setup -28.9 ps at SS in align and bypass on 12 endpoints (rst_n into u_prefetch.m_axi_araddr): missed; hold +1.0 ps at FF: met. Top-r9 met both (+8.7 ps, +3.7 ps). Trial eco-r10b (the ECO stage now on main, on top-r10's routing stage): -15.5 ps on 6 endpoints, hold +0.1 ps | top-r10, make signoff of 0222e38; top-r9, make signoff of 995e1fa; eco-r10b, its own sign-off run |
 | slew, routed, every corner | at most 0.32 ns | met at both levels (top's worst 0.2882 ns at SS) | top-r10, make signoff of 0222e38 |
 | port skew, clock slew at the register pins | within the command's bar (45.45 ps), 60 ps at TT | 41.9 ps at SS (top-r9: 34.8 ps), 57.1 ps: met | top-r10, make signoff of 0222e38 |
 | queue SRAM clock pins' slew | 60 ps at TT | 62.0 to 80.9 ps: missed | `scripts/clock_groups.tcl` on top-r10's typical extraction |
@@ -46,7 +46,12 @@ last digit shown, except where a row names top-r9 or top-r10):
 The setup miss is new in top-r10. The ECO stage's setup repair cloned a
 buffer of the rst_n net, and the clone's new 67 um input wire was timed by
 wire load model until it was routed: the ECO read +5.0 ps, sign-off -28.9
-ps (`runs/routing.rst`, section on top-r10). In that run the SLVT share
+ps (`runs/routing.rst`, section on top-r10). The ECO stage on main now
+clones no gate: run as a trial on top-r10's routing stage database with a
+full sign-off run of its own (eco-r10b), it read -15.5 ps on 6 endpoints
+of the same path, now through a split-load buffer that the repair timed
+the same way, with hold at +0.1 ps and flat skew at 93.7 ps; no `make
+signoff` has run it yet. In the run of 0222e38 the SLVT share
 (9.7%), the total drop, the routed floorplan, the scan shift, the
 four-state and the power-cycle checks pass (881 s; 9,215 of 9,216 beats
 equal to the model, the other in the brown-out window). The run took 3 h
@@ -202,7 +207,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   clone's new input wire, 67 um, was timed by wire load model until it was
   routed, so the ECO read +5.0 ps where sign-off reads -28.9 ps
   (`runs/routing.rst`). Flat timing reads the same paths (-39.3 ps in
-  align, -28.9 ps in bypass). Hold is met in both.
+  align, -28.9 ps in bypass). Hold is met in both. Without gate cloning
+  (trial eco-r10b, the ECO stage now on main) sign-off reads -15.5 ps on
+  6 endpoints, through a split-load buffer whose new net the repair timed
+  by wire load model too; repair moves that make no net have not been
+  tried.
 - The queue SRAMs' clock pins see 62.0 to 80.9 ps of slew at TT on
   top-r10, over the 60 ps clock slew limit: each of the two SRAM clock
   buffers drives four 25 fF pins, and stands in the eastern pair's channel.
