@@ -586,8 +586,9 @@ are the earliest sinks of the flat skew, and slice 2's clock pin, at the
 far end of the east pair's leaf net, sees the most slew. Four trials of the
 tree step ran on top-r9's placement in a separate worktree and build
 folder, each from the same ``3_place.odb``; none was routed. The options of
-the last trial are on main, off by default (``TAU_CLOCK_SLICE_STAGES`` and
-``TAU_CLOCK_SLICE_LEAVES`` in ``flow/tau_top/backend.mk``):
+the last trial were put on main off by default (``TAU_CLOCK_SLICE_STAGES``
+and ``TAU_CLOCK_SLICE_LEAVES`` in ``flow/tau_top/backend.mk``), and are on
+since 0222e38 (top-r10, below):
 
 ==========  ====================================================================
 trial       change
