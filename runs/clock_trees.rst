@@ -756,9 +756,12 @@ rclk, E    519.3 to 520.4    507.6             one delay stage
 
 The read clock groups end 12 to 15 ps after their aim: no tree net within
 reach lies between the one that leaves them short by more than the
-tolerance and the one that a delay stage reaches. A version that takes a
-stage out again when it leaves the pins further from the aim built the
-same tree.
+tolerance and the one that a delay stage reaches. A version that took a
+stage out again when it left the pins further from the aim built the same
+tree, and that step was dropped. The option on main shares the net choice
+of the single buffer (one procedure with a lateness limit) and, with it
+on and off, printed the balance lines of t5 and of top-r10 unchanged (41
+and 39 lines, tree step on top-r10's placement).
 
 At the global route (``scripts/clock_groups.tcl`` with ``GRT=1`` at the
 typical corner, against top-r10's own routing stage database read the same

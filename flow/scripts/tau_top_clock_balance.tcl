@@ -211,9 +211,7 @@ puts [format "clock balance: %d free registers, %.1f to %.1f ps, floor %.1f ps" 
 # apart in x), each on a buffer of its own at the group's centre. The net is
 # then the nearest to the aim among those no later than the aim and the
 # tolerance (TAU_CLOCK_DELAY_TOLERANCE), and the delay stages stand
-# beside the tree buffer that feeds the branch, not in the channel; a stage
-# that leaves the pins further from the target than before is taken out
-# again.
+# beside the tree buffer that feeds the branch, not in the channel.
 proc sram_tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -241,16 +239,21 @@ proc sram_update {} {
   sta::worst_slack_cmd max
 }
 
-# the net whose arrival lies closest to the goal, among those in reach
-proc sram_pick {candidates goal} {
+# The net whose arrival lies closest to the goal, among those in reach no
+# later than the limit; the earliest if none is.
+proc sram_pick {candidates goal {limit Inf}} {
   set best ""
+  set first ""
   foreach candidate $candidates {
     lassign $candidate net arrival
-    if {$best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal)} {
+    if {$arrival <= $limit && ($best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal))} {
       set best $candidate
     }
+    if {$first eq "" || $arrival < [lindex $first 1]} {
+      set first $candidate
+    }
   }
-  return $best
+  return [expr {$best ne "" ? $best : $first}]
 }
 
 set free_mean [expr {[tcl::mathop::+ {*}$free] / double([llength $free])}]
@@ -267,24 +270,6 @@ foreach net [sram_tree_nets [$block findNet clk_core]] {
 set sram_master [[ord::get_db] findMaster $::env(TAU_CLOCK_TREE_BUFFERS)]
 set stage       [[ord::get_db] findMaster $::env(TAU_CLOCK_DELAY_BUFFER)]
 set sram_split  $::env(TAU_CLOCK_SRAM_SPLIT)
-
-# the net nearest the goal among those no later than the goal and the
-# tolerance, else the earliest
-proc sram_pick_early {candidates goal} {
-  set limit [expr {$goal + $::env(TAU_CLOCK_DELAY_TOLERANCE)}]
-  set best ""
-  set first ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival
-    if {$arrival <= $limit && ($best eq "" || abs($arrival - $goal) < abs([lindex $best 1] - $goal))} {
-      set best $candidate
-    }
-    if {$first eq "" || $arrival < [lindex $first 1]} {
-      set first $candidate
-    }
-  }
-  return [expr {$best ne "" ? $best : $first}]
-}
 
 # pins sorted by x, with a new group after a gap wider than gap (DBU)
 proc sram_groups {pins gap} {
@@ -319,10 +304,10 @@ foreach {kind target} [list wclk $free_mean rclk $floor] {
   }
   if {$sram_split} {
     set groups [sram_groups $pins [expr {$::env(TAU_CLOCK_SRAM_GAP) * $dbu}]]
-    set pick   sram_pick_early
+    set late   $::env(TAU_CLOCK_DELAY_TOLERANCE)
   } else {
     set groups [list $pins]
-    set pick   sram_pick
+    set late   Inf
   }
   set index 0
   foreach group $groups {
@@ -342,7 +327,7 @@ foreach {kind target} [list wclk $free_mean rclk $floor] {
 
     # first connection, for the buffer's delay
     set delay 40.0
-    lassign [$pick $candidates [expr {$target - $delay}]] net arrival
+    lassign [sram_pick $candidates [expr {$target - $delay}] [expr {$target - $delay + $late}]] net arrival
     set output [balance_buffer clksram_$suffix $sram_master $net $x $y]
     set buffer [$block findInst clksram_$suffix]
     foreach pin $group {
@@ -353,7 +338,7 @@ foreach {kind target} [list wclk $free_mean rclk $floor] {
     set delay [expr {$mean - $arrival}]
 
     # second choice, with the measured delay
-    lassign [$pick $candidates [expr {$target - $delay}]] best best_arrival
+    lassign [sram_pick $candidates [expr {$target - $delay}] [expr {$target - $delay + $late}]] best best_arrival
     if {$best ne $net} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $best
@@ -371,24 +356,12 @@ foreach {kind target} [list wclk $free_mean rclk $floor] {
       } else {
         lassign [list $x $y] sx sy
       }
-      set name clkdelay_sram_${suffix}_$stages
-      set net  [balance_buffer $name $stage $feed $sx $sy]
+      set net   [balance_buffer clkdelay_sram_${suffix}_$stages $stage $feed $sx $sy]
       $input disconnect
       $input connect $net
-      sram_update
-      set before $mean
-      set mean [balance_mean $group]
-      if {$sram_split && abs($mean - $target) > abs($before - $target)} {
-        $input disconnect
-        $input connect $feed
-        odb::dbInst_destroy [$block findInst $name]
-        odb::dbNet_destroy $net
-        sram_update
-        set mean [balance_mean $group]
-        puts [format "clock balance: SRAM %s, a delay stage would end at %.1f ps, taken out" $suffix $before]
-        break
-      }
       incr stages
+      sram_update
+      set mean [balance_mean $group]
     }
     lassign [balance_range $group] low high
     puts [format "clock balance: SRAM %s, %d pins on %s, %.1f to %.1f ps (target %.1f ps), %d delay stages" \
