@@ -130,17 +130,24 @@ puts "ECO slice input drivers over $slice_slew ps: [dict size $slice_drivers], u
 # cover the difference between the repair's routes and the new routes
 # (see Wires).
 #
-# No gate is cloned. A clone takes part of a net's loads on a new net,
-# which has no extracted parasitics and is timed by wire load model until
-# it is routed: on top-r10 the ECO's setup repair cloned the reset buffer
-# place7684 into clone12189, 67 um away among its new loads, and read
-# +5.0 ps; sign-off read -28.9 ps on the clone's path from rst_n into
-# u_prefetch.m_axi_araddr[0], 101.7 ps through the clone and its input
-# wire. Without cloning (trial eco-r10b on top-r10's routing stage) the
-# repair split the same loads onto a new BUFx2 net instead, again timed by
-# wire load model, and sign-off read -15.5 ps on 6 endpoints of the same
-# path, 39.6 ps through the new buffer (runs/routing.rst).
-log_cmd repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
+# The setup repair makes no net. A clone takes part of a net's loads on a
+# new net, which has no extracted parasitics and is timed by wire load
+# model until it is routed: on top-r10 the ECO's setup repair cloned the
+# reset buffer place7684 into clone12189, 67 um away among its new loads,
+# and read +5.0 ps; sign-off read -28.9 ps on the clone's path from rst_n
+# into u_prefetch.m_axi_araddr[0], 101.7 ps through the clone and its
+# input wire. Without cloning (trial eco-r10b on top-r10's routing stage)
+# the repair split the same loads onto a new BUFx2 net instead, again
+# timed by wire load model, and sign-off read -15.5 ps on 6 endpoints of
+# the same path, 39.6 ps through the new buffer (runs/routing.rst). So the
+# repair only sizes cells up, swaps threshold voltages and swaps
+# commutative pins, which keep every net and its extracted parasitics. On
+# top-r10's routing stage it read +2.3 ps (from -18.0 ps), with 25 cells
+# resized (23 up, 2 in threshold voltage) and 5 pin swaps; the hold repair
+# after it inserted 108 buffers. The worst path left, rst_n into the
+# address gate's enable (u_prefetch.u_address_gate.u_icg/ENA), is SLVT
+# throughout, so the 10 ps margin is not reached there.
+log_cmd repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,vt_swap" -verbose
 log_cmd repair_timing -hold -setup_margin 10 -hold_margin 5 -verbose
 report_eco "after repair"
 
