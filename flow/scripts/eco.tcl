@@ -30,21 +30,8 @@ proc net_connections {block} {
 }
 
 # Routed database and parasitics
-# A net that a repair makes or changes loses its extracted parasitics.
-# Without an estimate the resizer then times it by wire load model
-# (EST-0027), which takes no length into account: on top-r10 a cloned
-# reset buffer's new 67 um input net read as short, and sign-off read
-# -28.9 ps through it (see Setup, then hold). So the placement estimate,
-# with the platform's wire resistance and capacitance, is made first, and
-# the extraction read over it: every net keeps its extracted parasitics
-# until the repair changes it, and a changed or new net is then estimated
-# from its placement. On eco-r10b's finished top the placement estimate
-# gave the output slew of the ECO's new buffers within a few ps of the
-# extraction's (split12189: 58.0 against 57.0 ps at SS).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-log_cmd estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
@@ -83,9 +70,9 @@ foreach inst [$block getInsts] {
 set connections [net_connections $block]
 
 # Slew and capacitance
-# A net that the resizer changes loses its extracted parasitics and is
-# timed on its placement estimate until it is routed again (see Routed
-# database and parasitics). The margins cover the difference.
+# A net that the resizer changes loses its extracted parasitics, and the
+# resizer times it by wire load model (EST-0027) until it is routed again.
+# The margins cover the difference.
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Slice inputs
@@ -143,20 +130,28 @@ puts "ECO slice input drivers over $slice_slew ps: [dict size $slice_drivers], u
 # cover the difference between the repair's routes and the new routes
 # (see Wires).
 #
-# No gate is cloned. On top-r10, before its new nets were estimated, the
-# ECO's setup repair cloned the reset buffer place7684 into clone12189,
-# 67 um away among its new loads, and read +5.0 ps; sign-off read -28.9 ps
-# on the clone's path from rst_n into u_prefetch.m_axi_araddr[0], 101.7 ps
-# through the clone and its input wire. Without cloning (trial eco-r10b)
+# The setup repair makes no net. A clone takes part of a net's loads on a
+# new net, which has no extracted parasitics and is timed by wire load
+# model until it is routed: on top-r10 the ECO's setup repair cloned the
+# reset buffer place7684 into clone12189, 67 um away among its new loads,
+# and read +5.0 ps; sign-off read -28.9 ps on the clone's path from rst_n
+# into u_prefetch.m_axi_araddr[0], 101.7 ps through the clone and its
+# input wire. Without cloning (trial eco-r10b on top-r10's routing stage)
 # the repair split the same loads onto a new BUFx2 net instead, again
-# timed by wire load model, and sign-off read -15.5 ps. With sizing and
-# swaps alone (no new net; top-r11, make signoff of e3f6646) the repair
-# read +2.3 ps, short of its margin on rst_n into the address gate's
-# enable, and sign-off read -12.5 ps there. With the new nets estimated from
-# their placement it read +10.1 ps there, with 5 buffers inserted, 1
-# removed and 11 cells resized, and the hold repair then took 24 buffers
-# where it had taken 108 with wire load models.
-log_cmd repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose
+# timed by wire load model, and sign-off read -15.5 ps on 6 endpoints of
+# the same path, 39.6 ps through the new buffer (runs/routing.rst). So the
+# repair only sizes cells up, swaps threshold voltages and swaps
+# commutative pins, which keep every net and its extracted parasitics. On
+# top-r10's routing stage it read +2.3 ps (from -18.0 ps), with 25 cells
+# resized (23 up, 2 in threshold voltage) and 5 pin swaps; the hold repair
+# after it inserted 108 buffers. The worst path left, rst_n into the
+# address gate's enable (u_prefetch.u_address_gate.u_icg/ENA), is SLVT
+# throughout, so the 10 ps margin is not reached there; sign-off of top-r11
+# read -12.5 ps on it. A repair that estimated the changed nets from their
+# placement and could buffer (top-r12) read +10.1 ps here but -16.3 ps on
+# 34 endpoints and -0.3 ps of hold at sign-off, so it was not kept
+# (runs/routing.rst).
+log_cmd repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,vt_swap" -verbose
 log_cmd repair_timing -hold -setup_margin 10 -hold_margin 5 -verbose
 report_eco "after repair"
 
