@@ -17,47 +17,50 @@ switched supply. The design holds 36 SRAMs. The specification is
 
 ## Latest sign-off run
 
-The `make signoff THREADS=12` run of commit 0222e38 is the latest judge of
-the design; `runs/signoff.csv` holds its figures. It turned the slice trunk
-options on and reused the build folder of the make signoff run of 995e1fa,
-whose slice (slice-r5) and top placement no changed input touched, so the
-top was rebuilt from its tree step (top-r10: the flow of top-r9 with the
-slice trunk options and the ECO stage); the slice's sign-off ran again. The
-design is still **not signed off**:
+The `make signoff THREADS=12` run of commit e3f6646 (top-r11) is the latest
+judge of the design's flow on main; `runs/signoff.csv` holds its figures.
+It changed only the top's ECO stage (a setup repair that makes no net), but
+the content stamps rebuilt the top from its tree step, which repeated the
+tree, global route and routing stage of the run of 0222e38 (top-r10); the
+slice (slice-r5) was reused and its sign-off ran again. A later run of
+39e22c6 (top-r12) tried another ECO repair on the same routing stage and
+signed off worse (below and `runs/routing.rst`), so main's ECO stage is
+top-r11's again. The design is still **not signed off**:
 
 | level | `signoff run` | open or failed |
 |---|---|---|
 | tau_slice | SIGNOFF OPEN, 26 checks pass | power, ir (the command refuses the limits' SRAM power) |
-| tau_top | SIGNOFF FAIL, 25 checks pass | slack fails (setup -28.9 ps at SS, below); power, ir (the same refusal) and levels (the slice's run is open) are open |
+| tau_top | SIGNOFF OPEN, 25 checks pass | slack (setup -12.5 ps at SS on 1 endpoint, below); power, ir (the same refusal) and levels (the slice's run is open) |
 
 What changed against release 1.0 (the other figures below repeat, to the
-last digit shown, except where a row names top-r9 or top-r10):
+last digit shown, except where a row names top-r9, top-r10 or top-r11):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| top setup and hold, routed, every mode and corner | met | top-r10: setup -28.9 ps at SS in align and bypass on 12 endpoints (rst_n into u_prefetch.m_axi_araddr): missed; hold +1.0 ps at FF: met. Top-r9 met both (+8.7 ps, +3.7 ps). Trial eco-r10b (the ECO stage now on main, on top-r10's routing stage): -15.5 ps on 6 endpoints, hold +0.1 ps | top-r10, make signoff of 0222e38; top-r9, make signoff of 995e1fa; eco-r10b, its own sign-off run |
-| slew, routed, every corner | at most 0.32 ns | met at both levels (top's worst 0.2882 ns at SS) | top-r10, make signoff of 0222e38 |
-| port skew, clock slew at the register pins | within the command's bar (45.45 ps), 60 ps at TT | 41.9 ps at SS (top-r9: 34.8 ps), 57.1 ps: met | top-r10, make signoff of 0222e38 |
+| top setup and hold, routed, every mode and corner | met | top-r11: setup -12.5 ps at SS in align and bypass on 1 endpoint (rst_n into u_prefetch.u_address_gate.u_icg/ENA): missed; hold +0.7 ps at FF: met. Top-r10 -28.9 ps on 12 endpoints, trial eco-r10b -15.5 ps on 6, top-r12 -16.3 ps on 34 with hold -0.3 ps; top-r9 met both (+8.7 ps, +3.7 ps) | top-r11, make signoff of e3f6646; top-r10, of 0222e38; top-r12, of 39e22c6; top-r9, of 995e1fa; eco-r10b, its own sign-off run |
+| slew, routed, every corner | at most 0.32 ns | met at both levels (electrical passes; top-r10's worst 0.2882 ns at SS) | top-r11, make signoff of e3f6646 |
+| port skew, clock slew at the register pins | within the command's bar (45.45 ps), 60 ps at TT | 42.6 ps at SS (top-r10: 41.9 ps, top-r9: 34.8 ps), 57.1 ps: met | top-r11, make signoff of e3f6646 |
 | queue SRAM clock pins' slew | 60 ps at TT | 62.0 to 80.9 ps: missed | `scripts/clock_groups.tcl` on top-r10's typical extraction |
-| flat timing, every mode | met | setup -39.3 ps at SS in align, -28.9 ps in bypass (the same paths): missed; hold +1.0 ps at FF and shift: met | own check, make signoff of 0222e38 |
-| flat insertion and skew | at most 595 ps and 100 ps | 549.1 ps and 93.1 ps at SS, 364.4 ps and 67.5 ps at FF: met | own check, make signoff of 0222e38 |
-| static drop, total | at most 2.4% | 2.056% on VSS (top 1.412%, 1.601%, 1.874%; slice 0.202%, 0.183%) | stand-in runs and own check, make signoff of 0222e38 |
+| flat timing, every mode | met | setup -21.5 ps at SS in align, -12.5 ps in bypass (the same enable; top-r10: -39.3 and -28.9 ps): missed; hold +0.7 ps at FF and shift: met | own check, make signoff of e3f6646 |
+| flat insertion and skew | at most 595 ps and 100 ps | 548.8 ps and 93.5 ps at SS, 364.0 ps and 67.5 ps at FF: met | own check, make signoff of e3f6646 |
+| static drop, total | at most 2.4% | 2.057% on VSS (top 1.874% on VSS; slice 0.202%, 0.183%) | stand-in runs and own check, make signoff of e3f6646 |
 
-The setup miss is new in top-r10. The ECO stage's setup repair cloned a
-buffer of the rst_n net, and the clone's new 67 um input wire was timed by
-wire load model until it was routed: the ECO read +5.0 ps, sign-off -28.9
-ps (`runs/routing.rst`, section on top-r10). The ECO stage on main now
-clones no gate: run as a trial on top-r10's routing stage database with a
-full sign-off run of its own (eco-r10b), it read -15.5 ps on 6 endpoints
-of the same path, now through a split-load buffer that the repair timed
-the same way, with hold at +0.1 ps and flat skew at 93.7 ps; no `make
-signoff` has run it yet. In the run of 0222e38 the SLVT share
-(9.7%), the total drop, the routed floorplan, the scan shift, the
-four-state and the power-cycle checks pass (881 s; 9,215 of 9,216 beats
-equal to the model, the other in the brown-out window). The run took 3 h
-10 min from its start, on a build folder that held the slice and the top's
-placement; from an empty build folder the run of 995e1fa took about 3 h
-16 min to the end of the top's sign-off and stand-in power runs.
+The setup miss came with top-r10, whose ECO repair cloned a buffer of the
+rst_n net and timed the clone's new 67 um input wire by wire load model
+(ECO +5.0 ps, sign-off -28.9 ps). Three more ECO repairs have run on the
+same routing stage, each signed off in full (`runs/routing.rst`): without
+cloning (trial eco-r10b) -15.5 ps on 6 endpoints; with no new net in setup,
+by sizing and swaps (top-r11, main's ECO stage) -12.5 ps on 1 endpoint;
+with the changed nets estimated from placement and buffering allowed
+(top-r12) -16.3 ps on 34 endpoints and hold -0.3 ps, although its timer had
+read +10.1 ps. The remaining path runs from the rst_n port across the band
+into the address gate's enable, and the ECO's timer reads it 15 to 26 ps
+better than sign-off after the full reroute; a reset route rebuilt before
+routing has not been tried. In the run of e3f6646 the SLVT share (9.7%),
+the total drop, the routed floorplan, the scan shift, the four-state and
+the power-cycle checks pass (632 s). The run took 2 h 52 min, from the
+top's tree step to the end of the own checks; from an empty build folder the run of 995e1fa took about
+3 h 16 min to the end of the top's sign-off and stand-in power runs.
 
 ## Release 1.0
 
@@ -168,11 +171,11 @@ Closed:
 - The top's hold and slew after routing: the ECO stage (repair on the
   routed database's extraction, then the whole top routed again on its
   guides, `flow/scripts/eco.tcl`) took top-r8's -5.8 ps hold and 4 slew
-  pins to +3.7 ps and none at sign-off on top-r9, and top-r10 reads +1.0 ps
-  and none (`runs/routing.rst`). `make` runs it by default (TOP_ECO=0
+  pins to +3.7 ps and none at sign-off on top-r9, top-r10 reads +1.0 ps
+  and none, top-r11 +0.7 ps and none (`runs/routing.rst`). `make` runs it by default (TOP_ECO=0
   leaves it out); release 1.0's views come from the build of aa523b2, which
   had none of its repairs. Its setup repair met setup on top-r9 (+8.7 ps)
-  but not on top-r10 (open, below).
+  but not on top-r10 or top-r11 (open, below).
 - Flat skew and flat insertion: the slice trunk options (a delay stage in
   front of the slice clock gate and a leaf buffer over each slice's clock
   pin, on since 0222e38) put the slices' registers inside the top's window;
@@ -200,18 +203,17 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   with SRAM views whose clock energy gives the specification's figures
   (`scripts/sram_power_view.py`), and `make signoff` runs them. Because the
   slice's own run stays open on it, the top's levels check stays open too.
-- The top's setup at SS: -28.9 ps in align and bypass on 12 endpoints on
-  top-r10, from rst_n into u_prefetch.m_axi_araddr (the address port
-  registers, reset by rst_n directly) through clone12189, a buffer that the
-  ECO stage's setup repair cloned from the reset buffer place7684. The
-  clone's new input wire, 67 um, was timed by wire load model until it was
-  routed, so the ECO read +5.0 ps where sign-off reads -28.9 ps
-  (`runs/routing.rst`). Flat timing reads the same paths (-39.3 ps in
-  align, -28.9 ps in bypass). Hold is met in both. Without gate cloning
-  (trial eco-r10b, the ECO stage now on main) sign-off reads -15.5 ps on
-  6 endpoints, through a split-load buffer whose new net the repair timed
-  by wire load model too; repair moves that make no net have not been
-  tried.
+- The top's setup at SS: -12.5 ps in align and bypass on 1 endpoint on
+  top-r11, from rst_n into u_prefetch.u_address_gate.u_icg/ENA, the enable
+  of the AXI address gate, across the band from the rst_n port. Flat
+  timing reads the same enable (-21.5 ps in align, -12.5 ps in bypass).
+  Hold is met in both. Four ECO repairs have been signed off on this path
+  (top-r10, eco-r10b, top-r11, top-r12; `runs/routing.rst` and
+  signoff/pending row tau_top:slack); the best is main's, by sizing and
+  swaps only. The address registers see the edge 10.4 ps before the
+  reference register; most of the 71 ps between the register's early
+  capture and the reference register's late launch in sign-off's report
+  is its 5% derate.
 - The queue SRAMs' clock pins see 62.0 to 80.9 ps of slew at TT on
   top-r10, over the 60 ps clock slew limit: each of the two SRAM clock
   buffers drives four 25 fF pins, and stands in the eastern pair's channel.
