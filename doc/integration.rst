@@ -441,9 +441,12 @@ options on, not a release) flat skew read 93.1 ps at SS and flat hold was
 met, but sign-off read -28.9 ps of setup at SS on 12 endpoints, from
 ``rst_n`` into the AXI address registers ``u_prefetch.m_axi_araddr``,
 through a buffer that the ECO stage's repair had cloned on the reset net.
-The ECO stage now clones no gate; on top-r10's routing stage (trial
-eco-r10b, not a release) sign-off then read -15.5 ps on 6 endpoints of
-the same path.
+Without cloning (trial eco-r10b, not a release) sign-off read -15.5 ps
+on 6 endpoints of the same path. The ECO stage now repairs setup by
+sizing and swaps only: in the ``make signoff`` run of e3f6646 (top-r11,
+not a release) sign-off read -12.5 ps of setup at SS on 1 endpoint, from
+``rst_n`` into the enable of ``u_prefetch.u_address_gate``, with hold met
+(+0.7 ps at FF).
 
 ==========  ==============================================================
 View        Content
