@@ -59,7 +59,7 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | slice-r5, fourth sign-off | 0222e38 (`make signoff`, build folder of 995e1fa) | slice | full sign-off (`--record`) of slice-r5's databases, beside the top's flow on 3 cores | +53.3 (sign-off, SS) | 0 | +3.4 ps (sign-off, FF) | 0 | 0 | 26 checks pass, power and ir open (the command's refusal, tried again by `--only power` too) | this table |
 | top-r10 | 0222e38 (`make signoff` THREADS=12, build folder of 995e1fa, top rebuilt from its tree step; slice trunk options on, ECO stage of aac8604) | top | GDS with the ECO stage, full sign-off (`--record`), own checks | -28.9 (sign-off, SS, 12 endpoints, rst_n into u_prefetch.m_axi_araddr through an ECO clone); +0.17 after global route (flow SDC); ECO timer -18.0 before, +5.0 after repair | -171.7 ps in all | +1.0 ps (sign-off, FF); 9 hold buffers at global route, 112 in the ECO | 0 | 0 after the routing stage's ten passes (17,054 after the first, 50.1 min) and after the ECO stage's full reroute (16,760 after its first, 45.6 min) | 566,477 um of wire, 495,418 vias; SIGNOFF FAIL (25 pass, slack fails); flat skew 93.1 ps (SS) and 67.5 ps (FF), flat insertion 549.1 ps, flat setup -39.3 ps, flat hold +1.0 ps; SRAM clock pins 62.0 to 80.9 ps at TT; power cycle, scan shift, four-state pass | [routing.rst](routing.rst), [clock_trees.rst](clock_trees.rst) |
 | top-t5 | 0222e38 and worktree changes (TAU_CLOCK_SRAM_SPLIT of 0066a67, on) | top | tree step on top-r10's placement (3 and 4 threads), routing stage's global route and repair; detailed route stopped in its first pass | -20.4 after global route (flow SDC, 6 endpoints) | -49.9 after global route | 151 hold buffers at global route | 0 | not run | SRAM clock pins 34.3 to 35.8 ps of slew at TT at the global route (top-r10: 64.1 to 82.3 ps); 666,342 um at the global route | [clock_trees.rst](clock_trees.rst) |
-| eco-r10b | top-r10's routing stage database (0222e38), flow/scripts/eco.tcl with `-skip_gate_cloning` (now main's ECO stage) | top | ECO repair and full detailed route on 12 threads beside other runs, stock finish, full sign-off (`--out` of its own), flat checks | -15.5 (sign-off, SS, 6 endpoints, rst_n into u_prefetch.m_axi_araddr through a split-load buffer); ECO timer -18.0 before, +5.0 after repair | -82.6 ps in all | +0.1 ps (sign-off, FF); 112 hold buffers in the ECO | not run | 0 after eight passes (16,943 after the first, 66.7 min, peak 26.6 GB) | 566,470 um of wire, 495,407 vias; flat setup -27.2 ps (align), flat hold +0.1 ps, flat skew 93.7 ps (SS), insertion 549.8 ps; SIGNOFF FAIL with 24 checks passing (slack, and levels and record on the trial's folder) | [routing.rst](routing.rst) |
+| eco-r10b | top-r10's routing stage database (0222e38), flow/scripts/eco.tcl with `-skip_gate_cloning` (main's ECO stage from 2ed522c until e3f6646) | top | ECO repair and full detailed route on 12 threads beside other runs, stock finish, full sign-off (`--out` of its own), flat checks | -15.5 (sign-off, SS, 6 endpoints, rst_n into u_prefetch.m_axi_araddr through a split-load buffer); ECO timer -18.0 before, +5.0 after repair | -82.6 ps in all | +0.1 ps (sign-off, FF); 112 hold buffers in the ECO | not run | 0 after eight passes (16,943 after the first, 66.7 min, peak 26.6 GB) | 566,470 um of wire, 495,407 vias; flat setup -27.2 ps (align), flat hold +0.1 ps, flat skew 93.7 ps (SS), insertion 549.8 ps; SIGNOFF FAIL with 24 checks passing (slack, and levels and record on the trial's folder) | [routing.rst](routing.rst) |
 | eco-t3 to eco-t5 | top-r10's routing stage database (0222e38), eco.tcl variants in a worktree | top | ECO repair only, stopped before legalization (the ECO's own timer, extraction, slow and fast corners) | ECO timer from -18.0: +2.3 (sizing and swaps only, t3), -0.1 (t3 after a clock swap at the address gate, t4), +10.1 (new nets estimated from placement, every move but cloning, t5a; with cloning, t5b) | 0 after repair (t3, t5) | +5.0 ps; 108 hold buffers (t3), 24 (t5) | not run | not run | not measured | [routing.rst](routing.rst) |
 | top-r11 | e3f6646 (`make signoff` THREADS=12; top rebuilt from its tree step, the same tree, global route and routing stage as top-r10; ECO setup repair by sizing and swaps only) | top | GDS with the ECO stage, full sign-off (`--record`), own checks | -12.5 (sign-off, SS, align and bypass, 1 endpoint: rst_n into u_prefetch.u_address_gate.u_icg/ENA); ECO timer -18.0 before, +2.3 after repair | -12.5 ps in all | +0.7 ps (sign-off, FF); 108 hold buffers in the ECO | 0 | 0 after the ECO's full reroute (16,940 after its first pass, 45.2 min, peak 26.2 GB) | 566,429 um of wire, 494,912 vias; SIGNOFF OPEN (25 pass; power, ir, slack, levels open); port skew 42.6 ps, clock slew 57.1 ps; flat setup -21.5 ps (align), -12.5 ps (bypass), flat hold +0.7 ps, flat skew 93.5 ps (SS), 67.5 ps (FF), insertion 548.8 ps; SLVT 9.7%, total drop 2.057% (VSS), floorplan, scan shift, four-state and power cycle pass | [routing.rst](routing.rst) |
 | top-r12 | 39e22c6 (`make signoff` THREADS=12 on top-r11's routing stage; ECO with the changed nets estimated from placement and every move but cloning; reverted on main after this run) | top | GDS with the ECO stage, full sign-off (`--record`, since replaced by top-r11's record), flat timing | -16.3 (sign-off, SS, align and bypass, 34 endpoints, the same enable first); ECO timer -18.0 before, +10.1 after repair | -254.9 ps in all | -0.3 ps (sign-off, FF, 1 endpoint, s_axis_tdata[105]); 24 hold buffers in the ECO | 0 | 0 after the ECO's full reroute (16,655 after its first pass, 51.3 min, peak 26.0 GB) | 566,547 um of wire, 495,578 vias; SIGNOFF OPEN (25 pass; power, ir, slack, levels open); port skew 41.2 ps, clock slew 59.5 ps; flat setup -25.4 ps (align), -16.6 ps (bypass), flat hold -0.4 ps (FF, bypass) | [routing.rst](routing.rst) |
