@@ -36,7 +36,9 @@ module tau_power_seq (
   state_t     state;
   state_t     state_next;
   logic [2:0] reset_cycles;
+  logic [1:0] down_cycles;
   logic       good;
+  logic       good_fresh;
   logic       supply_lost;
 
   // The synchronizer starts from high, so a power-good that is still high
@@ -50,6 +52,14 @@ module tau_power_seq (
     .sync_out (good)
   );
 
+  // The synchronizer is two flops deep, so for the first two edges of DOWN
+  // good still shows samples of pwr_sw_good taken before the request fell.
+  // DOWN counts good low only from its third edge, the first that sees a
+  // sample taken after the fall. UP needs no such wait: it is entered only
+  // from OFF, which is reached only on such a fresh low, and the regulator
+  // keeps good low until the request rises.
+  assign good_fresh = down_cycles == 2'd2;
+
   // Power-good falling while the slices run is a supply fault.
   assign supply_lost = ~good & (state == STATE_RESET || state == STATE_ON || state == STATE_DRAIN);
 
@@ -58,7 +68,7 @@ module tau_power_seq (
     state_next = state;
     case (state)
       STATE_DOWN: begin
-        if (!good) begin
+        if (good_fresh && !good) begin
           state_next = STATE_OFF;
         end
       end
@@ -103,6 +113,7 @@ module tau_power_seq (
     if (!rst_n) begin
       state              <= STATE_DOWN;
       reset_cycles       <= 3'd0;
+      down_cycles        <= 2'd0;
       slices_on          <= 1'b0;
       slice_clock_enable <= 1'b0;
       slice_reset_n      <= 1'b0;
@@ -110,6 +121,8 @@ module tau_power_seq (
     end else begin
       state              <= state_next;
       reset_cycles       <= (state == STATE_RESET) ? reset_cycles + 3'd1 : 3'd0;
+      down_cycles        <= (state != STATE_DOWN) ? 2'd0 :
+                            good_fresh             ? 2'd2 : down_cycles + 2'd1;
       slices_on          <= slices_on_next;
       slice_clock_enable <= state_next == STATE_RESET || state_next == STATE_ON ||
                             state_next == STATE_DRAIN;
