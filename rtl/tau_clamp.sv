@@ -7,6 +7,7 @@ module tau_clamp
 (
   input  logic                  clk_core,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  open_next,
   input  logic                  test_mode,
 
@@ -22,9 +23,11 @@ module tau_clamp
   logic open_q;
   logic enable;
 
-  // local always-on enable, closed after reset
+  // Local always-on enable, closed after reset. Like pwr_sw_req it also takes
+  // the block reset pin, so that the clamp closes no later than the edge at
+  // which the request falls.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       open_q <= 1'b0;
     end else begin
       open_q <= open_next;
@@ -32,8 +35,15 @@ module tau_clamp
   end
 
   // Test mode opens the clamp without a clock, because this flop shifts
-  // with the scan chain.
-  assign enable = open_q | test_mode;
+  // with the scan chain. The enable is the isolation signal that the top's
+  // power intent names (u_clamp<k>/enable), so it is the output of a kit
+  // cell, which synthesis keeps, instead of logic that it would merge into
+  // the clamp gates.
+  OR2x2_ASAP7_75t_R u_enable (
+    .A (open_q),
+    .B (test_mode),
+    .Y (enable)
+  );
 
   // These gates must be the first load of every slice output net.
   assign result   = slice_result & {(32*CELLS){enable}};

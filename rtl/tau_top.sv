@@ -419,6 +419,7 @@ module tau_top
   tau_clamp u_clamp0 (
     .clk_core       (clk_core),
     .rst_n          (reset_q),
+    .port_rst_n     (rst_n),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice0_result),
@@ -505,6 +506,7 @@ module tau_top
   tau_clamp u_clamp1 (
     .clk_core       (clk_core),
     .rst_n          (reset_q),
+    .port_rst_n     (rst_n),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice1_result),
@@ -591,6 +593,7 @@ module tau_top
   tau_clamp u_clamp2 (
     .clk_core       (clk_core),
     .rst_n          (reset_q),
+    .port_rst_n     (rst_n),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice2_result),
@@ -677,6 +680,7 @@ module tau_top
   tau_clamp u_clamp3 (
     .clk_core       (clk_core),
     .rst_n          (reset_q),
+    .port_rst_n     (rst_n),
     .open_next      (slices_on_next),
     .test_mode      (test_mode),
     .slice_result   (slice3_result),

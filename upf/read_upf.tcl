@@ -42,7 +42,24 @@ foreach domain $domains {
   }
 
   set isolation [lindex $isolations 0]
-  set scope [file dirname [$isolation getIsolationSignal]]
+  set signal [$isolation getIsolationSignal]
+  set scope [file dirname $signal]
+
+  # Chip integration binds the strategy to this net of the delivered
+  # netlist, so it must be there and be driven from inside the clamp scope.
+  set signal_net [$block findNet $signal]
+  if {$signal_net eq "NULL"} {
+    error "[$isolation getName] names the isolation signal $signal, which is no net of [$block getName]"
+  }
+  set signal_drivers 0
+  foreach pin [$signal_net getITerms] {
+    if {[$pin isOutputSignal] && [string match "$scope/*" [[$pin getInst] getName]]} {
+      incr signal_drivers
+    }
+  }
+  if {$signal_drivers != 1} {
+    error "[$isolation getName]: the isolation signal $signal has $signal_drivers drivers in $scope, not one"
+  }
   if {[$isolation getClampValue] ne "0" || [$isolation getAppliesTo] ne "outputs" ||
       [$isolation getLocation] ne "parent"} {
     error "[$isolation getName] is not a clamp to 0 of the outputs in the parent"
@@ -66,6 +83,6 @@ foreach domain $domains {
       }
     }
   }
-  puts [format "isolation %-10s %-10s clamp %s, %d outputs load %s only" \
-    [$isolation getName] [$domain getName] [$isolation getClampValue] $outputs $scope]
+  puts [format "isolation %-10s %-10s clamp %s, %d outputs load %s only, signal %s" \
+    [$isolation getName] [$domain getName] [$isolation getClampValue] $outputs $scope $signal]
 }
