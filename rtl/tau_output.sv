@@ -365,11 +365,19 @@ module tau_output
   end
 
   // The checks judge nothing until a reset has acted: before that, the
-  // registers hold whatever values the simulator started them with.
-  logic checks_on = 1'b0;
+  // registers hold whatever values the simulator started them with. A reset
+  // register that merely starts low, or takes a pin that its driver has not
+  // yet reset, acts for one edge and may let random inputs in at the next.
+  // Only a reset seen at two edges in a row has acted: by the second edge
+  // the driver of the pin has itself been reset (the block reset pin in the
+  // top, the sequencer's slice reset in a slice), so the reset lasts until
+  // that driver releases it.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_on <= 1'b1;
     end
   end
