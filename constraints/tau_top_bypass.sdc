@@ -81,10 +81,13 @@ set_input_delay  {*}$outside -min 0   $control_inputs
 set_output_delay {*}$outside -max 500 $control_outputs
 set_output_delay {*}$outside -min 0   $control_outputs
 
-# scan_out belongs to the shift clock and is read only while shifting, so
-# its setup paths at this period are false, and hold stays timed. scan_in
-# needs no exception here, since the slices it feeds are not clocked.
-set_false_path -setup -to [get_ports scan_out]
+# scan_in and scan_out belong to the shift clock. With scan_en held at 0
+# every scan flop of the top's chains takes its functional input, so no
+# captured value depends on scan_in, and scan_out is read only while
+# shifting. Their setup paths at this period are false, and hold stays
+# timed.
+set_false_path -setup -from [get_ports scan_in]
+set_false_path -setup -to   [get_ports scan_out]
 
 # The power-good of VDD_SW is asynchronous and enters a two-flop
 # synchronizer. Its path to the first stage is bounded like the other north
