@@ -10,6 +10,7 @@ module tau_clamp
   input  logic                  port_rst_n,
   input  logic                  open_next,
   input  logic                  test_mode,
+  input  logic                  power_request,
 
   // slice side
   input  logic [32*CELLS-1:0]   slice_result,
@@ -48,5 +49,31 @@ module tau_clamp
   // These gates must be the first load of every slice output net.
   assign result   = slice_result & {(32*CELLS){enable}};
   assign scan_out = slice_scan_out & {4{enable}};
+
+  // ---------------------------------------------------------------------------
+  // Clamp checks
+  // ---------------------------------------------------------------------------
+
+  // The checks judge nothing until a reset has acted: before that, the
+  // registers hold whatever values the simulator started them with. Only a
+  // reset seen at two edges in a row has acted.
+  logic reset_seen = 1'b0;
+  logic checks_on  = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // VDD_SW may fall as soon as the request is low, so the clamp must be
+  // closed by then. The request input serves this check only.
+  always @(posedge clk_core) begin
+    if (checks_on && !test_mode) begin
+      assert (power_request || !open_q)
+        else $error("clamp open while the supply request is low");
+    end
+  end
 
 endmodule
