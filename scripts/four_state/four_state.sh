@@ -13,7 +13,8 @@ cd "$(dirname "$0")/../.."
 RTL_DIR=${RTL_DIR:-rtl}
 OUT=${OUT:-build/scan_sim/four_state}
 PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-CELLS=$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELLS="$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+       $PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 SIM_TIMEOUT=${SIM_TIMEOUT:-600}
 
 fail() {
@@ -24,12 +25,15 @@ fail() {
 for tool in python3 iverilog vvp timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-[ -f "$CELLS" ] || fail "no cell models $CELLS"
+for file in $CELLS; do
+  [ -f "$file" ] || fail "no cell models $file"
+done
 mkdir -p "$OUT" || fail "cannot make $OUT"
 rm -f "$OUT"/*.log "$OUT"/*.vvp
 
 # The design's files in the order of design.json, taken from RTL_DIR. The
-# clock gate instantiates the kit's ICG, whose model comes from the platform.
+# clock gate and the clamp enable instantiate kit cells, whose models come
+# from the platform.
 SOURCES=$(python3 -c '
 import json, os, sys
 for name in json.load(open("design.json"))["files"]:
@@ -42,7 +46,7 @@ done
 start=$(date +%s)
 # shellcheck disable=SC2086
 iverilog -g2012 -s tau_four_state_tb -o "$OUT/four_state.vvp" \
-  $SOURCES sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv "$CELLS" tb/four_state/tau_four_state_tb.sv \
+  $SOURCES sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv $CELLS tb/four_state/tau_four_state_tb.sv \
   > "$OUT/compile.log" 2>&1
 status=$?
 grep -v 'sorry: ifnone with an edge-sensitive path\|sorry: constant selects in always_\|System task (\$error) cannot be synthesized' \

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// tau_tb_latency_cells.sv : kit clock gate model for the latency build
+// tau_tb_latency_cells.sv : kit cell models for the latency build
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -21,5 +21,16 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// clamp enable of the top
+module OR2x2_ASAP7_75t_R (
+  output wire Y,
+  input  wire A,
+  input  wire B
+);
+
+  assign Y = A | B;
 
 endmodule
