@@ -207,9 +207,8 @@ Ports                                                 align, bypass       shift 
 
 The functional period of 909 ps with 27 ps of setup uncertainty leaves 518 ps
 inside the block on the streams and 382 ps on the other ports. Shift runs at
-10 ns. In align the setup paths from ``scan_in`` and to ``scan_out`` are
-false, and in bypass those to ``scan_out``, because scan data moves only while
-shifting. Their hold paths stay timed. ``pwr_sw_good`` has no hold check.
+10 ns. In align and bypass the setup paths from ``scan_in`` and to
+``scan_out`` are false, because scan data moves only while shifting. Their hold paths stay timed. ``pwr_sw_good`` has no hold check.
 The slice's own port budgets face the top's registers at the slice edge and
 are given in the specification (section 16.8).
 
@@ -240,7 +239,10 @@ duties below:
 * Keep VDD_SW up while ``pwr_sw_req`` is high. If the rail leaves its tolerance
   while the request is high, drop ``pwr_sw_good`` at once. The block treats this
   as a supply fault, passes the current features through and sets
-  ``status_error``.
+  ``status_error``. A fall that reaches the sequencer, after its synchronizer,
+  once DRAIN has ended is not reported. Power-good may return while the request
+  is still high, and the block then still waits for it to fall after the
+  request has fallen.
 * After ``pwr_sw_req`` falls, VDD_SW may be dropped, and ``pwr_sw_good`` must
   fall and stay low until the request rises again. The block does not raise the
   request again until it has seen power-good low, so a power-good left high
@@ -265,22 +267,26 @@ power-good lagging the request by more than a frame both ways.
 Event                         Response of the block
 ============================  ==================================================
 bypass flag clear committed   request rises once power-good has been seen low
-``pwr_sw_good`` rises         aligned state (ON) about 11 cycles later, after
-                              the two synchronizer cycles and 8 cycles of
-                              slice reset
+``pwr_sw_good`` rises         aligned state (ON) at edge G+10, where G is the
+                              first edge that samples it high, after the two
+                              synchronizer cycles and 8 cycles of slice reset
 bypass flag set committed     the aligned frame in progress leaves the slices,
                               then the clamps close and the request falls
-request falls                 waits for ``pwr_sw_good`` low before the request
-                              may rise again
+request falls                 reads ``pwr_sw_good`` from the third edge after
+                              the fall, the first whose synchronized sample was
+                              taken after it, and waits for it low before the
+                              request may rise again
 supply fault                  clamps close as the synchronized power-good
                               falls, the request falls 3 cycles after the pin,
                               and ``status_error`` is set
-``rst_n`` low                 request low at the first edge that samples it
+``rst_n`` low                 request low and clamps closed at the first edge
+                              that samples it
 ``test_mode`` high            request high without a clock edge
 ============================  ==================================================
 
-Data in the two synchronizer cycles before a fault closes the clamps may be
-wrong, but every valid and flag comes from the top. After a supply fault the
+The beats that may carry wrong data after a fault are bounded in section 13.5
+of the specification, and every valid and flag comes from the top. After a
+supply fault the
 block may go on reading the faulted frame's prior map once the power is back,
 until that frame has passed, so the SoC keeps that map readable as for any
 frame.
@@ -322,16 +328,17 @@ because each has its own clamp enable. The top's UPF does not load the
 slice's, which describes the slice for its own implementation. Each isolation
 strategy states the clamp as the RTL builds it. It applies to the outputs of
 its slice domain, clamps to 0, sits in the parent, and is active while
-``u_clamp<k>/enable`` is low. That enable exists in the RTL only, because
-synthesis merges it with ``test_mode`` into the clamp gates. No cell is mapped
-to the strategies. The power states are ALL_ON (align, shift and bypass) and
+``u_clamp<k>/enable`` is low. That enable is the output of a kit OR cell in
+each clamp (``u_clamp<k>/u_enable``, the enable register OR ``test_mode``),
+which synthesis keeps, so the net is in the delivered netlist. No isolation
+cell is mapped to the strategies. The power states are ALL_ON (align, shift and bypass) and
 SLICES_OFF (bypass after a power-down).
 
 ``make handoff`` reads the first file of each level with ``read_upf`` on that
 level's routed database and stops when OpenROAD rejects it or warns. It also
-checks that every domain element is an instance of the level, and that every
-output of a slice domain loads only gates of the clamp named by its isolation
-signal. In the release run the first file of each level was read on the
+checks that every domain element is an instance of the level, that each
+isolation signal is a net of the level with one driver in its clamp, and that
+every output of a slice domain loads only gates of that clamp. In the release run the first file of each level was read on the
 routed databases of top-r8 and slice-r5 without a warning, and each slice's
 36 outputs loaded only their own clamp.
 
@@ -564,10 +571,8 @@ The following have not been run or have not passed:
   the release run it passed in 1,453 s, with no always-on storage cell or
   output unknown, 9,215 of 9,216 output beats equal to the model and
   power-good 5,121 cycles after each request. In its brown-out case
-  (power-good falls while aligning) the one other beat, within 24 cycles of
-  the fall, carried unknown data. The specification allows up to three, since the clamps
-  close only after power-good has passed its synchronizer (specification,
-  section 13.5).
+  (power-good falls while aligning) the one other beat carried unknown data,
+  within the bound of section 13.5 of the specification.
 * Flat timing does not time the slices' registers in the shift mode, because
   the slice clock gate's arc is disabled while ``scan_en`` is held at 1.
 * The clock-tree arcs of the Liberty views have not been compared with the

@@ -55,7 +55,7 @@ Name               Dir  Width  Clock     Reset  Meaning
 ``m_axi_rresp``    in   2      clk_core  none   any value but 0 (OKAY) marks the window row errored
 ``m_axi_rlast``    in   1      clk_core  none   last beat of a burst
 ``m_axi_rvalid``   in   1      clk_core  none   read beat offered
-``m_axi_rready``   out  1      clk_core  0      read beat accepted, high only while a burst is outstanding
+``m_axi_rready``   out  1      clk_core  0      read beat accepted, can also be high while no burst is outstanding
 =================  ===  =====  ========  =====  ==============================================================
 
 1.3  Power, status, test, clock and reset
@@ -88,7 +88,7 @@ Bit   Meaning
 0     first beat of a frame
 1     cell x (``tdata[127:0]``) was blended with history
 2     cell x+1 (``tdata[255:128]``) was blended with history
-3     the block's footprint did not fit and the block is masked whole, set only in aligned frames with valid history
+3     the block's footprint did not fit and the block is masked whole, set only in aligned frames with valid history, also on the rest of a frame that a supply fault cut
 ====  ==================================================================================
 
 A cell whose flag is clear leaves with its input bytes unchanged. In a bypass
@@ -261,13 +261,15 @@ below, or the order is stated to be free.
      - While the sequencer waits for power-good (UP), the request falls and the
        sequencer goes to DOWN without resetting or unclamping the slices. In
        RESET the reset completes, and the sequencer passes through ON and DRAIN
-       to DOWN. Frames keep their own settings in input order, and frames taken
+       to DOWN, unless a later packet has cleared the flag before ON. Frames keep their own settings in input order, and frames taken
        before ON pass through.
    * - A packet without bypass during a power-down
      - The power-down completes to OFF, and a new power-up follows.
    * - A rise of power-good and a bypass packet's commit in the same cycle of UP
-     - The cancellation wins. The request falls and the slices are neither
-       reset nor unclamped.
+     - The cancellation wins when the packet commits no later than G, the
+       first edge that samples ``pwr_sw_good`` high. The request falls and the
+       slices are neither reset nor unclamped. A later commit lets RESET
+       complete.
    * - A supply fault and a wish to power down in the same cycle
      - The fault is handled (specification, section 13.5).
    * - ``status_error`` set and cleared in the same cycle
@@ -313,7 +315,8 @@ repeats a transfer under backpressure.
      - the block, while the current-feature queue is full, while both
        settings sets are occupied (not reachable with legal frames), and while
        ``rst_n`` is low
-     - The source holds its beat. Packets never wait for a power sequence.
+     - The source holds its beat. Two port entries in front of the queue hold
+       two more beats. Packets never wait for a power sequence.
    * - ``m_axis_``
      - the SoC, with ``m_axis_tready``
      - The port register holds its beat and the output queue fills. Issue stops
@@ -324,9 +327,9 @@ repeats a transfer under backpressure.
      - ``m_axi_arvalid`` and the address fields stay stable until accepted.
        Later bursts wait in order.
    * - ``m_axi_`` read data
-     - the block, while no burst is outstanding, while the fill beat at the
-       head cannot yet be sent to the write queues, while four completed rows
-       wait for their bank writes, and while ``rst_n`` is low
+     - the block, while the fill beat at the head cannot yet be sent to the
+       write queues, while four completed rows wait for their bank writes, and
+       while ``rst_n`` is low
      - The interconnect holds its beat. Fills resume in order.
    * - slice ports
      - nobody

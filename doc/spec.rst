@@ -139,11 +139,11 @@ The insertion limit is tight because the encoder and the fusion head share the
 SoC's clock root. Each slice tree is built in the slice flow from SLVT buffers,
 and its insertion enters the top as the clock-tree paths of the slice's timing
 view (163 to 236 ps at the slow corner in the routed slice). The top's clock
-port feeds two trunks. The slice clock gate sits on a trunk of its own, and a
-balanced tree of five buffers, placed by hand in the band's first row, takes
-its output to the four slice pins (three equal segments each). Every other sink of the top hangs on a
-trunk that begins with a chain of delay buffers (four, of about 15 ps each), so
-that the top's flops see the edge at about the time the slices' flops do. Both
+port feeds two trunks. The slice clock gate sits on a trunk of its own behind
+one delay buffer, and a balanced tree of five buffers, placed by hand in the
+band's first row, takes its output to a leaf buffer over each of the four
+slice pins (three equal segments to each leaf). Every other sink of the top
+hangs on the second trunk, which has no delay buffers. Both
 trees use SLVT buffers, because trial trees on the placed top put the top's
 registers 160 ps later with RVT buffers. ``clk_shift`` is asynchronous to
 ``clk_core`` and is not active in the same mode.
@@ -244,6 +244,8 @@ for a stream that breaks them.
 * WB and HB lie between 1 and 8. Bases and pitch are multiples of 32, and the
   pitch is at least 16·W.
 * A packet precedes the first frame after ``rst_n``.
+* After ``rst_n`` the host does not send the rest of a packet that the reset
+  cut.
 
 4.3  Settings of each frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,7 +721,7 @@ UP     1               closed  off          asserted     good to rise
 RESET  1               closed  on           asserted     8 cycles
 ON     1               open    on           released     bypass wanted
 DRAIN  1               open    on           released     no aligned beat in flight
-DOWN   0               closed  off          asserted     good to fall
+DOWN   0               closed  off          asserted     good seen low after the fall
 =====  ==============  ======  ===========  ===========  ==============================
 
 The transitions are listed below in priority order within each state.
@@ -737,7 +739,7 @@ ON     power no longer wanted                                           DRAIN
 DRAIN  good falls (fault)                                               DOWN
 DRAIN  issue side outside an aligned frame and no aligned beat in       DOWN
        flight
-DOWN   good low                                                         OFF
+DOWN   good low, from the third cycle of DOWN (section 13.3)            OFF
 =====  ===============================================================  ======
 
 After ``rst_n`` the sequencer is in DOWN with the request low and the clamps
@@ -752,8 +754,12 @@ The sequence with the regulator is a four-phase handshake. The request rises
 only from OFF, after good has been seen low. The slices are reset and
 unclamped only on a rise of good seen after the request rose. After the request
 falls, the sequencer waits in DOWN for good to fall before it may raise the
-request again. A power-up takes about 11 cycles from the rise of
-``pwr_sw_good`` to ON (synchronizer and 8 cycles of reset).
+request again. It counts only samples of ``pwr_sw_good`` taken after the fall,
+so it reads good from the third cycle of DOWN, when both synchronizer stages
+hold such samples. A power-good that returns after a supply fault while the
+request is still high is therefore waited out as well. ON begins at edge G+10,
+where G is the first edge that samples ``pwr_sw_good`` high (two synchronizer
+cycles and 8 cycles of reset).
 
 Power is wanted when the newest committed packet has its bypass flag clear, and
 is not wanted before the first packet. A frame is aligned when, as the issue
@@ -763,8 +769,9 @@ frame's alignment and history valid as it takes the frame, and the rest of the
 top takes both from that latch in the same cycle (``take_align`` and
 ``take_history`` of ``tau_issue``, valid with ``frame_take``). The two sides
 therefore never disagree about a frame, even when a bypass packet commits in
-the cycle of the take. A bypass flag always
-completes a power-down, even when a later packet clears it before DRAIN ends.
+the cycle of the take. A bypass flag that is still the newest at the start of
+ON, or commits in ON or DRAIN, always completes a power-down, even when a later
+packet clears it before DRAIN ends.
 
 13.4  Packets during a sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -789,15 +796,16 @@ The top then, at once:
 
 From DOWN the sequence runs in full. When power is still wanted it goes on
 through OFF to UP, and on the next rise of good to RESET, where the slices are
-reset. A beat that passed the return register during the two synchronizer cycles
-before the clamp closed may carry wrong data, but all valids and flags come from
-the top.
+reset. At most three beats, those that passed the return register between the
+fall of ``pwr_sw_good`` and the closing of the clamps, may carry wrong data, but
+all valids and flags come from the top.
 
 While the slices are not on (every state but ON and DRAIN), the prefetch sends
 no burst, holds its write-queue counts at zero, marks both buffers filled, drops
 its row records, and takes and discards the read data still owed. An error
 response among that data still sets ``status_error``. Each pass descriptor that
-the issue side offers meanwhile is taken without a fill.
+the issue side offers meanwhile is taken without a fill. The fill of the pass
+under way at the fault is not resumed.
 
 The rest of the faulted frame keeps the alignment and history that the issue
 side took at its start, so its later passes still ask for fills. When the
@@ -838,7 +846,9 @@ The output registers that have a reset value take ``rst_n`` itself as well.
 These are ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``,
 ``m_axis_tlast``, ``m_axi_arvalid``, ``m_axi_araddr``, ``m_axi_arlen``,
 ``m_axi_rready``, ``pwr_sw_req`` and ``status_error``. They clear at the first
-edge that samples ``rst_n`` low and stay clear until their unit leaves reset. A
+edge that samples ``rst_n`` low and stay clear until their unit leaves reset.
+The clamp enable registers take ``rst_n`` as well, so the clamps close at the
+edge at which ``pwr_sw_req`` falls. A
 transfer can therefore complete at that first edge only, where both sides still
 show their values from before it, and whatever the block takes there is dropped
 with the rest of the cut frame.

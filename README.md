@@ -242,9 +242,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - Synthesis merges the lanes' own copies of the fractions and blend weight,
   which the RTL keeps apart for fanout.
 - A brown-out of VDD_SW while aligning reaches the output before the clamps
-  close: one beat of m_axis_tdata can be unknown within 24 cycles of the
-  fall, which the power-cycle simulation allows (specification, section
-  13.5).
+  close. The beats of m_axis_tdata that can carry wrong data are bounded in
+  section 13.5 of the specification, and the power-cycle simulation saw one.
 - The supply network and power states are in separate IEEE 1801 files that
   no installed tool has read, and no power-aware simulation has read either
   level's UPF.
