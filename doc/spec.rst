@@ -1122,11 +1122,13 @@ Level                     Synthesis cells  Planned  RTL synthesized
 ``LANES`` is 4 because 18,469 lies nearer the planned 24,000 than 30,977 does.
 The top's planned size of 16,000 is corrected to about 36,000, because the
 output queue (4,096 flops), the prefetch and the footprint unit of the issue
-path are larger than the plan allowed for. The top has not yet been synthesized
-at four lanes.
+path are larger than the plan allowed for. At four lanes the top synthesizes
+to 34,867 cells and the slice to 16,835, macros excluded (the make signoff run
+of commit efd4782).
 
-The block then holds 4 · 18,469 + 36,127 = 110,003 cells and 36 SRAMs, against
-the estimate of about 112,000 instances in the requirements. The locked cell
+The block then holds 4 · 16,835 + 34,867 = 102,207 cells and 36 SRAMs at
+synthesis, against the estimate of about 112,000 instances in the
+requirements. The locked cell
 settings stay at twice the plan's estimates, 48,000 for the slice and 32,000 for
 the top. The top's count lies above its setting, within the 1.5 times the
 setting that the size check of sign-off allows.
