@@ -80,20 +80,23 @@ module tau_write_queue
     end
   end
 
-  // The checks judge nothing until a reset has acted: before that, the
-  // registers hold whatever values the simulator started them with. A reset
-  // register that merely starts low, or takes a pin that its driver has not
-  // yet reset, acts for one edge and may let random inputs in at the next.
-  // Only a reset seen at two edges in a row has acted: by the second edge
-  // the driver of the pin has itself been reset (the block reset pin in the
-  // top, the sequencer's slice reset in a slice), so the reset lasts until
-  // that driver releases it.
-  logic reset_seen = 1'b0;
-  logic checks_on  = 1'b0;
+  // The checks judge nothing until the sequencer has reset the slice. Until
+  // rst_n has reset the top, the slice clock and reset pin are as random as
+  // the registers, and may reset the slice for a few edges and then let
+  // random commands in. The sequencer's RESET holds the reset for eight
+  // edges in a row, so the checks start after eight.
+  localparam int RESET_EDGES = 8;
+
+  logic [3:0] reset_edges = '0;
+  logic       checks_on   = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    reset_seen <= !rst_n;
-    if (!rst_n && reset_seen) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges < 4'(RESET_EDGES)) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges >= 4'(RESET_EDGES - 1)) begin
       checks_on <= 1'b1;
     end
   end
