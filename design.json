@@ -60,7 +60,7 @@
    "+test=stalls",
    "+test=bypass",
    "+test=power",
-   "+test=reset",
+   "+test=reset +power_on_cycles=2 +verilator+rand+reset+2 +verilator+seed+42",
    "+test=fault",
    "+test=grids",
    "+test=identity",

@@ -35,6 +35,9 @@ module tau_tb;
   localparam int     UP_SPACING       = 40;
   localparam int     TAKE_SPREAD      = 1;
   localparam int     RESET_FAULT_DELAY = 4;
+  localparam int     DRAIN_CYCLES     = 32;
+  localparam int     DIP_CYCLES       = 2;
+  localparam longint CANCEL_GOOD_CYCLES = 40;
   localparam longint STALL_LIMIT      = 20000;
   localparam int     MAX_ERRORS       = 20;
 
@@ -137,6 +140,7 @@ module tau_tb;
   int          rise_cycles     = 64;
   int          fall_cycles     = 32;
   longint      max_cycles      = 0;
+  int          power_on_cycles = 0;
 
   bit          hoist_enable    = 0;
   bit          fixed_stalls    = 0;
@@ -196,6 +200,7 @@ module tau_tb;
   int            event_beat  [$];
   bit            event_hold  [$];
   int            event_length [$];
+  bit            event_drain  [$];
   int            hoist_source       = -1;
   int            hoist_frame        = -1;
   bit            pulse_before [];
@@ -242,6 +247,8 @@ module tau_tb;
   // supply fault
   logic          supply_enable      = 1'b0;
   logic          supply_fault       = 1'b0;
+  logic          supply_raise       = 1'b0;
+  logic          supply_drop        = 1'b0;
   int            fault_frame        = -1;
   longint        fault_cycle        = -1;
   longint        fault_good_rise    = -1;
@@ -267,6 +274,29 @@ module tau_tb;
   bit            cancel_pending     = 0;
   int            cancel_align_packets = 0;
 
+  // power-up cancelled as power-good rises
+  bit            rise_cancel [];
+  int            rise_cancels_planned = 0;
+  int            rise_cancels_done  = 0;
+  bit            cancel_armed       = 0;
+  longint        cancel_good_rise   = -1;
+  longint        cancel_good_fall   = -1;
+
+  // short supply dip
+  bit            dip_armed          = 0;
+  longint        dip_fall           = -1;
+  longint        dip_rise           = -1;
+  bit            dip_request_at_rise = 0;
+  bit            dip_done           = 0;
+
+  // rst_n in DRAIN
+  int            drain_resets       = 0;
+
+  // packet commits and the supply handshake
+  bit            packet_bypass      = 0;
+  longint        bypass_commit      = -1;
+  bit            good_low_since_fall = 0;
+
   // memory
   logic          store_valid        = 1'b0;
   logic [39:0]   store_address      = '0;
@@ -274,6 +304,7 @@ module tau_tb;
   logic          error_add          = 1'b0;
   int            error_burst        = 0;
   logic          memory_hold        = 1'b0;
+  logic          memory_rst_n;
   int            outstanding;
   int            max_outstanding;
   int            bursts;
@@ -292,7 +323,7 @@ module tau_tb;
 
   tau_tb_memory u_memory (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (memory_rst_n),
     .m_axi_araddr    (m_axi_araddr),
     .m_axi_arlen     (m_axi_arlen),
     .m_axi_arsize    (m_axi_arsize),
@@ -325,6 +356,8 @@ module tau_tb;
     .pwr_sw_req   (pwr_sw_req),
     .enable       (supply_enable),
     .fault        (supply_fault),
+    .raise        (supply_raise),
+    .drop         (supply_drop),
     .rise_cycles  (rise_cycles),
     .fall_cycles  (fall_cycles),
     .pwr_sw_good  (pwr_sw_good),
@@ -351,6 +384,20 @@ module tau_tb;
   always @(posedge clk_core) cycle <= cycle + 1;
 
   // ---------------------------------------------------------------------------
+  // Scan data
+  // ---------------------------------------------------------------------------
+
+  // scan_in takes a new random value at every edge. With scan_en low no flop
+  // may capture it, so a value that leaked into a functional register would
+  // show in the output checks.
+  int unsigned scan_random = 32'h6A09_E667;
+
+  always @(posedge clk_core) begin
+    scan_random = xorshift(scan_random);
+    scan_in <= #(DRIVE_NS) 20'(scan_random);
+  end
+
+  // ---------------------------------------------------------------------------
   // Reset progress
   // ---------------------------------------------------------------------------
 
@@ -365,6 +412,10 @@ module tau_tb;
     if (!rst_n) reset_seen <= 1;
     reset_acted <= reset_seen;
   end
+
+  // The memory stays in reset until the block's first reset, so that it
+  // takes no read request from registers that start at random.
+  assign memory_rst_n = rst_n && reset_seen;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -743,6 +794,7 @@ module tau_tb;
     end
     if (reset_cuts) begin
       int second;
+      int last;
       second = -1;
       for (int i = 1; i < candidates.size() && second < 0; i++) begin
         if (field(frames[candidates[i]].record + 1, 9) == 0) second = candidates[i];
@@ -754,10 +806,28 @@ module tau_tb;
         event_beat.push_back(frames[candidates[0]].beats * 2 / 5);
         event_hold.push_back(1);
         event_length.push_back(CUT_RESET_CYCLES);
+        event_drain.push_back(0);
         event_frame.push_back(second);
         event_beat.push_back(frames[second].beats * 2 / 5);
         event_hold.push_back(0);
         event_length.push_back(SHORT_RESET);
+        event_drain.push_back(0);
+      end
+
+      // The last frame takes a bypass packet among its beats and then rst_n,
+      // so that the reset meets the sequencer in DRAIN. No frame follows it.
+      last = frames.size() - 1;
+      if (last < 1 || event_frame.size() != 2 || last == event_frame[0] || last == event_frame[1]
+          || frames[last].bypass || frames[last-1].bypass
+          || frames[last-1].width_blocks != frames[last].width_blocks
+          || frames[last-1].height_blocks != frames[last].height_blocks) begin
+        fail("reset case needs a last frame that blends with the aligned frame before it");
+      end else begin
+        event_frame.push_back(last);
+        event_beat.push_back(frames[last].beats * 2 / 5);
+        event_hold.push_back(0);
+        event_length.push_back(CUT_RESET_CYCLES);
+        event_drain.push_back(1);
       end
     end
     if (supply_fault_on) begin
@@ -768,6 +838,7 @@ module tau_tb;
         event_beat.push_back(frames[candidates[0]].beats * 7 / 20);
         event_hold.push_back(0);
         event_length.push_back(0);
+        event_drain.push_back(0);
       end
     end
     if (hoist_enable) begin
@@ -847,14 +918,18 @@ module tau_tb;
     // Packets that follow an aligning packet with no frame between are sent
     // once the request has risen for it, while power-good is still low, so
     // they commit while the sequencer waits in UP. The chain ends after a
-    // bypass packet, which must cancel the power-up.
+    // bypass packet, which must cancel the power-up. A chain that ends with
+    // an aligning packet is followed by a bypass copy of that packet, timed to
+    // meet the rise of power-good, and by the packet again.
     chain_start = new[record_kind.size()];
     up_packet   = new[record_kind.size()];
+    rise_cancel = new[record_kind.size()];
     if (slow_supply) begin
       for (int r = 0; r + 1 < record_kind.size(); r++) begin
         if (record_kind[r] == "P" && !up_packet[r] && field(r, 9) == 0 && record_kind[r+1] == "P") begin
+          int k;
           chain_start[r] = 1;
-          for (int k = r + 1; k < record_kind.size() && record_kind[k] == "P"; k++) begin
+          for (k = r + 1; k < record_kind.size() && record_kind[k] == "P"; k++) begin
             up_packet[k] = 1;
             up_planned   = up_planned + 1;
             if (field(k, 9) != 0) begin
@@ -862,8 +937,13 @@ module tau_tb;
               break;
             end
           end
+          if (k == record_kind.size() || record_kind[k] != "P") begin
+            rise_cancel[k-1]     = 1;
+            rise_cancels_planned = rise_cancels_planned + 1;
+          end
         end
       end
+      if (rise_cancels_planned == 0) fail("power case needs a chain of packets that ends with an aligning packet");
     end
 
     // An aligning frame that another frame follows directly takes a supply
@@ -932,13 +1012,15 @@ module tau_tb;
     end
   endtask
 
-  task automatic send_packet(input int record);
+  // A bypass copy leaves the record that the closing packet repeats unchanged.
+  task automatic send_packet(input int record, input bit bypass_copy = 0);
     logic [255:0] beat0;
     logic [255:0] beat1;
     logic [1023:0] values;
     beat0 = '0;
     beat1 = '0;
     values         = record_field[record];
+    values[64*9]   = values[64*9] | bypass_copy;
     beat0[17:0]    = values[64*0 +: 18];
     beat0[35:18]   = values[64*1 +: 18];
     beat0[53:36]   = values[64*2 +: 18];
@@ -957,7 +1039,7 @@ module tau_tb;
     send_beat(beat0, 1'b1, 1'b0);
     send_beat(beat1, 1'b1, 1'b1);
     last_packet_cycle  = cycle;
-    last_packet_record = record;
+    if (!bypass_copy) last_packet_record = record;
     packets = packets + 1;
     if (!values[64*9]) align_packets = align_packets + 1;
   endtask
@@ -1032,6 +1114,73 @@ module tau_tb;
     cancel_align_packets = align_packets;
   endtask
 
+  // A bypass copy of the packet commits two edges before power-good is first
+  // sampled high, and the packet follows at once. The regulator, having seen
+  // the request fall, holds power-good high for CANCEL_GOOD_CYCLES edges. The
+  // request must stay low until power-good has fallen, and the power-up that
+  // follows must not take the fall as a supply fault.
+  task automatic cancel_at_rise(input int record);
+    longint start;
+    if (!pwr_sw_req || pwr_sw_good) begin
+      fail($sformatf("power-up for case line %0d not waiting for power-good: pwr_sw_req %0d pwr_sw_good %0d",
+                     record_line[record], pwr_sw_req, pwr_sw_good));
+      return;
+    end
+    cancel_armed = 1;
+    send_packet(record, 1);
+    fork
+      begin
+        supply_raise <= #(DRIVE_NS) 1'b1;
+        @(posedge clk_core);
+        supply_raise <= #(DRIVE_NS) 1'b0;
+      end
+    join_none
+    send_packet(record);
+    wait_request_drop($sformatf("the bypass copy of case line %0d at the rise of pwr_sw_good", record_line[record]));
+
+    start = cycle;
+    while (cancel_good_fall < 0 && cycle - start < 2 * CANCEL_GOOD_CYCLES) @(posedge clk_core);
+    if (cancel_good_rise - bypass_commit != 2 || cancel_good_fall - cancel_good_rise != CANCEL_GOOD_CYCLES) begin
+      fail($sformatf("cancel at the rise: bypass commit at cycle %0d, pwr_sw_good high at %0d and low at %0d",
+                     bypass_commit, cancel_good_rise, cancel_good_fall));
+      return;
+    end
+    $display("power-up cancelled at the rise: bypass commit at cycle %0d, pwr_sw_good high from %0d to %0d",
+             bypass_commit, cancel_good_rise, cancel_good_fall - 1);
+
+    start = cycle;
+    while (!pwr_sw_req && cycle - start < REQUEST_DROP) @(posedge clk_core);
+    if (!pwr_sw_req) fail("pwr_sw_req not raised again after pwr_sw_good fell");
+    repeat (STATUS_LATENCY) @(posedge clk_core);
+    if (status_error) fail("status_error set by the power-up cancelled at the rise of pwr_sw_good");
+    rise_cancels_done = rise_cancels_done + 1;
+  endtask
+
+  // Power-good drops for DIP_CYCLES edges while the slices are on and returns
+  // under the high request. The regulator then drops it again once it has
+  // seen the request fall, and the block must wait for that before it asks
+  // for power again.
+  task automatic dip_supply();
+    wait_power();
+    dip_armed = 1;
+    pulse_supply_fault();
+    repeat (DIP_CYCLES - 1) @(posedge clk_core);
+    supply_raise <= #(DRIVE_NS) 1'b1;
+    @(posedge clk_core);
+    supply_raise <= #(DRIVE_NS) 1'b0;
+    wait_request_drop("the supply dip");
+    if (!pwr_sw_good) fail("pwr_sw_good did not return after the supply dip");
+    wait_power();
+    if (dip_rise - dip_fall != DIP_CYCLES || !dip_request_at_rise) begin
+      fail($sformatf("supply dip: pwr_sw_good low from cycle %0d to %0d, pwr_sw_req %0d at its return", dip_fall,
+                     dip_rise - 1, dip_request_at_rise));
+    end
+    if (!status_error) fail("status_error not set by the supply dip");
+    $display("supply dip: pwr_sw_good low from cycle %0d to %0d, power back at cycle %0d", dip_fall, dip_rise - 1,
+             cycle);
+    dip_done = 1;
+  endtask
+
   task automatic pulse_supply_fault();
     supply_fault <= #(DRIVE_NS) 1'b1;
     @(posedge clk_core);
@@ -1073,8 +1222,9 @@ module tau_tb;
   endtask
 
   // rst_n alone in mid-traffic; the rest of the frame is never sent
-  task automatic cut_by_reset(input int frame, input bit hold, input int length);
+  task automatic cut_by_reset(input int frame, input bit hold, input int length, input bit drain);
     longint start;
+    int     packet;
     if (hold) begin
       memory_hold <= #(DRIVE_NS) 1'b1;
       start = cycle;
@@ -1087,6 +1237,20 @@ module tau_tb;
     while (out_index <= frames[frame].exp_start && cycle - start < STALL_LIMIT) @(posedge clk_core);
     $display("reset of %0d cycles in frame %0d after %0d of its output beats, %0d AXI bursts outstanding",
              length, frame, out_index - frames[frame].exp_start, outstanding);
+
+    // The issue side waits inside the aligned frame for beats that never
+    // come, so the sequencer stays in DRAIN with the request high.
+    if (drain) begin
+      packet = frames[frame].record;
+      while (packet > 0 && record_kind[packet] != "P") packet = packet - 1;
+      send_packet(packet, 1);
+      repeat (DRAIN_CYCLES) @(posedge clk_core);
+      if (!pwr_sw_req) fail($sformatf("pwr_sw_req fell before the reset planned in DRAIN in frame %0d", frame));
+      else drain_resets = drain_resets + 1;
+      $display("bypass copy of case line %0d committed %0d cycles before the reset, pwr_sw_req %0d",
+               record_line[packet], DRAIN_CYCLES, pwr_sw_req);
+    end
+
     rst_n <= #(DRIVE_NS) 1'b0;
     repeat (length) @(posedge clk_core);
     frame_cut[frame] = 1;
@@ -1097,6 +1261,9 @@ module tau_tb;
     rst_n       <= #(DRIVE_NS) 1'b1;
     no_gap_next = 1;
     release_cycle = cycle + 1;
+
+    // no frame follows, so the frame's own packet goes in at once
+    if (drain) send_packet(packet);
   endtask
 
   // supply fault under a high request, with the frame still streaming
@@ -1133,7 +1300,7 @@ module tau_tb;
       foreach (event_frame[e]) begin
         if (event_frame[e] == index && event_beat[e] == n) begin
           if (reset_cuts) begin
-            cut_by_reset(index, event_hold[e], event_length[e]);
+            cut_by_reset(index, event_hold[e], event_length[e], event_drain[e]);
             return;
           end
           fault_supply(index);
@@ -1348,15 +1515,38 @@ module tau_tb;
       fault_drop_deadline = -1;
     end
 
-    // four-phase handshake with the regulator
+    // Four-phase handshake with the regulator. After the request falls, or
+    // after rst_n, it may rise only once power-good has been low at an edge
+    // since then.
     if (reset_acted && reset_previous && pwr_sw_req && !request_previous && !test_mode) begin
-      if (pwr_sw_good) fail("pwr_sw_req raised while pwr_sw_good is still high");
+      if (!good_low_since_fall) fail("pwr_sw_req raised again with pwr_sw_good high at every edge since it fell");
       if (align_packets == 0) fail("pwr_sw_req raised with no aligning packet since reset");
       if (cancel_pending && align_packets == cancel_align_packets) begin
         fail("pwr_sw_req raised again after a cancelled power-up with no aligning packet since");
       end
       cancel_pending = 0;
     end
+    if (!rst_n) good_low_since_fall = 0;
+    else if (!pwr_sw_req && request_previous) good_low_since_fall = !pwr_sw_good;
+    else if (!pwr_sw_req) good_low_since_fall = good_low_since_fall || !pwr_sw_good;
+
+    // packet commits, and the power-good edges of the planned supply events
+    if (s_axis_tvalid && s_axis_tready && s_axis_tuser) begin
+      if (!s_axis_tlast) packet_bypass = s_axis_tdata[140];
+      else if (packet_bypass) bypass_commit = cycle;
+    end
+    if (cancel_armed && pwr_sw_good && !good_previous && cancel_good_rise < 0) cancel_good_rise = cycle;
+    if (cancel_good_rise >= 0 && !pwr_sw_good && good_previous && cancel_good_fall < 0) cancel_good_fall = cycle;
+    if (dip_armed && !pwr_sw_good && good_previous && dip_fall < 0) dip_fall = cycle;
+    if (dip_fall >= 0 && pwr_sw_good && !good_previous && dip_rise < 0) begin
+      dip_rise            = cycle;
+      dip_request_at_rise = pwr_sw_req;
+    end
+
+    // The model takes drop at the next edge, and power-good is low one edge
+    // after that.
+    supply_drop <= #(DRIVE_NS) cancel_good_rise >= 0 && cancel_good_fall < 0
+                               && cycle == cancel_good_rise + CANCEL_GOOD_CYCLES - 2;
 
     // valid held until accepted, payload stable
     if (reset_acted && rst_n && reset_previous) begin
@@ -1599,6 +1789,7 @@ module tau_tb;
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("power_on_cycles=%d", power_on_cycles));
     case (test_name)
       "stalls": begin
         in_gap       = 10;
@@ -1664,8 +1855,14 @@ module tau_tb;
              max_cycles);
     if (errors > 0) finish_run();
 
-    // reset
-    rst_n = 1'b0;
+    // reset, after the clock has run with rst_n high from power-on
+    if (power_on_cycles > 0) begin
+      rst_n = 1'b1;
+      repeat (power_on_cycles) @(posedge clk_core);
+      rst_n <= #(DRIVE_NS) 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
     repeat (RESET_CYCLES) @(posedge clk_core);
     rst_n <= #(DRIVE_NS) 1'b1;
     @(posedge clk_core);
@@ -1684,6 +1881,7 @@ module tau_tb;
           if (up_packet[r]) send_up_packet(r);
           else send_packet(r);
           if (chain_start[r]) wait_request(r);
+          if (rise_cancel[r]) cancel_at_rise(r);
         end
         "U": begin
           wait_outputs(in_exp);
@@ -1714,6 +1912,8 @@ module tau_tb;
     wait_outputs(expected.size());
     repeat (300) @(posedge clk_core);
 
+    if (supply_fault_on) dip_supply();
+
     // a last packet, with no frame behind it, clears status_error
     if (last_packet_record >= 0) begin
       bit was_set;
@@ -1742,9 +1942,14 @@ module tau_tb;
     check_spans();
     if (status_deadline >= 0) fail("status_error never set after the last error");
     if (reset_cuts) begin
+      int drains;
+      drains = 0;
       foreach (event_frame[e]) begin
         if (!frame_cut[event_frame[e]]) fail($sformatf("frame %0d was never cut by a reset", event_frame[e]));
+        if (event_drain[e]) drains = drains + 1;
       end
+      $display("resets in DRAIN: %0d of %0d", drain_resets, drains);
+      if (drain_resets != drains) fail("not every reset planned in DRAIN met the request high");
     end
     if (supply_fault_on) begin
       $display("supply fault: %0d beats fell back, %0d unsure, power-good back at cycle %0d", fault_current_beats,
@@ -1759,11 +1964,14 @@ module tau_tb;
       if (take_done != take_planned) fail($sformatf("%0d of %0d supply faults at a take injected", take_done,
                                                     take_planned));
       if (!reset_fault_done) fail("no supply fault in the slice reset");
+      if (!dip_done) fail("no short supply dip");
     end
     if (up_planned > 0) begin
       $display("power-up packets: %0d of %0d sent with pwr_sw_good low, %0d with a new grid, %0d of %0d cancels",
                up_sent, up_planned, up_grid_changes, cancels_seen, cancels_planned);
       if (up_sent != up_planned || cancels_seen != cancels_planned) fail("not every power-up packet acted as planned");
+      $display("power-ups cancelled at the rise of power-good: %0d of %0d", rise_cancels_done, rise_cancels_planned);
+      if (rise_cancels_done != rise_cancels_planned) fail("not every cancel at the rise of power-good acted as planned");
     end
     if (slow_supply) begin
       longint longest;

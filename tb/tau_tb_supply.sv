@@ -9,6 +9,8 @@ module tau_tb_supply (
   input  logic   pwr_sw_req,
   input  logic   enable,
   input  logic   fault,
+  input  logic   raise,
+  input  logic   drop,
   input  int     rise_cycles,
   input  int     fall_cycles,
   output logic   pwr_sw_good,
@@ -35,6 +37,10 @@ module tau_tb_supply (
   // A fall, once started, always completes, even when the request returns
   // meanwhile. A sequencer that raises the request on a stale power-good
   // therefore sees power-good drop under a high request.
+  //
+  // raise and drop end a ramp at the edge that samples them, so that the
+  // bench can place a power-good edge on an exact cycle. Such edges are left
+  // out of the lag minimums.
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     if (fault) begin
@@ -46,7 +52,11 @@ module tau_tb_supply (
         falling    = 1'b1;
         fall_start = cycle;
       end
-      if (falling && cycle - fall_start >= longint'(fall_cycles)) begin
+      if (drop) begin
+        rail    = 1'b0;
+        falling = 1'b0;
+        falls   = falls + 1;
+      end else if (falling && cycle - fall_start >= longint'(fall_cycles)) begin
         rail    = 1'b0;
         falling = 1'b0;
         falls   = falls + 1;
@@ -55,7 +65,11 @@ module tau_tb_supply (
     end else begin
       if (pwr_sw_req && enable) begin
         if (rise_start < 0) rise_start = cycle;
-        if (cycle - rise_start >= longint'(rise_cycles)) begin
+        if (raise) begin
+          rail       = 1'b1;
+          rises      = rises + 1;
+          rise_start = -1;
+        end else if (cycle - rise_start >= longint'(rise_cycles)) begin
           rail  = 1'b1;
           rises = rises + 1;
           if (cycle - rise_start < rise_lag_min) rise_lag_min = cycle - rise_start;
