@@ -116,6 +116,8 @@ module tau_power_cycle;
     .pwr_sw_req   (pwr_sw_req),
     .enable       (supply_enable),
     .fault        (brown_out),
+    .raise        (1'b0),
+    .drop         (1'b0),
     .rise_cycles  (rise_cycles),
     .fall_cycles  (fall_cycles),
     .pwr_sw_good  (pwr_sw_good),
