@@ -1178,7 +1178,10 @@ model (tests/cases/NAME.case) and compares each output beat (CRC of ``tdata``,
 model answers each burst 100 cycles after the address, then gives one beat a
 cycle, and accepts 16 outstanding bursts. It resets with ``rst_n``. The supply
 model raises ``pwr_sw_good`` a set number of cycles after ``pwr_sw_req`` rises
-and drops it after the request falls, and it can drop it at once as a fault.
+and drops it after the request falls. It can drop it at once as a fault, and
+the bench can also raise or drop it at a chosen edge. ``scan_in`` takes a new
+random value at every edge while ``scan_en`` is low, so that a functional
+register that captured it would break the output checks.
 
 The checks below hold in every run.
 
@@ -1207,8 +1210,11 @@ known outputs      Every AXI, stream, power and status output is 0 or 1 at every
                    when the bench runs in a four-state simulator.
 port rules         Valid is held and the payload stable until accepted on ``m_axis_`` and
                    on the read address channel. ``m_axi_arsize`` is 5 and ``m_axi_arburst``
-                   1. The request never rises while ``pwr_sw_good`` is high or before an
-                   aligning packet, and it is high whenever ``test_mode`` is high. When
+                   1. After a fall of the request, or after ``rst_n``, the request rises
+                   only once ``pwr_sw_good`` has been low at an edge since then, and
+                   never before an aligning packet. It is high whenever ``test_mode`` is
+                   high. The clamps are closed whenever the request is low outside test
+                   mode (an assertion in ``tau_clamp``). When
                    ``pwr_sw_good`` falls under a high request, the request falls three
                    cycles later (the synchronizer's two flops and the sequencer's
                    registers, section 13.5).
@@ -1248,20 +1254,29 @@ power       power-good lagging the request by more than a frame both ways, an   
             aligned frame whose last beat goes alone before a bypass packet, a   frame after each power-up masked and the next one blended, the
             bypass frame during the power-down, ``test_mode`` held at the start  cancelled request dropped within 16 cycles with power-good still
             and while the rail is still falling, an aligning packet while the    low and raised again only after a new aligning packet, the frames
-            stale power-good is waited out, then two power-ups in which packets  after the second power-up on the grid and pose of its later packet
-            commit while the request waits for ``pwr_sw_good``: the first takes
-            a new grid and is cancelled by a bypass packet, the second takes a
-            new grid and pose and completes
+            stale power-good is waited out, then two power-ups in which packets  after the second power-up on the grid and pose of its later
+            commit while the request waits for ``pwr_sw_good``: the first takes  packet, and after the cancel at the rise the request held low
+            a new grid and is cancelled by a bypass packet, the second takes a   until power-good has fallen, then raised with ``status_error``
+            new grid and pose, is cancelled by a bypass copy of its last packet  clear
+            that commits two edges before the first edge that samples
+            ``pwr_sw_good`` high, with the packet again at once and power-good
+            held 40 cycles after that edge, and then completes
 reset       ``rst_n`` for 8 cycles 40% into the input of an aligned frame with   the first beat after each reset taken two edges after it is
             16 bursts outstanding and their data held, then a bypass packet      offered, rest of each cut frame dropped, first blended frame after
-            offered in the first cycle after it, and a one-cycle ``rst_n`` 40%   the reset correct, so no old read data was taken as fill
-            into a later aligned frame, then an aligning packet of a new grid
-            offered in the first cycle after it
+            offered in the first cycle after it, and a one-cycle ``rst_n`` 40%   the reset correct, so no old read data was taken as fill, the
+            into a later aligned frame, then an aligning packet of a new grid    clamps closed with the request at each reset, no assertion at the
+            offered in the first cycle after it, then a bypass copy of the last  first edge of RESET after the random start
+            frame's packet 40% into its input and ``rst_n`` 32 cycles later, in
+            DRAIN. Every register starts at a random value (Verilator's random
+            reset, seed 42), and the clock runs for two cycles before the first
+            ``rst_n``
 fault       ``pwr_sw_good`` falls under a high request 35% into the input of an  the fall-back rule below, full power-up with at least 10 beats in
             aligned frame and returns 64 cycles after the request rises again,   and 10 out in the 4 to 24 cycles after power-good returns, the
             then three faults one cycle apart around the take of an aligned      frame after each take fault masked whole on the same grid, later
-            frame with invalid history (one in the take cycle), the first        frames as the model
-            followed by a fault in RESET of the next power-up
+            frame with invalid history (one in the take cycle), the first        frames as the model, and after that short drop ``status_error``
+            followed by a fault in RESET of the next power-up, then after the    set and the request raised again only after power-good has fallen
+            last frame ``pwr_sw_good`` low at two edges under a high request
+            and high again while the request is still high
 grids       96 x 48, 96 x 48, 192 x 48 and 96 x 48 in consecutive frames,        history invalid after each grid change, framing of every size,
             then two 144 x 72 frames with the identity pose, made by the bench   pass indices above 63, the second frame blended cell by cell
 identity    on 96 x 96: the identity pose, a translation of (4, 0), a pose       every cell blended with the identity pose, columns 92 to 95 masked
