@@ -1329,17 +1329,14 @@ runs at ``LANES`` = 8, where the workload gives 1581 and zero_deg 1558 cells per
 17.2  Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the RTL of cc7c377 at ``LANES`` = 4 the sign-off mutant check draws 30
+On the RTL of a29bdfa at ``LANES`` = 4 the sign-off mutant check draws 30
 mutants from the whole top and 20 from control logic, against limits of 26 and
-14 caught. The bench kills 27 of the 30 and 17 of the 20. It killed 26 of the
-30 before the grids run ended with two frames of 144 x 72 cells, which the bench
-makes itself with the identity pose and checks against the frame before. The
-cases stop at 16 blocks a frame, so no pass index reached 64, and bit 6 of the
-prefetch's buffer tag stuck at 0 survived. With that tag wrong, issue in the
-second of the two frames stops at pass 64 and the watchdog ends the run.
-Two mutants of the first draw are set aside by the check's rules without proof:
-the clamp's ``test_mode`` stuck at 1 and the test enable of the slice clock gate
-stuck at 0. The supply faults around a take in the fault run kill
+14 caught. The bench kills 26 of the 30 and 17 of the 20. The grids run ends
+with two frames of 144 x 72 cells, which the bench makes itself with the
+identity pose and checks against the frame before, so that a pass index reaches
+64 and bit 6 of the prefetch's buffer tag stuck at 0 is caught.
+One mutant of the first draw is set aside by the check's rules without proof,
+the test enable of the slice clock gate stuck at 0. The supply faults around a take in the fault run kill
 ``frame_clean`` taking no fault in the take cycle, which survived an earlier
 bench. The survivors of the two draws and the reasons they survive are listed
 below.
@@ -1367,6 +1364,11 @@ bit 0 of the reset value of              Equivalent at the top's ports. The wron
                                          ``issue_blend`` and ``fill_valid`` low during a
                                          slice reset, and fails on the mutant in all twelve
                                          runs.
+``test_mode`` stuck at 1 at the clamp     Equivalent at the ports in RTL simulation, where a
+enable cell of ``u_clamp0``              slice keeps its values while it is off and the top
+                                         reads slice results only in ON and DRAIN, when the
+                                         clamp is open. Only a simulation that drops the
+                                         slices' values while they are off could show it.
 bit 0 of the room constant of the        The room check is conservative by one cycle, because
 even-column queue in the prefetch (6     the arbiter writes a full queue in the cycle after
 becomes 7)                               its count reads 6. An extra fill beat overflows a
@@ -1422,8 +1424,8 @@ the table below. No exclusion is needed at either level.
 =====  ===========================  ===========================
 Level  Lines                        Branches
 =====  ===========================  ===========================
-top    99.4% (1,238 of 1,246)       98.8% (481 of 487)
-slice  100% (105 of 105)            100% (36 of 36)
+top    99.4% (1,268 of 1,276)       98.8% (494 of 500)
+slice  100% (115 of 115)            100% (42 of 42)
 =====  ===========================  ===========================
 
 The top's six uncovered branches are a packet of four or more beats, a packet of
