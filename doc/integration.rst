@@ -338,9 +338,12 @@ SLICES_OFF (bypass after a power-down).
 level's routed database and stops when OpenROAD rejects it or warns. It also
 checks that every domain element is an instance of the level, that each
 isolation signal is a net of the level with one driver in its clamp, and that
-every output of a slice domain loads only gates of that clamp. In the release run the first file of each level was read on the
-routed databases of top-r8 and slice-r5 without a warning, and each slice's
-36 outputs loaded only their own clamp.
+every output of a slice domain loads only gates of that clamp. It fails on a
+copy of the top's UPF whose isolation signal names ``u_clamp2/enable_q``, a net
+that the netlist does not have (on the top's floorplan database of the make
+signoff run of efd4782). In the release run the first file of each level was
+read on the routed databases of top-r8 and slice-r5 without a warning, and
+each slice's 36 outputs loaded only their own clamp.
 
 ------------------
 8  Bump map

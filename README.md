@@ -233,12 +233,18 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   the feeding tree buffer (`TAU_CLOCK_SRAM_SPLIT`, off by default) read 34.3
   to 35.8 ps at the global route of top-r10's placement and has not been
   routed (`runs/clock_trees.rst`, pending row sram_clock_slew).
-- Three mutants of the top's first draw and three of its control draw
-  survive (27 of 30 and 17 of 20 caught, limits 26 and 14), with their
+- Four mutants of the top's first draw and three of its control draw
+  survive (26 of 30 and 17 of 20 caught, limits 26 and 14), with their
   reasons in section 17.2 of the specification. One of them, bit 0 of
   u_dist3.issue_write's reset value inverted, changes nothing at the top's
   ports; the slice-port probe of `tb/latency/latency.sh` fails on it, but
   that probe is not part of the sign-off bench.
+- The command's early run (CI) judges on the top's synthesized netlist,
+  whose scan chains are not yet stitched, whether the bypass constraints'
+  false path from scan_in matches a path, although its help says that it
+  does not, and finds none. The item stands as a 'tool:' row in
+  signoff/pending (early/tau_top:exceptions:paths), and the whole sign-off
+  run, which judges it on the stitched netlist, stands in.
 - Synthesis merges the lanes' own copies of the fractions and blend weight,
   which the RTL keeps apart for fanout.
 - A brown-out of VDD_SW while aligning reaches the output before the clamps
