@@ -17,35 +17,53 @@ switched supply. The design holds 36 SRAMs. The specification is
 
 ## Latest sign-off run
 
-The `make signoff THREADS=12` run of commit cf28429 (top-r14) is the latest
-judge of the design's flow on main; `runs/signoff.csv` holds its figures.
-It rebuilt the top from its routing stage on the tree step of e456955, in
-which the AXI address gate, whose enable rst_n reaches, drives its leaf
-buffers itself and sits later on the tree; the slice (slice-r5) was reused
-and its sign-off ran again. The address gate's enable, top-r11's one
-setup miss (-12.5 ps), now meets with 17.7 ps to spare, but the prefetch
-data gate's branch came out late on the read data registers, which fails
-port skew and hold (below and `runs/routing.rst`). The design is still
-**not signed off**:
+The `make signoff THREADS=12` run of commit efd4782 built both levels from
+an empty build folder on a replaced machine (slice-r6 and top-r15), and
+`runs/signoff.csv` holds its figures. That commit holds the power
+sequencer's handshake after the request falls, the clamps that close with
+pwr_sw_req at rst_n, the clamp enable as a net of the netlist for the
+UPF's isolation signal, and the bypass mode's false setup paths from
+scan_in. The flow and its settings are top-r14's. Later commits changed
+the bench, the documents and the slice's assertion enables (a29bdfa),
+which synthesis removes. Synthesized again, the slice maps to an
+equivalent netlist of another size (16,762 cells against 16,835), so
+`make` at a later commit builds a slice that differs from the one
+reported here. The slice's sign-off was run again on c527f24 with the new
+bench and RTL on the same GDS, and the top's ran at 44ab4eb. The design
+is still **not signed off**:
 
 | level | `signoff run` | open or failed |
 |---|---|---|
 | tau_slice | SIGNOFF OPEN, 26 checks pass | power, ir (the command refuses the limits' SRAM power) |
-| tau_top | SIGNOFF FAIL, 24 checks pass | clocks (port skew 112.8 ps at SS against 45.45 ps, u_prefetch.head_data[72]); slack (setup -3.9 ps at SS in align, -16.1 ps in bypass, hold -30.7 ps at FF, all into u_prefetch.head_data); power, ir (the same refusal) and levels (the slice's run is open) |
+| tau_top | SIGNOFF FAIL, 23 checks pass | electrical (slew 0.4116 ns at SS into the scan_out[1] port buffer); clocks (port skew 73.4 ps at SS against 45.45 ps, u_prefetch.head_data[235]; clock slew 94.8 ps at TT at u_output.current[970]); slack (hold -7.1 ps at FF on 1 endpoint, m_axi_rdata[220] into u_prefetch.head_data[220]); power, ir (the same refusal) |
+
+Setup is met at every corner and mode. The bypass miss of top-r14 from
+scan_in was a false path, and the bypass constraints now say so. The
+prefetch data gate's registers still come late on their branch (the
+branch's root net is not yet kept short or buffered), which sets the port
+skew and the one hold miss. The own flat timing and flat insertion checks
+did not run: a clock repeater that repair left on clknet_leaf_10_clk_core
+(wire8712) drives a net with no load, which has no parasitics, and the
+scripts stop on it. The SLVT share (10.0%), the routed floorplans, the
+scan shift at both levels, the four-state check, the total drop (2.053%
+on VDD_AON) and the power-cycle simulation (2,438 s) pass, while the top's
+stand-in drop run reads 2.0533% on VDD_AON against the top's 2%. The run took
+about 6 h from the empty folder to the end of the top's sign-off, with
+detailed routing at 94.8 and 93.5 min (routing and ECO stages).
 
 What changed against release 1.0 (the other figures below repeat, to the
 last digit shown, except where a row names top-r9, top-r10, top-r11 or
-top-r14):
+top-r14 or top-r15):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| top setup and hold, routed, every mode and corner | met | top-r14: setup -3.9 ps at SS in align on 4 endpoints (m_axi_rdata into u_prefetch.head_data), -16.1 ps in bypass on 5 (scan_in[2] into head_data[107]/SI), hold -30.7 ps at FF on 24 (m_axi_rdata[72] into head_data[72]): missed; rst_n into u_prefetch.u_address_gate.u_icg/ENA +17.7 ps (own session on sign-off's extraction). Top-r11: setup -12.5 ps at SS on 1 endpoint (that enable), hold +0.7 ps. Top-r10 -28.9 ps on 12 endpoints, trial eco-r10b -15.5 ps on 6, top-r12 -16.3 ps on 34 with hold -0.3 ps; top-r9 met both (+8.7 ps, +3.7 ps) | top-r14, make signoff of cf28429; top-r11, of e3f6646; top-r10, of 0222e38; top-r12, of 39e22c6; top-r9, of 995e1fa; eco-r10b, its own sign-off run |
-| slew, routed, every corner | at most 0.32 ns | met at both levels (electrical passes; top-r10's worst 0.2882 ns at SS) | top-r14, make signoff of cf28429 |
-| port skew, clock slew at the register pins | within the command's bar (45.45 ps), 60 ps at TT | top-r14: port skew 112.8 ps at SS (u_prefetch.head_data[72] at 577.0 ps, mean 464.3 ps): missed. Top-r11: 42.6 ps, 57.1 ps: met (top-r10: 41.9 ps, top-r9: 34.8 ps) | top-r14, make signoff of cf28429; top-r11, of e3f6646 |
+| top setup and hold, routed, every mode and corner | met | top-r15: setup met at every corner and mode, hold -7.1 ps at FF on 1 endpoint (m_axi_rdata[220] into u_prefetch.head_data[220]): missed. Top-r14: setup -3.9 ps at SS in align on 4 endpoints (m_axi_rdata into u_prefetch.head_data), -16.1 ps in bypass on 5 (scan_in[2] into head_data[107]/SI), hold -30.7 ps at FF on 24 (m_axi_rdata[72] into head_data[72]): missed; rst_n into u_prefetch.u_address_gate.u_icg/ENA +17.7 ps (own session on sign-off's extraction). Top-r11: setup -12.5 ps at SS on 1 endpoint (that enable), hold +0.7 ps. Top-r10 -28.9 ps on 12 endpoints, trial eco-r10b -15.5 ps on 6, top-r12 -16.3 ps on 34 with hold -0.3 ps; top-r9 met both (+8.7 ps, +3.7 ps) | top-r15, make signoff of efd4782 (signed off at 44ab4eb); top-r14, make signoff of cf28429; top-r11, of e3f6646; top-r10, of 0222e38; top-r12, of 39e22c6; top-r9, of 995e1fa; eco-r10b, its own sign-off run |
+| slew, routed, every corner | at most 0.32 ns | top-r15: 0.4116 ns at SS at the scan_out[1] port buffer's input (scan_port_scan_out_1_/A), 0.3213 ns at scan_tail_1/Y: missed. Top-r14 met at both levels | top-r15, make signoff of efd4782; top-r14, of cf28429 |
+| port skew, clock slew at the register pins | within the command's bar (45.45 ps), 60 ps at TT | top-r15: port skew 73.4 ps at SS (u_prefetch.head_data[235] at 488.7 ps, mean 415.3 ps), clock slew 94.8 ps at TT at u_output.current[970]: both missed. Top-r14: port skew 112.8 ps at SS (u_prefetch.head_data[72] at 577.0 ps, mean 464.3 ps): missed. Top-r11: 42.6 ps, 57.1 ps: met (top-r10: 41.9 ps, top-r9: 34.8 ps) | top-r15, make signoff of efd4782; top-r14, of cf28429; top-r11, of e3f6646 |
 | queue SRAM clock pins' slew | 60 ps at TT | 62.0 to 80.9 ps: missed | `scripts/clock_groups.tcl` on top-r10's typical extraction |
-| flat timing, every mode | met | top-r14: setup -17.7 ps at SS in align, -16.8 ps in bypass, hold -23.4 ps and -30.3 ps at FF (the data gate's registers): missed; shift met. Top-r11: setup -21.5 ps and -12.5 ps (the address gate's enable), hold +0.7 ps | own check, make signoff of cf28429; of e3f6646 |
-| flat insertion and skew | at most 595 ps and 100 ps | top-r14: 613.4 ps and 152.3 ps at SS, 426.1 ps and 129.7 ps at FF: missed. Top-r11: 548.8 ps and 93.5 ps, 364.0 ps and 67.5 ps: met | own check, make signoff of cf28429; of e3f6646 |
-| static drop, total | at most 2.4% | 2.051% on VSS (top-r14; top-r11 2.057%) | stand-in runs and own check, make signoff of cf28429 |
+| flat timing, every mode | met | top-r15: did not run (a clock repeater's output net without load has no parasitics). Top-r14: setup -17.7 ps at SS in align, -16.8 ps in bypass, hold -23.4 ps and -30.3 ps at FF (the data gate's registers): missed; shift met. Top-r11: setup -21.5 ps and -12.5 ps (the address gate's enable), hold +0.7 ps | own check, make signoff of cf28429; of e3f6646 |
+| flat insertion and skew | at most 595 ps and 100 ps | top-r15: did not run, as flat timing. Top-r14: 613.4 ps and 152.3 ps at SS, 426.1 ps and 129.7 ps at FF: missed. Top-r11: 548.8 ps and 93.5 ps, 364.0 ps and 67.5 ps: met | own check, make signoff of cf28429; of e3f6646 |
+| static drop, total | at most 2.4% | 2.053% on VDD_AON (top-r15; top-r14 2.051% on VSS). The top's own drop in the stand-in run reads 2.0533% on VDD_AON against its 2%, at clksram_rclk: missed | stand-in runs and own check, make signoff of efd4782 |
 
 The setup miss on the address gate's enable came with top-r10, whose ECO
 repair cloned a buffer of the rst_n net and timed the clone's new 67 um

@@ -65,12 +65,14 @@ sign-off run is named, and otherwise the flow's own, as each row says.
 | top-r12 | 39e22c6 (`make signoff` THREADS=12 on top-r11's routing stage; ECO with the changed nets estimated from placement and every move but cloning; reverted on main after this run) | top | GDS with the ECO stage, full sign-off (`--record`, since replaced by top-r11's record), flat timing | -16.3 (sign-off, SS, align and bypass, 34 endpoints, the same enable first); ECO timer -18.0 before, +10.1 after repair | -254.9 ps in all | -0.3 ps (sign-off, FF, 1 endpoint, s_axis_tdata[105]); 24 hold buffers in the ECO | 0 | 0 after the ECO's full reroute (16,655 after its first pass, 51.3 min, peak 26.0 GB) | 566,547 um of wire, 495,578 vias; SIGNOFF OPEN (25 pass; power, ir, slack, levels open); port skew 41.2 ps, clock slew 59.5 ps; flat setup -25.4 ps (align), -16.6 ps (bypass), flat hold -0.4 ps (FF, bypass) | [routing.rst](routing.rst) |
 | top-r13 | e456955 (`make signoff` THREADS=12; top rebuilt from its tree step with the address gate driving its leaf buffers as ICGx4 and taking stages to its port registers' mean) | top | stopped in the routing stage's detailed route | tree step: address gate clock pin 494.0 ps against 462.6 ps (SS, placement estimate) | not read | global route's repair: -115.8 ps on the AXI read data registers at the start, 48 hold buffers, stopped at -21.1 ps (RSZ-0064) | 0 | not reached | not read | [routing.rst](routing.rst) |
 | top-r14 | cf28429 (`make signoff` THREADS=12 from the routing stage, on top-r13's tree step; constraints read again before the repair after global routing) | top | GDS with the ECO stage, full sign-off (`--record`), own checks | -3.9 (sign-off, SS, align, 4 endpoints, m_axi_rdata into u_prefetch.head_data); -16.1 in bypass (scan_in[2] into head_data[107]/SI); the address gate's enable +17.7 (own session on sign-off's extraction); ECO timer -85.8 before, +10.1 after repair | -10.0 (align, SS) | -30.7 ps (sign-off, FF, 24 endpoints, m_axi_rdata[72] into head_data[72]); 893 hold buffers at global route, 205 in the ECO | 0 | 0 after the ECO's full reroute (17,131 after its first pass, 59.7 min, peak 26.4 GB) | 566,834 um of wire, 501,780 vias; SIGNOFF FAIL (24 pass; clocks: port skew 112.8 ps at SS against 45.45 ps, head_data[72] at 577.0 ps; slack, power, ir open); flat setup -17.7 ps (align), -16.8 ps (bypass), flat hold -30.3 ps (FF), flat skew 152.3 ps (SS), 129.7 ps (FF), insertion 613.4 ps; SLVT 9.6%, total drop 2.051% (VSS), floorplan, scan shift, four-state and power cycle (935 s) pass | [routing.rst](routing.rst) |
+| slice-r6 | efd4782 (`make signoff` THREADS=12 from an empty build folder on a replaced machine); sign-off run again on c527f24 | slice | GDS, full sign-off (`--record`) on c527f24's RTL and bench, the same GDS | +24.0 (sign-off, SS) | 0 | +1.5 ps (sign-off, FF) | 0 | 0 | 99,762 um of wire; 16,835 cells at synthesis; 26 checks pass, power and ir open (the command's refusal); stand-in power 22.27 mW | [routing.rst](routing.rst) |
+| top-r15 | efd4782 (`make signoff` THREADS=12 from an empty build folder on a replaced machine; top sign-off at 44ab4eb) | top | GDS with the ECO stage, full sign-off (`--record`), own checks by hand | +10.1 (sign-off, SS); bypass met; ECO timer -90.4 before, +10.2 after repair | 0 | -7.1 ps (sign-off, FF, 1 endpoint, m_axi_rdata[220] into head_data[220]); 733 hold buffers at global route, 111 in the ECO | 0 | 0 after the ECO's full reroute (16,704 after its first pass, 93.5 min, peak 26.3 GB) | 573,352 um of wire, 498,988 vias; 34,867 cells at synthesis; SIGNOFF FAIL (23 pass; electrical: slew 0.4116 ns at scan_out[1]'s buffer; clocks: port skew 73.4 ps, clock slew 94.8 ps at TT; slack, power, ir, levels open); flat checks did not run (wire8712 without parasitics); SLVT 10.0%, total drop 2.053%, floorplans, scan shift, four-state, power cycle (2,438 s) pass | [routing.rst](routing.rst) |
 
 The pictures are made by `make images` (`flow/scripts/layout_image.py` and
 `scripts/release_picture.py`): `img/tau_slice_place.png` from slice-p1,
 `img/tau_slice_route.png` and `img/tau_slice_release.png` from slice-r4,
 `img/tau_top_place.png` from top-r2, `img/tau_top_release.png` from top-r8
 (stock finish, make signoff of aa523b2), and `img/tau_top_route.png` from
-top-r10 (make signoff of 0222e38);
+top-r15 (make signoff of efd4782);
 `img/tau_slice_release.png` drawn again from slice-r5 came out the same. The routed top's picture draws the
 slices as blocks.
