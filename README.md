@@ -48,12 +48,12 @@ scripts stop on it. The SLVT share (10.0%), the routed floorplans, the
 scan shift at both levels, the four-state check, the total drop (2.053%
 on VDD_AON) and the power-cycle simulation (2,438 s) pass, while the top's
 stand-in drop run reads 2.0533% on VDD_AON against the top's 2%. The run took
-about 6 h from the empty folder to the end of the top's sign-off, with
+about 6 h 15 min from the empty folder to the end of the top's sign-off, with
 detailed routing at 94.8 and 93.5 min (routing and ECO stages).
 
 What changed against release 1.0 (the other figures below repeat, to the
-last digit shown, except where a row names top-r9, top-r10, top-r11 or
-top-r14 or top-r15):
+last digit shown, except where a row names top-r9, top-r10, top-r11, top-r14 or
+top-r15):
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -202,16 +202,18 @@ Closed:
   and none, top-r11 +0.7 ps and none (`runs/routing.rst`). `make` runs it by default (TOP_ECO=0
   leaves it out); release 1.0's views come from the build of aa523b2, which
   had none of its repairs. Its setup repair met setup on top-r9 (+8.7 ps)
-  but not on top-r10 or top-r11 (open, below).
+  and top-r15 (+10.1 ps), but not on top-r10, top-r11 or top-r14. Its hold
+  repair left -7.1 ps on one read data register of top-r15 (open, below).
 - Flat skew and flat insertion: the slice trunk options (a delay stage in
   front of the slice clock gate and a leaf buffer over each slice's clock
   pin, on since 0222e38) put the slices' registers inside the top's window;
   top-r10 reads 93.1 ps of skew and 549.1 ps of insertion at SS, 67.5 and
   364.4 ps at FF (top-r9: 116.4 ps of skew at SS), and flat hold is met
   (+1.0 ps at FF; `runs/clock_trees.rst`).
-- The top's clocks at its registers: sign-off finds no clock miss at any
-  corner (top-r10: clock slew 57.1 ps at TT at the register clock pins,
-  port skew 41.9 ps at SS against 45.45 ps). The queue SRAMs' clock pins miss the slew limit (open, below).
+- The top's clocks at its registers met the command's bars on top-r10 and
+  top-r11 (top-r10: clock slew 57.1 ps at TT at the register clock pins,
+  port skew 41.9 ps at SS against 45.45 ps). Top-r14 and top-r15 miss the
+  port skew, and top-r15 the clock slew too (open, below).
 - OpenROAD's read_upf reads each level's power domains and clamp isolation,
   from `make handoff`.
 - The project's own checks, each seen to fail on a bad input, run from
@@ -230,7 +232,15 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   with SRAM views whose clock energy gives the specification's figures
   (`scripts/sram_power_view.py`), and `make signoff` runs them. Because the
   slice's own run stays open on it, the top's levels check stays open too.
-- The top's setup at SS: -12.5 ps in align and bypass on 1 endpoint on
+- The top's clocks, hold and slew on top-r15 (make signoff of efd4782):
+  port skew 73.4 ps at SS on the prefetch data gate's read data registers,
+  whose branch's root net is not yet kept short or buffered; hold -7.1 ps
+  at FF on one of those registers; clock slew 94.8 ps at TT at five output
+  queue registers and slew 0.4116 ns at SS into the scan_out[1] port
+  buffer, neither yet diagnosed (pending rows tau_top:clocks, tau_top:slack,
+  tau_top:electrical). Flat timing and flat skew did not run, because a
+  clock repeater left without load (wire8712) has no parasitics.
+- Earlier, the top's setup at SS: -12.5 ps in align and bypass on 1 endpoint on
   top-r11, from rst_n into u_prefetch.u_address_gate.u_icg/ENA, the enable
   of the AXI address gate, across the band from the rst_n port. Flat
   timing reads the same enable (-21.5 ps in align, -12.5 ps in bypass).
